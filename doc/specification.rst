@@ -1,0 +1,598 @@
+.. ==========================================================================
+.. specification.rst
+.. Rockjumper-FPP block specification
+.. ==========================================================================
+
+=============================
+Rockjumper-FPP Specification
+=============================
+
+1. Function
+===========
+
+Rockjumper-FPP is the data path of a photon-counting X-ray detector
+concentrator. It receives the counter data of eight 32 x 32-pixel readout
+chips over four links, rotates each chip tile into the common image
+orientation, accumulates or concatenates frames in place, and sends the
+low-threshold and high-threshold images to the DMA over two 256-bit
+AXI4-Stream outputs. The block is built in ASAP7 for a core clock of
+1.0 GHz.
+
+The block has two levels. The slice (``rockjumper_slice``) serves one link
+and two chips (A and B). It is hardened once and placed four times, as
+``u_slice0`` to ``u_slice3`` in slots S0 to S3. The top (``rockjumper``)
+holds the four slices, the frame sequencer, the APB3 register port, the
+readout collector, the threshold splitter and the two output FIFOs. The
+block contains 48 SRAM macros: eight 256x32 and three 256x128 in each slice,
+and four 256x256 at the top.
+
+2. Data Formats
+===============
+
+2.1 Link words and groups
+-------------------------
+
+Each pixel has two 12-bit counters, one for the low threshold and one for
+the high threshold. Eight consecutive pixels of one row of one chip form a
+group. A group is carried by three consecutive link words of that chip,
+which hold its sixteen counters densely packed. With the three words
+concatenated as ``{word2, word1, word0}`` into 192 bits, pixel ``c``
+(0 to 7, left to right) occupies bits ``24c+23`` to ``24c``, with the
+low-threshold counter in the lower 12 bits and the high-threshold counter
+in the upper 12 bits.
+
+Valid link words alternate between the chips, starting with chip A at
+each frame start. Word ``w`` of a frame (counting valid words only) belongs
+to chip ``w mod 2``, is word ``(w/2) mod 3`` of its group, and belongs to
+group ``w/6``. A frame of ``L`` groups per chip is therefore ``6L`` valid
+words. Gaps in ``rx_valid`` pause the count.
+
+A tile is 128 groups: group ``g`` covers row ``g/4`` and columns
+``8(g mod 4)`` to ``8(g mod 4)+7``. A frame can be shorter than a tile,
+from ``L`` = 1 to 128 groups per chip. A short frame holds the first ``L``
+groups of the tile.
+
+The formats used inside the block are listed below.
+
+==================  =======  ===============================================
+Item                Width    Contents
+==================  =======  ===============================================
+Link word           64       one third of a group of one chip
+Pixel               24       low counter [11:0], high counter [23:12]
+Group               192      8 pixels of one row, pixel c at [24c+23:24c]
+Bank word           32       one pixel in [23:0], bits [31:24] written as 0
+Accumulator word    384      pixel c: low sum [48c+23:48c],
+                             high sum [48c+47:48c+24]
+Output beat         256      lane c at [32c+31:32c], sum in [23:0],
+                             bits [31:24] zero
+==================  =======  ===============================================
+
+2.2 Rotation
+------------
+
+Each chip has its own rotation angle, set in the ``ANGLE`` register. With
+output pixel ``(R, C)`` and input pixel ``(r, c)`` of a 32 x 32 tile, the
+angles are defined as follows.
+
+=======  ======  ======================================
+Code     Angle   Output pixel ``(R, C)`` takes input
+=======  ======  ======================================
+0        0       ``(R, C)``
+1        90      ``(31 - C, R)`` (clockwise)
+2        180     ``(31 - R, 31 - C)``
+3        270     ``(C, 31 - R)`` (counterclockwise)
+=======  ======  ======================================
+
+Angles of 90 and 270 degrees need full tiles (``L`` = 128). A short frame
+at 180 degrees is reversed within its own length: output group ``k`` is
+input group ``L-1-k`` with its pixel order reversed. A short frame at 90
+or 270 degrees is processed as if at 0 degrees and the window is reported
+as incomplete (``IMAGE.bad_config``).
+
+2.3 Frames and windows
+----------------------
+
+Frames are numbered in arrival order from the last alignment restart
+(section 5.4), whether they are accepted or dropped. A window is a set of
+consecutive frames that produces one image.
+
+* Accumulate mode: a window is ``N`` frames (``N`` = 1 to 4096). Each sum is
+  the 24-bit sum of the window's accepted counter values, which cannot
+  overflow because 4096 x 4095 < 2^24.
+* Concatenate mode: a window is two frames. The first is the low readout
+  of the chips' 24-bit counters and gives bits [11:0] of each sum, the
+  second is the high readout and gives bits [23:12].
+
+Window membership is counted by frame number: the window counter and the
+frame-in-window counter advance at every frame start, accepted or
+dropped. All four slices restart their numbering together, so they always
+place a frame of the common frame trigger in the same window.
+
+The first accepted frame of a window loads the accumulator word; later
+frames add (accumulate) or merge their high bits (concatenate). A high
+readout whose low readout was dropped is loaded with zero low bits. A
+window in which every frame was dropped is read out as zeros. Any dropped
+frame marks the window incomplete in the slice's bit of ``IMAGE``.
+
+2.4 Output images
+-----------------
+
+Each window gives one image on each stream. The image order is slice S0 to
+S3, then chip A and chip B, then output groups in rotated raster order.
+Each accumulator word gives one beat on each stream: the low sums on
+``axis_low`` and the high sums on ``axis_high``. An image is therefore
+``8L`` beats on each stream (1024 for full tiles). ``tuser`` is set on the
+first beat of an image and ``tlast`` on its last.
+
+3. Slice
+========
+
+3.1 Pipeline
+------------
+
+The slice units are listed below in data-flow order. All units after the
+link FIFO run on ``core_clk``.
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+link_input         registers ``rx_word`` and ``rx_valid`` on ``rx_clk``,
+                   writes the link FIFO, drives ``rx_active``
+link_fifo          asynchronous FIFO, 16 x 64 bits in flip-flops, Gray
+                   pointers, storage clock gated by the registered valid
+deinterleave       counts words, splits the chips, packs three words into a
+                   group, marks frame starts
+rotation_writer    ring position, row-skewed bank mapping, registered 8x8
+                   write crossbar
+rotation_banks     eight single-port 256x32 banks, a ring of 128 groups per
+                   chip
+rotation_reader    bank addresses for each rotated group, 8:1 read crossbar
+                   per lane into a register in the same cycle
+accumulator        read-modify-write of 384-bit words in three 256x128
+                   banks, ``ACC_ADDERS`` adders, forwarding of in-flight sums
+readout_port       reads the ``2L`` words of a closed window in address order
+slice_control      configuration commit, frame and window counters, frame
+                   accept decision, ring and buffer state, clock-gate
+                   enables, status
+=================  ==========================================================
+
+3.2 Rates
+---------
+
+A link delivers at most one 64-bit word per ``rx_clk`` cycle (2.0 ns), which
+is one word per two core cycles. A full frame is 768 words per link, or
+1536 core cycles. Each chip completes one group every 12 core cycles, so the
+slice writes one group and reads one rotated group per 6 core cycles on
+average. The link FIFO is read at up to one word per core cycle, so it
+drains faster than the link fills it.
+
+3.3 Ring
+--------
+
+The eight rotation banks hold a ring of 128 positions per chip. Ring
+position ``p`` of chip ``X`` is at bank address ``128X + p``. Within the
+position, pixel column ``c`` of the group (0 to 7) is stored in bank
+``(p/4 + c) mod 8``. Because the bank index advances with ``p/4``, the eight
+pixels of a group and the eight pixels of one column across eight
+consecutive rows each lie in eight different banks, so both a row segment
+and a column segment are read in one cycle.
+
+A frame of length ``L`` is written at the ``L`` positions that follow the
+previous accepted frame, modulo 128, for both chips. Group ``g`` of a frame
+that starts at position ``q`` is written at position ``(q + g) mod 128``.
+The ring therefore holds 1536 core cycles of link data at every frame
+length, up to the descriptor limit of 32 frames (section 3.5).
+
+The rotation reader reads input in the order in which it is written. At 0
+and 180 degrees it reads each group once it is written and sends it to
+output group ``g`` or ``L-1-g``. At 90 and 270 degrees it waits for each
+band of eight rows (32 groups) to be complete and then reads the 32 output
+groups whose input columns lie in that band. A ring position is free again
+only once the reader has read it (at 90 and 270 degrees, once its band has
+been read).
+
+Writes have priority on the single-port banks. A read is made in a cycle
+with no write, so the reader can issue up to one read per cycle between
+writes.
+
+3.4 Frame accept decision
+-------------------------
+
+At each frame start the slice decides, once for the whole frame, whether it
+is accepted. Let ``U`` be the number of written but unread positions per
+chip. The frame is accepted if ``U + L <= 128``, or if ``L`` is 128, the
+reader is not held (section 3.6) and ``U <= 32``. In the second case the
+unread positions are the last band of the previous frame, which the
+reader drains long before the new frame reaches them. The descriptor FIFO
+must also have a free entry. Otherwise the frame is dropped whole: none
+of its words are written and it counts as an overrun for its window. A
+dropped frame still advances the frame and window numbering.
+
+3.5 Frame descriptors
+---------------------
+
+An accepted frame pushes a descriptor into a 32-entry FIFO that the reader
+pops when it starts the frame. The descriptor holds the start position,
+the length, both angles, the accumulator operation, the buffer, and
+whether the frame is the last of its window. When the last frame of a
+window is dropped, a close-only descriptor is pushed so that the reader
+closes the window in order. The descriptor FIFO limits the ring to 32
+frames.
+
+3.6 Accumulator and buffers
+---------------------------
+
+The accumulator word address is ``128X + B + k`` for chip ``X``, output
+group ``k`` and buffer base ``B``. For ``L`` of 64 or less, windows alternate
+between two buffers (``B`` = 0 and 64), so a window accumulates while the
+previous one waits for readout. For ``L`` above 64 a window uses the whole
+range (``B`` = 0) and needs both buffers free.
+
+The operations are listed below. The read-modify-write operations issue at
+most once every 2 cycles, because each needs a read and a write cycle of
+the single-port banks. Write-only operations issue at up to one per cycle.
+
+===========  ==========  ===================================================
+Operation    Kind        Result per sum
+===========  ==========  ===================================================
+load         write       ``{12'b0, counter}`` (accumulate first frame and
+                         concatenate low readout)
+add          read-write  ``sum + counter``
+merge high   read-write  ``{counter, sum[11:0]}``
+load high    write       ``{counter, 12'b0}`` (high readout with no low)
+===========  ==========  ===================================================
+
+A word is written back at most 6 cycles after its read. The reader holds a
+frame that opens a window until that window's buffer is free; this is the
+hold of section 6.2.
+
+3.7 Accumulator revisit
+-----------------------
+
+Short frames queued in the ring drain back to back. With ``L`` = 1 the
+operations alternate between the two chips' words, so a word is revisited
+after 2 operations, which is 4 cycles for read-modify-write operations
+(sequence A0, B0, A0). This is shorter than the 6-cycle write-back limit,
+so the revisiting operation would read a stale word from the bank. The
+accumulator compares each new operation's address with every operation in
+flight and forwards the youngest in-flight sum in place of the bank data.
+Its correctness is proved against a model that performs one operation at a
+time (section 10.3).
+
+3.8 Window close and readout
+----------------------------
+
+A window closes when the reader has processed its last descriptor and
+every operation of the window has been written back. The closed buffer
+waits for readout with its incomplete and empty flags. On request the
+readout port reads the ``2L`` words of the buffer in address order (chip A
+then chip B), one per cycle while the top requests, and frees the buffer
+after the last word. A window with no accepted frame is read as zeros.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top units are listed below.
+
+==================  =========================================================
+Unit                Function
+==================  =========================================================
+apb_bridge          APB3 slave on ``apb_clk``, toggle handshake into the core
+                    domain
+register_file       staged configuration and status registers
+frame_sequencer     apply targets, restarts, readout start and order, image
+                    status
+readout_collector   word requests and credits to the slots, zero fill for
+                    absent slices, ``tuser`` and ``tlast``
+threshold_splitter  low sums to the low stream, high sums to the high stream
+stream_fifo (two)   512 beats in two 256x256 banks (even and odd beats),
+                    output skid buffer, AXI4-Stream master
+clock_gate (four)   slot clock gates on the core clock trunk
+==================  =========================================================
+
+4.2 Readout
+-----------
+
+A slice is present while it is enabled and its rx domain is out of reset.
+Readout of a window starts when every present slice has closed it. The
+collector then takes ``2L`` words from each slice in the order S0 to S3. It
+requests one word at a time with ``readout_ready`` and issues a request only
+while both stream FIFOs have room for every word requested and not yet
+received. A slice that is absent when the image starts, or becomes absent
+during it, is replaced by zero words for the rest of its share, so every
+image keeps ``8L`` beats and its ``tlast``. The slice's bit in
+``IMAGE.absent`` is then set.
+
+4.3 Stream FIFOs
+----------------
+
+Each stream FIFO holds 512 beats in two single-port 256x256 banks. Even
+beats go to one bank and odd beats to the other, so a write and a read in
+the same cycle normally use different banks. When both want the same bank,
+the read wins and the write waits in a one-beat write buffer, which is
+written to its bank in the next cycle, which is always free for it. A
+two-entry skid buffer at the output keeps one beat per cycle with
+``tready`` high. With ``tready`` held high and the collector supplying a
+beat per cycle, each stream sustains one beat per cycle.
+
+4.4 Configuration apply
+-----------------------
+
+``CONFIG`` and ``ANGLE`` are staged. A write of 1 to ``APPLY`` asks the
+sequencer to apply them. The sequencer chooses the window ``t = M + 1``,
+where ``M`` is the highest next-window number reported by an enabled slice,
+and sends the whole configuration with ``t`` to all slices. Each slice
+commits it at the start of window ``t``, so all slices change at the same
+window and frame membership is counted from there. The leading slice can
+start at most one window during the few cycles of status latency, because
+frames are at least 12 cycles apart, so no slice has started window ``t``
+when the apply arrives. If no slice is enabled, the configuration is
+committed at the next restart and applies from window 0. ``APPLIED`` gives
+the target window and whether the apply is still pending. A second
+``APPLY`` while one is pending replaces it.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. Each is asynchronous to every other.
+
+===========  ===============  ========  ============  ============
+SDC name     Port             Period    Setup unc.    Hold unc.
+===========  ===============  ========  ============  ============
+core_clk     core_clk         1.0 ns    30 ps         8 ps
+rx_clk0..3   rx_clk[3:0]      2.0 ns    60 ps         8 ps
+apb_clk      apb_clk          10.0 ns   300 ps        8 ps
+===========  ===============  ========  ============  ============
+
+5.2 Modes
+---------
+
+In ``func`` mode the clocks run as above with ``scan_en`` at 0. In ``shift``
+mode every clock pin runs at 10 ns, ``scan_en`` is 1, every clock gate is
+open through its test enable, and each chain holds registers of one clock
+domain only. The slice has four core chains and one rx chain. The top has
+one core chain and one apb chain of its own and passes the twenty slice
+chains to its ports.
+
+5.3 Resets
+----------
+
+The resets are ``core_rst_n``, ``rx_rst_n[3:0]`` and ``apb_rst_n``, active
+low, asserted asynchronously and released through a two-stage reset
+synchronizer in each domain at each level. Flip-flops behind the
+synchronizers use synchronous reset. Each reset can be applied alone, and
+while a domain is in reset its ports accept nothing.
+
+==============  ==========  ==================================================
+Reset           Minimum     What it does alone
+==============  ==========  ==================================================
+core_rst_n      50 ns       clears every core register of the top and the
+                            slices, including configuration; the APB port
+                            answers with ``apb_pslverr``; the streams hold
+                            ``tvalid`` low; the rx sides clear their FIFO
+                            pointers; on release all slices restart
+rx_rst_n[i]     20 ns       clears slice i's rx domain; the core side drops
+                            the frame in progress, clears the FIFO and
+                            treats the slice as absent; on release all
+                            slices restart (section 5.4)
+apb_rst_n       50 ns       clears the APB side of the bridge; the core side
+                            abandons a held request and ignores requests
+                            until the APB side has been out of reset for one
+                            synchronizer latency
+==============  ==========  ==================================================
+
+The minimum lengths cover the other domains' synchronizers. The 50 ns of
+``core_rst_n`` and ``apb_rst_n`` are five ``apb_clk`` cycles, so the APB side
+sees the core reset, and the core side sees the APB reset, through two
+stages with margin. The 20 ns of ``rx_rst_n`` are ten ``rx_clk`` cycles. The
+slot clock gates are open during any reset, so the slices' synchronous
+resets receive clock edges.
+
+5.4 Alignment restart
+---------------------
+
+Alignment is by word count. A slice restarts its alignment when its core
+domain leaves reset, when its rx domain leaves reset, when it is enabled,
+and when the sequencer signals a restart. The sequencer signals a restart
+to all slices whenever any slice reports one of the first three events.
+A restart drops the frame in progress, clears the link FIFO's core side
+view, the word count, the frame and window numbering, the descriptors and
+the closed windows, and commits any pending configuration. A readout in
+progress completes.
+
+After a restart the first valid word on each link is word 0 of frame 0.
+The links must therefore be idle from the reset release or enable until at
+least 64 core cycles later, and then resume at word 0 on a common frame
+trigger. A link that resumes mid-frame is misaligned until the next
+restart.
+
+5.5 Link frame-start limit
+--------------------------
+
+The four links' frame starts must lie within 256 core cycles of each
+other. For full tiles at ``N`` = 1, slot S3 is read last. It holds its next
+frame from its own close until its readout ends, which takes the spread of
+the frame starts, plus 1024 cycles of readout, plus the close latency of
+at most about 150 cycles at 90 degrees. That must end before the new frame
+reaches the held frame's band 0, 1536 cycles after the held frame started,
+which leaves 1536 - 1024 - 150 = 362 cycles for the spread and the
+pipelines. Beyond the limit a slice is still held at its next frame start,
+drops that frame whole, counts the overrun and reports the window as
+incomplete (or empty). No data is corrupted.
+
+5.6 Crossings
+-------------
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0
+ns with ``set_false_path -hold``. The crossings are the link FIFO pointers
+(rx to core and back, Gray coded, two-stage synchronizers, data qualified
+by the synchronized write pointer), the core reset state and the slice
+enable into each rx domain, the rx reset state into the core domain, the
+link activity level ``rx_active`` into the top's slot-gate enable, the APB
+request and acknowledge toggles with held address and data, each APB
+side's reset state into the other, and the reset inputs.
+
+6. Rates and Limits
+===================
+
+6.1 Sustained workload
+----------------------
+
+With all four links at one valid word per rx cycle, rx periods of 2.000 ns
+and slightly longer, frame starts within 256 cycles, full tiles, any
+angle, any ``N`` and ``tready`` high, no frame is dropped and each stream
+sends one beat per cycle during an image.
+
+6.2 Hold and short frames
+-------------------------
+
+For ``L`` of 64 or less, a window accumulates in one buffer while the
+previous one waits for readout, and the sequencer starts the next readout
+as soon as every present slice has closed its next window. The image
+takes ``8L`` cycles and a window at ``N`` = 1 takes ``12L`` cycles of link
+data, so short frames are sustained at full link rate, within the
+32-frame descriptor limit, which covers the 256-cycle frame-start spread
+at ``L`` = 1 (22 frames).
+
+7. Register Map
+===============
+
+The APB3 port has a 12-bit byte address and 32-bit data. Registers are
+word aligned. An access to an unmapped address, and any access while the
+core domain is in reset, completes with ``apb_pslverr`` set, has no effect
+and reads 0. The registers are listed below.
+
+=======  ===========  ======  ==================================================
+Offset   Name         Access  Fields
+=======  ===========  ======  ==================================================
+0x000    ID           RO      0x524A4650
+0x004    ENABLE       RW      [3:0] slice enable, reset 0
+0x008    CONFIG       RW      [0] mode (0 accumulate, 1 concatenate),
+                              [14:8] length ``L - 1``, [27:16] frames ``N - 1``;
+                              staged, reset: mode 0, ``L`` = 128, ``N`` = 1
+0x00C    ANGLE        RW      [2(2i+X)+1:2(2i+X)] angle code of slice i, chip X
+                              (A = 0, B = 1); staged, reset 0
+0x010    APPLY        WO/RO   write [0] = 1: apply the staged configuration;
+                              reads [0] apply pending
+0x014    APPLIED      RO      [15:0] window from which the last apply is in
+                              force, [16] pending
+0x018    IMAGE        RO      last image: [15:0] window, [19:16] incomplete
+                              per slice, [23:20] absent per slice,
+                              [24] bad_config (90 or 270 degrees with
+                              ``L`` < 128)
+0x01C    IMAGES       RO      images sent, 32 bits, wraps
+0x020    OVERRUN0     RW      dropped frames of slice 0, 16 bits, saturating;
+                              any write clears it
+0x024    OVERRUN1     RW      as OVERRUN0 for slice 1
+0x028    OVERRUN2     RW      as OVERRUN0 for slice 2
+0x02C    OVERRUN3     RW      as OVERRUN0 for slice 3
+0x030    EVENTS       W1C     [3:0] overrun seen per slice, [7:4] restart
+                              requested by slice, sticky
+=======  ===========  ======  ==================================================
+
+8. Floorplan
+============
+
+8.1 Slice
+---------
+
+The slice is a 3:2 rectangle ``w x h``, placed R0 in all four slots with its
+link edge north and its top edge south, because a FinFET layout keeps one
+gate direction. Utilization is counted as standard cells, taps and macros
+over the core area, and the final routed slice must read 53%. The outline
+is sized from the routed cell area: the first synthesis plus about 10% for
+scan and about 20% for clock tree, repair and hold buffers. The macro area
+is 8 x 8.36 x 42.0 + 3 x 16.72 x 84.0 = 7022 um2.
+
+Inside the slice the link pins, the rx domain and the link FIFO sit on the
+north edge. The rotation banks take the west part as two rows of four, in
+mirrored pairs that face shared pin channels with the crossbars in them.
+The accumulator banks take the east part, A0 and A1 as a mirrored pair
+and A2 beside them, with the adders in their pin channel. The readout
+register and the top-side pins sit on the south edge, with the core clock
+pin at the middle of the south edge. Signal routing uses M1 to M6.
+
+8.2 Top
+-------
+
+The die is an L with bounding box ``W x H``, and the link PHY takes the
+northeast quarter (``W/2 x H/2``). The slots are listed below.
+
+=======  ===========================================  ==========================
+Slot     Place                                        Link route
+=======  ===========================================  ==========================
+S0, S1   northwest quarter along the north edge,      notch west edge, then
+         S1 next to the notch                         north beside S1 and west
+                                                      over the slices
+S2, S3   southeast quarter under the notch            notch south edge, straight
+                                                      into the slices
+top      southwest quarter and the bands under both   readout buses south, then
+         slice pairs                                  west to the FIFOs
+=======  ===========================================  ==========================
+
+The gap between the two slices of a pair is at most 12 um. Then
+``W/2 = 2w + 12 + 10`` um and ``H/2 = h + 10 + 40`` um (rx channel and top
+band). The four FIFO banks sit in one row near the west edge of the
+southwest quarter (about 150 x 84 um), each stream's even and odd banks
+mirrored to face a shared pin channel beside the stream ports. Signal
+routing uses M1 to M7.
+
+9. Clock Structure
+==================
+
+``core_clk`` enters at the middle of the south edge. A planned trunk, placed
+by the project's script, runs from the root buffer to the four slot taps
+with the same number of buffers and nearly equal wire length on every
+branch, so that the slot arrivals track at both corners. The short
+branches to S1 and S2 are lengthened to match the long ones to S0 and S3.
+A slot clock gate sits on the trunk just south of each slice's clock pin.
+It is open while any of the following holds: the slice's synchronized
+``rx_active``, its ``status_busy``, a readout request or restart from the
+sequencer, a change of its enable in the last 32 cycles, or a core reset
+in progress.
+
+Inside the slice, clock gates ahead of the rotation banks and of the
+accumulator close while those units have no work. The rx domain gates the
+link FIFO storage with the registered valid, and the top gates its
+readout path while no image is moving. The top's own registers are fed
+from trunk branches with the same buffer count as the slot branches, so
+that they arrive with the slice flip-flops.
+
+The clock targets are an insertion delay from the ``core_clk`` pin to any
+flip-flop of at most 595 ps, skew of at most 100 ps across the block and 80
+ps within a slice, and the four slice clock pins within 25 ps of each
+other.
+
+10. Verification
+================
+
+10.1 Reference model
+--------------------
+
+``model/`` holds a Python model of the block that takes the configuration
+writes and the link word streams with their arrival times and gives both
+output streams and the status registers.
+
+10.2 Testbench
+--------------
+
+The top-level testbench is self-checking and runs at most twelve runs,
+together under 40 seconds. The sustained workload prints
+``FIGURE rx_words_lost`` and ``FIGURE readout_beats_per_kcycle`` and gives
+the activity for power.
+
+10.3 Accumulator proof
+----------------------
+
+The accumulator pipeline is proved with SBY to refine a model that
+performs one operation at a time, by the assume-guarantee method of
+Demopoulos, *An example on how to use Reactive Modules and
+Assume-Guarantee Reasoning* (section "Verification of three-stage
+pipeline"): the one-at-a-time memory is the witness module, and each
+forwarding path is checked against an abstraction that reads the witness.
