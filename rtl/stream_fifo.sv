@@ -1,0 +1,228 @@
+// ============================================================================
+// stream_fifo.sv
+// 512-beat AXI4-Stream FIFO in even and odd banks
+// ============================================================================
+
+module stream_fifo (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+  input  logic         in_valid,
+  input  logic [255:0] in_data,
+  input  logic         in_last,
+  input  logic         in_user,
+  output logic [9:0]   level,
+  output logic         tvalid,
+  output logic [255:0] tdata,
+  output logic         tlast,
+  output logic         tuser,
+  input  logic         tready
+);
+
+  logic         fifo_clk;
+  logic         busy;
+  logic [255:0] in_word;
+  logic [9:0]   accepted;
+  logic [9:0]   read_pointer;
+  logic [9:0]   read_pointer_flip;
+  logic         available;
+  logic         issue;
+  logic         clash;
+  logic         buffer_clk;
+  logic [1:0]   buffer_bank;
+  logic [7:0]   buffer_address;
+  logic [255:0] buffer_word;
+  logic [1:0]   bank_read;
+  logic [1:0]   bank_new;
+  logic [1:0]   bank_ce;
+  logic [1:0]   bank_we;
+  logic [7:0]   bank_addr [2];
+  logic [255:0] bank_wdata [2];
+  logic [255:0] bank_rdata [2];
+  logic         inflight;
+  logic         inflight_bank;
+  logic [255:0] arrival;
+  logic [1:0]   occupancy;
+  logic         advance;
+  logic         pop;
+  logic         head_valid;
+  logic         head_load;
+  logic [255:0] head_data;
+  logic         head_last;
+  logic         head_user;
+  logic         skid_valid;
+  logic         skid_load;
+  logic [255:0] skid_word;
+  logic         popped;
+  logic [9:0]   level_up;
+  logic [9:0]   level_down;
+  logic [9:0]   level_next;
+
+  // Clock gate, open while any beat is inside
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst | in_valid | busy),
+    .test_enable (test_enable),
+    .gclk        (fifo_clk)
+  );
+
+  // Bank word with the side bits in the spare lane bits
+  assign in_word = {in_data[255:64], in_user, in_data[62:32], in_last, in_data[30:0]};
+
+  // Read issue
+  // The output holds two beats, counting a read in flight. The late tready
+  // port enters only in the last term.
+  assign occupancy = {1'b0, head_valid} + {1'b0, skid_valid} + {1'b0, inflight};
+  assign available = accepted != read_pointer;
+  assign issue = available & ((occupancy != 2'd2) | tready);
+
+  // Bank access, the read wins a clash
+  assign clash = in_valid & issue & (read_pointer[0] == accepted[0]);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign bank_read[b] = issue & (read_pointer[0] == b);
+    assign bank_new[b] = in_valid & (accepted[0] == b) & ~bank_read[b];
+    assign bank_ce[b] = bank_read[b] | buffer_bank[b] | bank_new[b];
+    assign bank_we[b] = ~bank_read[b] & (buffer_bank[b] | bank_new[b]);
+    assign bank_addr[b] = bank_read[b] ? read_pointer[8:1] : buffer_bank[b] ? buffer_address : accepted[8:1];
+    assign bank_wdata[b] = buffer_bank[b] ? buffer_word : in_word;
+
+    sram_256x256 u_bank (
+      .clk   (fifo_clk),
+      .ce    (bank_ce[b]),
+      .we    (bank_we[b]),
+      .addr  (bank_addr[b]),
+      .wdata (bank_wdata[b]),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // Write side
+  // A buffered beat has the parity of the read that displaced it, so the next
+  // read is of an earlier beat. Reads can therefore count it as written.
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      accepted <= 10'd0;
+      buffer_bank <= 2'b00;
+    end else begin
+      if (in_valid) begin
+        accepted <= accepted + 10'd1;
+      end
+      buffer_bank[0] <= clash & ~accepted[0];
+      buffer_bank[1] <= clash & accepted[0];
+    end
+  end
+
+  clock_gate u_buffer_gate (
+    .clk         (fifo_clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_address <= accepted[8:1];
+    buffer_word <= in_word;
+  end
+
+  // Read side
+  // The bits that an increment flips are found from the register alone, so
+  // that the late issue term only gates them.
+  assign read_pointer_flip = read_pointer ^ (read_pointer + 10'd1);
+
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      read_pointer <= 10'd0;
+      inflight <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer ^ (read_pointer_flip & {10{issue}});
+      inflight <= issue;
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    inflight_bank <= read_pointer[0];
+  end
+
+  assign arrival = inflight_bank ? bank_rdata[1] : bank_rdata[0];
+
+  // Output register and skid entry
+  // The issue rule never leaves a read in flight while the skid entry is full.
+  assign advance = ~head_valid | tready;
+  assign pop = head_valid & tready;
+
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (advance) begin
+      head_valid <= skid_valid | inflight;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid | inflight;
+    end
+  end
+
+  // Plain enables here, not clock gates. When a Verilator bench drives tready
+  // on the clock edge, the flip-flops see the new value in that cycle but a
+  // gate latch keeps the old one.
+  assign head_load = advance & (skid_valid | inflight);
+  assign skid_load = inflight & ~advance;
+
+  always_ff @(posedge fifo_clk) begin
+    if (head_load) begin
+      head_data <= skid_valid ? skid_word : arrival;
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    if (skid_load) begin
+      skid_word <= arrival;
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      head_last <= 1'b0;
+      head_user <= 1'b0;
+    end else if (head_load && skid_valid) begin
+      head_last <= skid_word[31];
+      head_user <= skid_word[63];
+    end else if (head_load) begin
+      head_last <= arrival[31];
+      head_user <= arrival[63];
+    end
+  end
+
+  assign tvalid = head_valid & ~rst;
+  assign tdata = {head_data[255:64], 1'b0, head_data[62:32], 1'b0, head_data[30:0]};
+  assign tlast = head_last;
+  assign tuser = head_user;
+
+  // Level
+  // A beat leaves the count one cycle after its transfer, which keeps tready
+  // out of the counter. The credit seen by the writer is one beat short for
+  // that cycle only.
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= pop;
+    end
+  end
+
+  assign level_up = level + {9'd0, in_valid};
+  assign level_down = level_up - 10'd1;
+  assign level_next = popped ? level_down : level_up;
+
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      level <= 10'd0;
+      busy <= 1'b0;
+    end else begin
+      level <= level_next;
+      busy <= level_next != 10'd0;
+    end
+  end
+
+endmodule
