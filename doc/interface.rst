@@ -142,10 +142,12 @@ The port is an APB3 completer. Every transfer takes at least three
 the core domain and the acknowledge crosses back. ``apb_pready`` rises for
 one cycle at the end of each transfer. Read data is valid with
 ``apb_pready``. ``apb_pslverr`` is set with ``apb_pready`` for an unmapped
-address and for any transfer while the core domain is in reset or has been
-out of reset for less than the synchronizer latency. While ``apb_rst_n`` is
-low the port drives ``apb_pready`` and ``apb_pslverr`` low and takes no
-transfer.
+or unaligned address and for any transfer while the core domain is in
+reset or has been out of reset for less than the synchronizer latency.
+While ``apb_rst_n`` is low the port drives ``apb_pready`` and
+``apb_pslverr`` low and takes no transfer. A transfer that starts in the
+first cycle after ``apb_rst_n`` is released waits until the core side has
+seen the release, and then completes normally.
 
 6. Ordering Rules
 =================
@@ -167,9 +169,10 @@ same bank (even/odd clash)             cycle in the write buffer, which never
                                        holds more than one beat.
 Readout read and accumulator           The pending write-back is made in its
 write-back in one cycle                fixed slot; the readout read waits.
-APB access during core reset, or       Completes with ``apb_pslverr``, no
-before the core side has seen the      effect, read data 0.
-APB side leave reset
+APB access during core reset          Completes with ``apb_pslverr``, no
+                                       effect, read data 0.
+APB access right after APB reset       Waits until the core side has seen
+                                       the release, then completes normally.
 APB reset during a transfer            The transfer is abandoned on both
                                        sides; the core side performs no
                                        access that it has not begun.

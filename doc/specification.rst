@@ -86,8 +86,8 @@ Code     Angle   Output pixel ``(R, C)`` takes input
 Angles of 90 and 270 degrees need full tiles (``L`` = 128). A short frame
 at 180 degrees is reversed within its own length: output group ``k`` is
 input group ``L-1-k`` with its pixel order reversed. A short frame at 90
-or 270 degrees is processed as if at 0 degrees and the window is reported
-as incomplete (``IMAGE.bad_config``).
+or 270 degrees is processed as if at 0 degrees, and the image is flagged in
+``IMAGE.bad_config`` (not in ``IMAGE.incomplete``).
 
 2.3 Frames and windows
 ----------------------
@@ -201,12 +201,15 @@ writes.
 At each frame start the slice decides, once for the whole frame, whether it
 is accepted. Let ``U`` be the number of written but unread positions per
 chip. The frame is accepted if ``U + L <= 128``, or if ``L`` is 128, the
-reader is not held (section 3.6) and ``U <= 32``. In the second case the
-unread positions are the last band of the previous frame, which the
-reader drains long before the new frame reaches them. The descriptor FIFO
-must also have a free entry. Otherwise the frame is dropped whole: none
-of its words are written and it counts as an overrun for its window. A
-dropped frame still advances the frame and window numbering.
+reader is not held (section 3.6) and ``U <= 96``. In the second case the
+unread positions are the later bands of the previous frame. The writer
+reaches the first of them no sooner than 32 groups (384 cycles) after the
+frame start, while a reader that is not held frees a band in about 160
+cycles, so it stays ahead. The descriptor FIFO must also have two free
+entries for a frame that is not the last of its window, so that one entry
+stays free for a close-only descriptor. Otherwise the frame is dropped
+whole: none of its words are written and it counts as an overrun for its
+window. A dropped frame still advances the frame and window numbering.
 
 3.5 Frame descriptors
 ---------------------
@@ -216,17 +219,34 @@ pops when it starts the frame. The descriptor holds the start position,
 the length, both angles, the accumulator operation, the buffer, and
 whether the frame is the last of its window. When the last frame of a
 window is dropped, a close-only descriptor is pushed so that the reader
-closes the window in order. The descriptor FIFO limits the ring to 32
-frames.
+closes the window in order. If the FIFO is full at that moment, the close
+waits in a counter and enters the FIFO as soon as there is room, and every
+frame that starts meanwhile is dropped, so windows still close in order.
+The descriptor FIFO limits the ring to 32 frames.
 
 3.6 Accumulator and buffers
 ---------------------------
 
 The accumulator word address is ``128X + B + k`` for chip ``X``, output
-group ``k`` and buffer base ``B``. For ``L`` of 64 or less, windows alternate
-between two buffers (``B`` = 0 and 64), so a window accumulates while the
-previous one waits for readout. For ``L`` above 64 a window uses the whole
-range (``B`` = 0) and needs both buffers free.
+group ``k`` and buffer base ``B``. Each chip's 128 words are shared between
+buffers according to the window's length, as listed below, and the windows
+take the buffers in turn. A window accumulates while earlier windows wait
+for readout, and a window that needs a buffer that is still waiting holds
+its first frame in the ring.
+
+=================  =======  ========================
+Length ``L``       Buffers  Base ``B``
+=================  =======  ========================
+1 to 32            4        0, 32, 64, 96 in turn
+33 to 64           2        0, 64 in turn
+65 to 128          1        0 (all 128 words)
+=================  =======  ========================
+
+Four buffers are needed at ``L`` = 1. There a window lasts 12 cycles, while
+a buffer takes about 36 cycles from the start of its readout to the close
+of the next window that uses it (readout request, read, release, ring
+read, accumulate, write-back and status), so two buffers would let the
+images fall behind the links.
 
 The operations are listed below. The read-modify-write operations issue at
 most once every 2 cycles, because each needs a read and a write cycle of
@@ -390,7 +410,8 @@ apb_rst_n       50 ns       clears the APB side of the bridge; the core side
 The minimum lengths cover the other domains' synchronizers. The 50 ns of
 ``core_rst_n`` and ``apb_rst_n`` are five ``apb_clk`` cycles, so the APB side
 sees the core reset, and the core side sees the APB reset, through two
-stages with margin. The 20 ns of ``rx_rst_n`` are ten ``rx_clk`` cycles. The
+stages with margin. The 20 ns of ``rx_rst_n`` are about ten ``rx_clk``
+cycles, and the core side needs three core cycles to see it. The
 slot clock gates are open during any reset, so the slices' synchronous
 resets receive clock edges.
 
@@ -407,9 +428,9 @@ the closed windows, and commits any pending configuration. A readout in
 progress completes.
 
 After a restart the first valid word on each link is word 0 of frame 0.
-The links must therefore be idle from the reset release or enable until at
-least 64 core cycles later, and then resume at word 0 on a common frame
-trigger. A link that resumes mid-frame is misaligned until the next
+The links must therefore be idle from the reset release, or from the end
+of the APB transfer that enables a slice, until at least 64 core cycles
+later, and then resume at word 0 on a common frame trigger. A link that resumes mid-frame is misaligned until the next
 restart.
 
 5.5 Link frame-start limit
@@ -452,21 +473,22 @@ sends one beat per cycle during an image.
 6.2 Hold and short frames
 -------------------------
 
-For ``L`` of 64 or less, a window accumulates in one buffer while the
-previous one waits for readout, and the sequencer starts the next readout
-as soon as every present slice has closed its next window. The image
-takes ``8L`` cycles and a window at ``N`` = 1 takes ``12L`` cycles of link
-data, so short frames are sustained at full link rate, within the
-32-frame descriptor limit, which covers the 256-cycle frame-start spread
-at ``L`` = 1 (22 frames).
+For ``L`` of 64 or less, a window accumulates in one buffer while earlier
+ones wait for readout (section 3.6), and the sequencer starts the next
+readout as soon as every present slice has closed its next window. The
+image takes ``8L + 4`` cycles and a window at ``N`` = 1 takes ``12L`` cycles of
+link data, so short frames are sustained at full link rate. The 32-frame
+descriptor limit covers the 256-cycle frame-start spread at ``L`` = 1 (22
+frames).
 
 7. Register Map
 ===============
 
 The APB3 port has a 12-bit byte address and 32-bit data. Registers are
-word aligned. An access to an unmapped address, and any access while the
-core domain is in reset, completes with ``apb_pslverr`` set, has no effect
-and reads 0. The registers are listed below.
+word aligned. An access to an unmapped or unaligned address, and any
+access while the core domain is in reset, completes with ``apb_pslverr``
+set, has no effect and reads 0. A write to a read-only register completes
+without error and has no effect. The registers are listed below.
 
 =======  ===========  ======  ==================================================
 Offset   Name         Access  Fields
@@ -482,8 +504,10 @@ Offset   Name         Access  Fields
                               reads [0] apply pending
 0x014    APPLIED      RO      [15:0] window from which the last apply is in
                               force, [16] pending
-0x018    IMAGE        RO      last image: [15:0] window, [19:16] incomplete
-                              per slice, [23:20] absent per slice,
+0x018    IMAGE        RO      last image, updated when its last word leaves
+                              the collector: [15:0] window, [19:16]
+                              incomplete per slice (0 for an absent slice),
+                              [23:20] absent per slice,
                               [24] bad_config (90 or 270 degrees with
                               ``L`` < 128)
 0x01C    IMAGES       RO      images sent, 32 bits, wraps
