@@ -269,14 +269,37 @@ hold of section 6.2.
 3.7 Accumulator revisit
 -----------------------
 
-Short frames queued in the ring drain back to back. With ``L`` = 1 the
-operations alternate between the two chips' words, so a word is revisited
-after 2 operations, which is 4 cycles for read-modify-write operations
-(sequence A0, B0, A0). This is shorter than the 6-cycle write-back limit,
-so the revisiting operation would read a stale word from the bank. The
-accumulator compares each new operation's address with every operation in
-flight and forwards the youngest in-flight sum in place of the bank data.
-Its correctness is proved against a model that performs one operation at a
+The accumulator pipeline is listed below for an operation accepted in
+cycle ``t``.
+
+==================  =============  ==================  ==================  ============
+Operation           ``t``          ``t + 1``           ``t + 2``           ``t + 3``
+==================  =============  ==================  ==================  ============
+add, merge high     bank read      read data captured  first add pass      second add
+                                                                           pass (fewer
+                                                                           than 16
+                                                                           adders),
+                                                                           bank write
+load, load high     operands       bank write
+==================  =============  ==================  ==================  ============
+
+A read-modify-write word is therefore written back 3 cycles after its
+read, inside the 6-cycle limit. Short frames queued in the ring drain back
+to back. With ``L`` = 1 the operations alternate between the two chips'
+words, so a word is revisited after 2 operations, which is 4 cycles for
+read-modify-write operations (sequence A0, B0, A0). The second A0 reads the
+bank in cycle ``t + 4``, after the first A0 was written in ``t + 3``, so it
+sees the new word. The only closer revisit is a read-modify-write issued 2
+cycles after one on the same word, which the traffic does not produce but
+the accumulator still handles: the young operation takes the older one's
+sum through a multiplexer in front of the read-data capture register in
+place of the stale bank word. A read-modify-write 3 cycles after another
+is not issued, because its read would fall in the other's write cycle. A
+write-only operation issued one cycle after a read-modify-write of the
+same word cancels that write-back. Readout reads are scheduled 4 cycles
+after their request, and operation issue is held off in the cycles whose
+read or write would meet them, so the readout latency stays fixed. The
+pipeline is proved to equal a model that performs one operation at a
 time (section 10.3).
 
 3.8 Window close and readout
