@@ -4,7 +4,7 @@
 // ============================================================================
 
 module rockjumper_slice #(
-  parameter int ACC_ADDERS = 16
+  parameter int ACC_ADDERS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
