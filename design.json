@@ -33,7 +33,22 @@
       "target_ns": 1.0
     },
     {
-      "port": "rx_clk",
+      "port": "rx_clk[0]",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rx_clk[1]",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rx_clk[2]",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rx_clk[3]",
       "period_ns": 2.0,
       "target_ns": 2.0
     },
@@ -88,7 +103,8 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x128",
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "rockjumper_slice"
   ],
   "platform": "asap7",
   "flow": {

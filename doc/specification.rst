@@ -451,9 +451,10 @@ the closed windows, and commits any pending configuration. A readout in
 progress completes.
 
 After a restart the first valid word on each link is word 0 of frame 0.
-The links must therefore be idle from the reset release, or from the end
-of the APB transfer that enables a slice, until at least 64 core cycles
-later, and then resume at word 0 on a common frame trigger. A link that resumes mid-frame is misaligned until the next
+The links must therefore be idle from the reset release, or from the start
+of the APB transfer that enables a slice (the restart can come before that
+transfer completes), until at least 64 core cycles after the transfer
+completes, and then resume at word 0 on a common frame trigger. A link that resumes mid-frame is misaligned until the next
 restart.
 
 5.5 Link frame-start limit

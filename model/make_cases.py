@@ -82,11 +82,11 @@ def runs():
     table["short"] = Run(3, [
         config(ACCUMULATE, 128, 1, [0, 2, 0, 2, 2, 0, 2, 0]),
         config(ACCUMULATE, 16, 2, [2, 0, 0, 2, 2, 2, 0, 0]),
-        config(ACCUMULATE, 64, 1, [0, 2, 2, 0, 0, 0, 2, 2]),
+        config(ACCUMULATE, 64, 1, [0, 2, 2, 0, 1, 0, 2, 2]),
         config(CONCATENATE, 64, 1, [2, 2, 0, 0, 0, 2, 0, 2]),
-        config(ACCUMULATE, 64, 2, [1, 0, 0, 3, 2, 0, 0, 2]),
+        config(ACCUMULATE, 64, 2, [0, 0, 3, 0, 2, 0, 0, 2]),
         config(ACCUMULATE, 2, 50, [2, 0, 2, 2, 0, 0, 0, 2]),
-    ], [Epoch([0], 2), Epoch([1], 12), Epoch([2], 6), Epoch([3], 8), Epoch([4], 4), Epoch([5], 200)])
+    ], [Epoch([0], 2), Epoch([1], 12), Epoch([2], 6), Epoch([3], 8), Epoch([4], 6), Epoch([5], 200)])
 
     table["short_l1"] = Run(12, [
         config(ACCUMULATE, 1, 1, [2, 0, 0, 2, 0, 2, 2, 0]),
@@ -107,7 +107,8 @@ def runs():
     table["rx_reset"] = Run(6, [
         config(ACCUMULATE, 128, 1, [0, 1, 2, 3, 1, 0, 3, 2]),
         config(ACCUMULATE, 4, 1, [0, 2, 0, 2, 2, 0, 2, 0]),
-    ], [Epoch([0], 4, subsets=True, beats=True), Epoch([0], 3, subsets=True, beats=True)]
+    ], [Epoch([0], 4, subsets=True, beats=True), Epoch([0], 3, subsets=True, beats=True),
+        Epoch([0], 3, subsets=True, beats=True), Epoch([1], 10)]
        + [Epoch([1], 24, subsets=True, beats=True) for _ in range(16)]
        + [Epoch([1], 4)])
 
@@ -128,7 +129,9 @@ def runs():
 
     table["disable"] = Run(10, [
         config(ACCUMULATE, 128, 1, [0, 1, 2, 3, 3, 2, 1, 0]),
-    ], [Epoch([0], 4, beats=True), Epoch([0], 5, beats=True), Epoch([0], 3)])
+        config(ACCUMULATE, 1, 1, [2, 0, 0, 2, 2, 2, 0, 0]),
+    ], [Epoch([0], 4, beats=True), Epoch([0], 5, beats=True), Epoch([0], 3)]
+       + [Epoch([1], 72) for _ in range(6)] + [Epoch([1], 40), Epoch([1], 16)])
 
     table["apply"] = Run(11, [
         config(ACCUMULATE, 128, 2, [0, 0, 1, 1, 2, 2, 3, 3]),

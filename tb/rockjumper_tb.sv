@@ -1367,13 +1367,20 @@ module rockjumper_tb;
   endtask
 
   task automatic run_short();
-    run_short_frames(6, '{2, 12, 6, 8, 4, 200});
+    run_short_frames(6, '{2, 12, 6, 8, 6, 200});
     if (bad_config_images == 0)
       fail("no image reported IMAGE.bad_config for 90 degrees at L = 64");
   endtask
 
   task automatic run_short_l1();
     run_short_frames(4, '{256, 64, 64, 128, 0, 0});
+  endtask
+
+  task automatic set_ready(input bit ready);
+    @(posedge core_clk);
+    #0.1;
+    axis_low_tready = ready;
+    axis_high_tready = ready;
   endtask
 
   task automatic stall(input int streams, input real length_ns);
@@ -1464,6 +1471,8 @@ module rockjumper_tb;
 
   task automatic run_rx_reset();
     real resume_ns;
+    logic [31:0] value;
+    int images_before;
     int v;
     if (!$value$plusargs("resume_ns=%f", resume_ns))
       resume_ns = 64.0;
@@ -1480,6 +1489,47 @@ module rockjumper_tb;
     reg_expect(REG_EVENTS, 32'h40, 32'hF0);
     wait_links();
     wait_drain(20000.0);
+
+    // Rx reset with the first word of a refused frame in the rx input register
+    // The streams stall during the first image, so slices 1 to 3 hold frame 1 and have no room for
+    // frame 2. Link 3 is reset right after its rx edge has taken word 0 of frame 2. The reset clears
+    // that word with the rx domain, so slice 3 never starts frame 2 and counts no overrun.
+    restart_with(0, 4'hF);
+    reg_write(REG_EVENTS, 32'hFF);
+    images_before = images_done[0];
+    set_ready(1'b0);
+    start_links(3, 100.0);
+    wait (link_started[3] == 3 && link_word_in_frame[3] >= 1);
+    @(posedge rx_clk[3]);
+    #0.3;
+    rx_reset_pulse(3);
+    #1500.0;
+    set_ready(1'b1);
+    wait (images_done[0] > images_before && images_done[1] > images_before);
+    wait_drain(20000.0);
+    reg_read(REG_OVERRUN0 + 12'h8, value);
+    if (value == 0)
+      fail("case not reached: slice 2 accepted frame 2 during the stall");
+    reg_expect(REG_OVERRUN0 + 12'hC, 0);
+    reg_expect(REG_EVENTS, 32'h0, 32'h8);
+    for (int s = 0; s < 4; s++)
+      reg_write(REG_OVERRUN0 + 12'(4 * s), 0);
+    reg_write(REG_EVENTS, 32'hFF);
+
+    // APPLY while the only enabled slice is in rx reset
+    // The slice keeps its window numbering until the restart at the release, so the target is the
+    // window after the last one that it started.
+    restart_with(1, 4'h1);
+    mark_disabled(4'hE);
+    start_links(10, 100.0);
+    wait_links();
+    wait_drain(20000.0);
+    mark_loss(4'h1);
+    rx_rst_n[0] = 1'b0;
+    reg_write(REG_APPLY, 1);
+    reg_expect(REG_APPLIED, 32'h10000 | 11, 32'h1FFFF);
+    rx_rst_n[0] = 1'b1;
+
     link_back_to_back = 1'b1;
     set_offsets(0.0, 6.0, 12.0, 18.0);
     restart_with(1, 4'hF);
@@ -1837,6 +1887,51 @@ module rockjumper_tb;
     reg_write(REG_ENABLE, 4'hF);
     begin_epoch(0);
     start_links(3, 100.0);
+    wait_links();
+    wait_drain(20000.0);
+
+    // Slices enabled as an image starts
+    // Slices 0 and 1 sit out one-group frames while both streams stall, so the other slices queue
+    // closed windows. The streams resume with the links idle and the two slices are enabled, at a
+    // point stepped by 2 ns from epoch to epoch across the 12-cycle image period. An image that
+    // starts between the enable and the restart finds them present with no closed window, so their
+    // shares are zeros. The restart ends the epoch and drops the windows still queued.
+    stop_links();
+    reg_write(REG_ENABLE, 0);
+    enable_with(1, 4'hC);
+    for (int n = 0; n < 6; n++) begin
+      mark_disabled(4'h3);
+      mark_loss(4'h0);
+      set_ready(1'b0);
+      start_links(72, 100.0);
+      wait_links();
+      stop_links();
+      #(200.0 + 2.0 * n);
+      set_ready(1'b1);
+      reg_write(REG_ENABLE, 4'hF);
+      begin_epoch(1);
+      #200.0;
+      reg_write(REG_ENABLE, 4'hC);
+    end
+
+    // Enable in mid-traffic
+    // The links stop as the enabling transfer starts. With +links_to_enable_end they run until the
+    // transfer ends, as the alignment rules allow. The RTL restarts the slices about 16 ns before
+    // pready, so that option fails: words of that interval open the next epoch mid-frame.
+    mark_disabled(4'h3);
+    mark_loss(4'h0);
+    start_links(40, 100.0);
+    #300.0;
+    if ($test$plusargs("links_to_enable_end")) begin
+      reg_write(REG_ENABLE, 4'hF);
+      link_run = 4'h0;
+    end else begin
+      link_run = 4'h0;
+      reg_write(REG_ENABLE, 4'hF);
+    end
+    begin_epoch(1);
+    #200.0;
+    start_links(16, 100.0);
     wait_links();
     wait_drain(20000.0);
     check_registers_at_end(1'b1);
