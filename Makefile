@@ -1,0 +1,306 @@
+# ============================================================================
+# Makefile
+# Implementation flow of the slice and the top
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+OPENROAD    ?= openroad
+NUM_CORES   := 8
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command
+# line. DFFHQx4 has no scan twin.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE       := build/rockjumper_slice
+TOP         := build/rockjumper
+
+SLICE_RTL   := $(addprefix rtl/, sram_256x32.sv sram_256x128.sv clock_gate.sv \
+               sync_cell.sv reset_sync.sv link_input.sv link_fifo.sv \
+               deinterleave.sv rotation_writer.sv rotation_banks.sv \
+               rotation_reader.sv accumulator.sv readout_port.sv \
+               slice_control.sv rockjumper_slice.sv)
+TOP_RTL     := $(addprefix rtl/, sram_256x256.sv clock_gate.sv sync_cell.sv \
+               reset_sync.sv stream_fifo.sv apb_bridge.sv register_file.sv \
+               frame_sequencer.sv readout_collector.sv threshold_splitter.sv \
+               rockjumper.sv)
+
+SLICE_SDC   := $(wildcard constraints/rockjumper_slice.*.sdc)
+TOP_SDC     := $(wildcard constraints/rockjumper.*.sdc)
+
+SLICE_FLOW  := flow/common.tcl flow/rockjumper_slice/settings.tcl
+TOP_FLOW    := flow/common.tcl flow/rockjumper/settings.tcl
+
+.PHONY: all slice top FORCE
+all: slice top
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+# orfs LEVEL TARGETS: ORFS synthesis of one level, working under build/LEVEL
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+       WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(2)
+
+# stage LEVEL SCRIPT NAME: one own stage in OpenROAD, logged as NAME
+stage = mkdir -p build/$(1)/logs && \
+        PROJECT_DIR=$(CURDIR) LEVEL=$(1) BUILD_DIR=$(CURDIR)/build/$(1) \
+        ORFS_VARS=$(CURDIR)/build/$(1)/orfs_vars.tcl \
+        $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(2) \
+        2>&1 | tee build/$(1)/logs/$(3).log
+
+# hash STAMP INPUTS: rewrite the stamp only when an input's content changes
+hash = @scripts/content_hash.sh $(1) $(filter-out FORCE,$(2))
+
+FORCE:
+
+# ============================================================================
+# Slice
+# ============================================================================
+.PHONY: slice slice_synth slice_floorplan slice_macros slice_pins slice_pdn \
+        slice_scan slice_global_place slice_place slice_timing slice_check \
+        slice_picture
+
+slice:              slice_timing slice_check
+slice_synth:        $(SLICE)/1_synth.v
+slice_floorplan:    $(SLICE)/2_1_floorplan.odb
+slice_macros:       $(SLICE)/2_2_macros.odb
+slice_pins:         $(SLICE)/2_3_pins.odb
+slice_pdn:          $(SLICE)/2_4_pdn.odb
+slice_scan:         $(SLICE)/2_5_scan.odb
+slice_global_place: $(SLICE)/3_1_global_place.odb
+slice_place:        $(SLICE)/3_place.odb
+slice_timing:       $(SLICE)/3_place_timing.rpt
+
+# Synthesis
+$(SLICE)/1_synth.sha: $(SLICE_RTL) $(SLICE_SDC) flow/rockjumper_slice/config.mk \
+    flow/rockjumper_slice/synth.sdc FORCE
+	$(call hash,$@,$^)
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.sha
+	$(call orfs,rockjumper_slice,clean_synth synth vars)
+	cp $(SLICE)/orfs/objects/asap7/rockjumper_slice/base/vars.tcl $(SLICE)/orfs_vars.tcl
+	cp $(SLICE)/orfs/results/asap7/rockjumper_slice/base/1_synth.odb $(SLICE)/1_synth.odb
+	cp $(SLICE)/orfs/reports/asap7/rockjumper_slice/base/synth_stat.txt $(SLICE)/1_synth_stat.txt
+	cp $(SLICE)/orfs/results/asap7/rockjumper_slice/base/1_2_yosys.v $@
+
+# Floorplan
+$(SLICE)/2_1_floorplan.sha: $(SLICE)/1_synth.v $(SLICE_FLOW) \
+    flow/rockjumper_slice/floorplan.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/2_1_floorplan.sha
+	$(call stage,rockjumper_slice,rockjumper_slice/floorplan.tcl,2_1_floorplan)
+
+# Macro placement
+$(SLICE)/2_2_macros.sha: $(SLICE)/2_1_floorplan.odb $(SLICE_FLOW) \
+    flow/rockjumper_slice/macro_place.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/2_2_macros.odb: $(SLICE)/2_2_macros.sha
+	$(call stage,rockjumper_slice,rockjumper_slice/macro_place.tcl,2_2_macros)
+
+# Pin placement
+$(SLICE)/2_3_pins.sha: $(SLICE)/2_2_macros.odb $(SLICE_FLOW) \
+    flow/rockjumper_slice/pin_place.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/2_3_pins.odb: $(SLICE)/2_3_pins.sha
+	$(call stage,rockjumper_slice,rockjumper_slice/pin_place.tcl,2_3_pins)
+
+# Power grid
+$(SLICE)/2_4_pdn.sha: $(SLICE)/2_3_pins.odb $(SLICE_FLOW) flow/rockjumper_slice/pdn.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/2_4_pdn.odb: $(SLICE)/2_4_pdn.sha
+	$(call stage,rockjumper_slice,rockjumper_slice/pdn.tcl,2_4_pdn)
+
+# Scan flop swap
+$(SLICE)/2_5_scan.sha: $(SLICE)/2_4_pdn.odb $(SLICE_FLOW) flow/scan_swap.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/2_5_scan.odb: $(SLICE)/2_5_scan.sha
+	$(call stage,rockjumper_slice,scan_swap.tcl,2_5_scan)
+
+# Global placement
+$(SLICE)/3_1_global_place.sha: $(SLICE)/2_5_scan.odb $(SLICE_SDC) $(SLICE_FLOW) \
+    flow/global_place.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/3_1_global_place.odb: $(SLICE)/3_1_global_place.sha
+	$(call stage,rockjumper_slice,global_place.tcl,3_1_global_place)
+
+# Scan chains, detailed placement and timing repair
+$(SLICE)/3_place.sha: $(SLICE)/3_1_global_place.odb $(SLICE_SDC) $(SLICE_FLOW) flow/place.tcl \
+    flow/scan_stitch.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/3_place.odb: $(SLICE)/3_place.sha
+	$(call stage,rockjumper_slice,place.tcl,3_place)
+
+# Timing report
+$(SLICE)/3_place_timing.sha: $(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW) \
+    flow/timing_report.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/3_place_timing.rpt: $(SLICE)/3_place_timing.sha
+	$(call stage,rockjumper_slice,timing_report.tcl,3_place_timing)
+
+# Layout picture of the placed slice
+PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+                asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                asap7sc7p5t_28_SL_1x_220121a.lef)
+
+slice_picture: runs/rockjumper_slice_placed.png
+runs/rockjumper_slice_placed.png: $(SLICE)/3_place.odb scripts/layout_picture.py
+	klayout -zz -rd def_file=$(SLICE)/3_place.def -rd out=$@ \
+	    -rd lefs="$(PLATFORM_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+	              fakeram7_256x32.lef fakeram_256x128.lef)" \
+	    -r scripts/layout_picture.py
+
+# Floorplan and scan targets
+slice_check: $(SLICE)/3_place.odb
+	PROJECT_DIR=$(CURDIR) $(OPENROAD) -python -no_init -no_splash -exit \
+	    scripts/check_floorplan.py rockjumper_slice $(SLICE)/3_place.odb
+
+# Constraint coverage, supplies and macros in each mode
+.PHONY: slice_constraints
+slice_constraints: $(SLICE)/3_place.odb
+	for mode in func shift; do \
+	    export MODE=$$mode; $(call stage,rockjumper_slice,check_constraints.tcl,check_constraints_$$mode) && \
+	    scripts/check_stage_log.py $(SLICE)/logs/check_constraints_$$mode.log "CONSTRAINTS CLEAN $$mode" || exit 1; \
+	done
+
+# ============================================================================
+# Top
+# ============================================================================
+.PHONY: top top_synth top_floorplan top_macros top_pins top_pdn top_scan \
+        top_global_place top_place top_timing top_check
+
+top:                top_timing top_check
+top_synth:          $(TOP)/1_synth.v
+top_floorplan:      $(TOP)/2_1_floorplan.odb
+top_macros:         $(TOP)/2_2_macros.odb
+top_pins:           $(TOP)/2_3_pins.odb
+top_pdn:            $(TOP)/2_4_pdn.odb
+top_scan:           $(TOP)/2_5_scan.odb
+top_global_place:   $(TOP)/3_1_global_place.odb
+top_place:          $(TOP)/3_place.odb
+top_timing:         $(TOP)/3_place_timing.rpt
+
+# Slice views for the top, written from the placed slice
+SLICE_VIEWS := $(SLICE)/views/rockjumper_slice.lef \
+               $(SLICE)/views/rockjumper_slice_slow.lib \
+               $(SLICE)/views/rockjumper_slice_fast.lib \
+               $(SLICE)/views/rockjumper_slice_typical.lib
+
+$(SLICE)/views.sha: $(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW) \
+    flow/rockjumper_slice/write_views.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE_VIEWS) &: $(SLICE)/views.sha
+	$(call stage,rockjumper_slice,rockjumper_slice/write_views.tcl,views_lef)
+	for corner in slow fast typical; do \
+	    export VIEW_CORNER=$$corner; \
+	    $(call stage,rockjumper_slice,rockjumper_slice/write_views.tcl,views_$$corner) || exit 1; \
+	done
+
+# Synthesis, with the slice as a black box of its placed views
+$(TOP)/1_synth.sha: $(TOP_RTL) $(TOP_SDC) flow/rockjumper/config.mk flow/rockjumper/synth.sdc \
+    $(SLICE_VIEWS) FORCE
+	$(call hash,$@,$^)
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha
+	$(call orfs,rockjumper,clean_synth synth vars)
+	cp $(TOP)/orfs/objects/asap7/rockjumper/base/vars.tcl $(TOP)/orfs_vars.tcl
+	cp $(TOP)/orfs/results/asap7/rockjumper/base/1_synth.odb $(TOP)/1_synth.odb
+	cp $(TOP)/orfs/reports/asap7/rockjumper/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+	cp $(TOP)/orfs/results/asap7/rockjumper/base/1_2_yosys.v $@
+
+# Floorplan
+$(TOP)/2_1_floorplan.sha: $(TOP)/1_synth.v $(TOP_FLOW) flow/rockjumper/floorplan.tcl \
+    $(SLICE_VIEWS) FORCE
+	$(call hash,$@,$^)
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.sha
+	$(call stage,rockjumper,rockjumper/floorplan.tcl,2_1_floorplan)
+
+# Slots and FIFO macros
+$(TOP)/2_2_macros.sha: $(TOP)/2_1_floorplan.odb $(TOP_FLOW) flow/rockjumper/macro_place.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/2_2_macros.odb: $(TOP)/2_2_macros.sha
+	$(call stage,rockjumper,rockjumper/macro_place.tcl,2_2_macros)
+
+# Pin placement
+$(TOP)/2_3_pins.sha: $(TOP)/2_2_macros.odb $(TOP_FLOW) flow/rockjumper/pin_place.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/2_3_pins.odb: $(TOP)/2_3_pins.sha
+	$(call stage,rockjumper,rockjumper/pin_place.tcl,2_3_pins)
+
+# Power grid
+$(TOP)/2_4_pdn.sha: $(TOP)/2_3_pins.odb $(TOP_FLOW) flow/rockjumper/pdn.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/2_4_pdn.odb: $(TOP)/2_4_pdn.sha
+	$(call stage,rockjumper,rockjumper/pdn.tcl,2_4_pdn)
+
+# Scan flop swap
+$(TOP)/2_5_scan.sha: $(TOP)/2_4_pdn.odb $(TOP_FLOW) flow/scan_swap.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/2_5_scan.odb: $(TOP)/2_5_scan.sha
+	$(call stage,rockjumper,scan_swap.tcl,2_5_scan)
+
+# Global placement
+$(TOP)/3_1_global_place.sha: $(TOP)/2_5_scan.odb $(TOP_SDC) $(TOP_FLOW) flow/global_place.tcl \
+    $(SLICE_VIEWS) FORCE
+	$(call hash,$@,$^)
+$(TOP)/3_1_global_place.odb: $(TOP)/3_1_global_place.sha
+	$(call stage,rockjumper,global_place.tcl,3_1_global_place)
+
+# Scan chains, detailed placement and timing repair
+$(TOP)/3_place.sha: $(TOP)/3_1_global_place.odb $(TOP_SDC) $(TOP_FLOW) flow/place.tcl \
+    flow/scan_stitch.tcl $(SLICE_VIEWS) FORCE
+	$(call hash,$@,$^)
+$(TOP)/3_place.odb: $(TOP)/3_place.sha
+	$(call stage,rockjumper,place.tcl,3_place)
+
+# Timing report
+$(TOP)/3_place_timing.sha: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/timing_report.tcl \
+    $(SLICE_VIEWS) FORCE
+	$(call hash,$@,$^)
+$(TOP)/3_place_timing.rpt: $(TOP)/3_place_timing.sha
+	$(call stage,rockjumper,timing_report.tcl,3_place_timing)
+
+# Floorplan targets
+top_check: $(TOP)/3_place.odb
+	PROJECT_DIR=$(CURDIR) $(OPENROAD) -python -no_init -no_splash -exit \
+	    scripts/check_floorplan.py rockjumper $(TOP)/3_place.odb
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The sources and the bench, the slice through placement with its floorplan
+# and scan targets, and each level's constraints before routing: the slice on
+# its placed database, the top on its netlist.
+.PHONY: ci
+ci:
+	signoff run signoff/rockjumper.toml --only lock,design,bench,mutants
+	signoff run signoff/rockjumper_slice.toml --only lock,design,bench,mutants
+	$(MAKE) slice_place slice_check slice_constraints
+	signoff run signoff/rockjumper_slice.toml --early $(SLICE)/3_place.odb
+	$(MAKE) top_synth
+	signoff run signoff/rockjumper.toml --early $(TOP)/1_synth.v
+
+# ============================================================================
+# Verification outside CI
+# ============================================================================
+# The accumulator proof at 16 and 8 adders, and the same proof with the
+# forwarding compare cut, which must find a counterexample.
+.PHONY: formal cases
+formal:
+	mkdir -p build/formal
+	cd formal && sby -f --prefix ../build/formal/accumulator --sequential \
+	    accumulator.sby prove16 prove8 noforward16 noforward8
+
+# Expected images of every bench run, from the reference model
+cases:
+	python3 model/make_cases.py
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+.PHONY: clean_slice clean_top
+clean_slice:
+	rm -rf $(SLICE)/*
+clean_top:
+	rm -rf $(TOP)/*

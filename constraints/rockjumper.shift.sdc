@@ -1,0 +1,28 @@
+# ============================================================================
+# rockjumper.shift.sdc
+# Top-level constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name rx_clk0  -period 10000 [get_ports {rx_clk[0]}]
+create_clock -name rx_clk1  -period 10000 [get_ports {rx_clk[1]}]
+create_clock -name rx_clk2  -period 10000 [get_ports {rx_clk[2]}]
+create_clock -name rx_clk3  -period 10000 [get_ports {rx_clk[3]}]
+create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+
+set_clock_uncertainty -setup 30  [get_clocks core_clk]
+set_clock_uncertainty -setup 60  [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold  8   [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift: every scan flop takes SI, every clock gate is open through its
+# test enable and the reset synchronizers pass their reset input straight on.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] rockjumper.interface.sdc]

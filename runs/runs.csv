@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+slice_synthesis,rockjumper_slice,synthesis,,,,,,11319.9
+slice_floorplan_first_figure,rockjumper_slice,placement,126.1,0.0,-10.6,0.10,,11203
+slice_placement,rockjumper_slice,placement,125.0,0.0,-10.2,0.10,,11129
+top_synthesis,rockjumper,synthesis,,,,,,114042
+top_first_global_placement,rockjumper,global placement,-3157.5,-32440.4,,0.10,,
+top_reset_paths_cut,rockjumper,placement,-22.8,-22.8,-1.6,0.10,,110520
+top_chains_out_and_back,rockjumper,placement,-36.7,-1060.8,,0.10,,108866
+top_control_pins_at_fifo,rockjumper,placement,-39.1,-1060.1,-1.9,0.10,,108831

@@ -1,0 +1,97 @@
+# ============================================================================
+# rockjumper_slice.toml
+# Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/rockjumper_slice.limits.toml"
+design  = "designs/rockjumper_slice.json"
+patience = 3
+
+[files]
+synth = "build/rockjumper_slice/1_synth.v"
+odb   = "build/rockjumper_slice/6_final.odb"
+gds   = "build/rockjumper_slice/6_final.gds"
+
+# Kit macros
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The top's FIFO banks, which the top's testbench needs around the slice
+[[macro]]
+name = "fakeram7_256x256"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rockjumper_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rockjumper_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Slice port budgets
+# ----------------------------------------------------------------------------
+# The slice's budgets follow from the top's: a link input keeps the top's
+# 100 ps minimum and adds the top's longest link route (about 200 ps) to the
+# 900 ps maximum. The core-clock ports are registered on both sides, and of
+# the 1000 ps period the top keeps 450 ps plus about 100 ps of route.
+[[timing.port]]
+name     = "rx_word*"
+input_ns = [0.1, 1.1]
+
+[[timing.port]]
+name     = "rx_valid"
+input_ns = [0.1, 1.1]
+
+[[timing.port]]
+name     = "cfg_*"
+modes    = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = "seq_*"
+modes    = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = "readout_ready"
+modes    = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "status_*"
+modes     = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "readout_*"
+modes     = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+optional  = true
+
+[[timing.port]]
+name     = "*"
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5
