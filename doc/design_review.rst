@@ -32,17 +32,19 @@ No  Failing case                           Severity  Fix                        
 2   A link 300 cycles ahead of the others  high      Frame starts must lie within 256        ``test=workload`` (spread just
     made every other frame drop                      cycles; beyond it a frame is dropped    inside) and ``test=spread``
                                                      whole and counted (specification 5.5)   (just beyond)
-3   Short frames overran the ring during   high      Short frames are written at advancing   ``test=short`` (L = 1 and
-    every readout                                    ring positions (specification 3.3)      L = 64, several readouts)
+3   Short frames overran the ring during   high      Short frames are written at advancing   ``test=short`` (L = 64) and
+    every readout                                    ring positions (specification 3.3)      ``test=short_l1`` (L = 1)
 4   Per-slice frame counting mixed         high      Frames are numbered on arrival, accept  ``test=stall`` (concatenate and
     frames across slices and swapped                 or drop; membership follows the         accumulate, long tready stall)
     concatenate pairs after a drop                   number (specification 2.3)
 5   Short-frame images carried stale       medium    The readout reads only the 2L words     ``test=short`` (short frame after
     words                                            of the frame length                     a full tile, tlast at beat 8L)
-6   rx reset alone or slice disable        high      Each side learns of the other's clear   ``test=resets`` (rx reset alone)
-    corrupted the link FIFO pointers                 through a synchronizer and leaves       and ``test=disable``
+6   rx reset alone or slice disable        high      Each side learns of the other's clear   ``test=rx_reset`` (rx reset
+    corrupted the link FIFO pointers                 through a synchronizer and leaves       alone) and ``test=disable``
     and the alignment                                clear only after it (interface 3)
-7   APB reset alone made the core repeat   medium    Both sides cleared while either is in   ``test=apb`` (each reset after an
+7   APB reset alone made the core repeat   medium    Both sides cleared while either is in   ``test=apb_reset`` and
+                                                                                             ``test=core_reset`` (each reset
+                                                                                             after an
     the last held transfer                           reset; the core ignores requests for    odd and an even number of
                                                      one synchronizer latency                transfers)
 8   A frame-length write 1 us after a      medium    Staged configuration, committed by      ``test=config`` (writes and APPLY
@@ -70,7 +72,7 @@ plan as written.
 ==  =====================================  ========  ======================================  =================================
 No  Failing case                           Severity  Fix                                     Covered by
 ==  =====================================  ========  ======================================  =================================
-1   A restart of one slice renumbered its  high      Any slice restart restarts all slices;  ``test=resets`` (rx reset of one
+1   A restart of one slice renumbered its  high      Any slice restart restarts all slices;  ``test=rx_reset`` (rx reset of one
     frames, so its windows never lined               the links resume at word 0 on a         link, then aligned images)
     up with the others again                         common trigger (specification 5.4)
 2   A configuration change near a window   high      ``APPLY`` with a target window that no  ``test=config``
@@ -88,7 +90,8 @@ No  Failing case                           Severity  Fix                        
     dropped carried the previous                     loads; a high readout with no low       concatenate with the low frame
     window's data                                    loads zero low bits; an empty window    dropped)
                                                      reads zeros (specification 2.3)
-6   Single-frame windows at L = 1 could    medium    Two accumulator buffers for L up to 64  ``test=short`` (L = 1, N = 1 at
-    not be sustained at full link rate               and readout as soon as every present    full link rate)
+6   Single-frame windows at L = 1 could    medium    Four accumulator buffers for L up to    ``test=short_l1`` (L = 1, N = 1 at
+    not be sustained at full link rate               32 and two up to 64, and readout as     full link rate)
+                                                     soon as every present
                                                      slice has closed (specification 6.2)
 ==  =====================================  ========  ======================================  =================================

@@ -169,9 +169,10 @@ same bank (even/odd clash)             cycle in the write buffer, which never
                                        holds more than one beat.
 Readout read and accumulator           Cannot meet: operation issue is held
 operation on one bank port             off in the cycles whose read or write
-                                       would fall on a scheduled readout read,
-                                       so the readout latency stays fixed.
-APB access during core reset          Completes with ``apb_pslverr``, no
+                                       would fall on a scheduled readout
+                                       read, so the readout latency stays
+                                       fixed.
+APB access during core reset           Completes with ``apb_pslverr``, no
                                        effect, read data 0.
 APB access right after APB reset       Waits until the core side has seen
                                        the release, then completes normally.
