@@ -43,3 +43,26 @@ Tool lines (first synthesis)::
 
 Not checked here: the netlist's function (equivalence is a sign-off check)
 and the fast corner.
+
+Choice of ACC_ADDERS
+====================
+
+The slice was synthesized again at both ends of the accepted range of
+``ACC_ADDERS``, with the same ORFS settings and the RTL of the placed
+netlist (``VERILOG_TOP_PARAMS`` set for the run at 8). The counts are listed
+below.
+
+==============  ===============  ====================  ===================
+ACC_ADDERS      Slice cells      Accumulator cells     Accumulator area
+==============  ===============  ====================  ===================
+16              29,590           7,749                 1,000 um2
+8               29,064           7,191                 872.6 um2
+==============  ===============  ====================  ===================
+
+Both counts lie above the planned 25,000, so 8 adders come nearest and are
+now the default of ``rockjumper_slice``. The difference is small (526
+cells) because most of the accumulator's cells are its 384-bit pipeline
+registers and forwarding multiplexers, which the adder count does not
+change. The operation rate is set by the single-port banks, so throughput
+is the same at 8 adders: the testbench's workload run still reads
+``rx_words_lost 0`` and ``readout_beats_per_kcycle 1000``.
