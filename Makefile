@@ -62,7 +62,7 @@ FORCE:
 # ============================================================================
 .PHONY: slice slice_synth slice_floorplan slice_macros slice_pins slice_pdn \
         slice_scan slice_global_place slice_place slice_timing slice_check \
-        slice_picture
+        slice_picture slice_cts slice_grt slice_route
 
 slice:              slice_timing slice_check
 slice_synth:        $(SLICE)/1_synth.v
@@ -74,6 +74,9 @@ slice_scan:         $(SLICE)/2_5_scan.odb
 slice_global_place: $(SLICE)/3_1_global_place.odb
 slice_place:        $(SLICE)/3_place.odb
 slice_timing:       $(SLICE)/3_place_timing.rpt
+slice_cts:          $(SLICE)/4_cts.odb
+slice_grt:          $(SLICE)/5_1_grt.odb
+slice_route:        $(SLICE)/5_2_route.odb
 
 # Synthesis
 $(SLICE)/1_synth.sha: $(SLICE_RTL) $(SLICE_SDC) flow/rockjumper_slice/config.mk \
@@ -139,6 +142,24 @@ $(SLICE)/3_place_timing.sha: $(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW) \
 	$(call hash,$@,$^)
 $(SLICE)/3_place_timing.rpt: $(SLICE)/3_place_timing.sha
 	$(call stage,rockjumper_slice,timing_report.tcl,3_place_timing)
+
+# Clock tree, port budgets on the tree and timing repair
+$(SLICE)/4_cts.sha: $(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW) flow/cts.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/4_cts.odb: $(SLICE)/4_cts.sha
+	$(call stage,rockjumper_slice,cts.tcl,4_cts)
+
+# Global route
+$(SLICE)/5_1_grt.sha: $(SLICE)/4_cts.odb $(SLICE_SDC) $(SLICE_FLOW) flow/global_route.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/5_1_grt.odb: $(SLICE)/5_1_grt.sha
+	$(call stage,rockjumper_slice,global_route.tcl,5_1_grt)
+
+# Detailed route
+$(SLICE)/5_2_route.sha: $(SLICE)/5_1_grt.odb $(SLICE_SDC) $(SLICE_FLOW) flow/detail_route.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.sha
+	$(call stage,rockjumper_slice,detail_route.tcl,5_2_route)
 
 # Layout picture of the placed slice
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
@@ -273,13 +294,24 @@ top_check: $(TOP)/3_place.odb
 # and scan targets, and each level's constraints before routing: the slice on
 # its placed database, the top on its netlist.
 .PHONY: ci
+CI_STEPS := \
+    "signoff run signoff/rockjumper.toml --only lock,design,bench,mutants" \
+    "signoff run signoff/rockjumper_slice.toml --only lock,design,bench,mutants" \
+    "$(MAKE) slice_place slice_check slice_constraints" \
+    "signoff run signoff/rockjumper_slice.toml --early $(SLICE)/3_place.odb" \
+    "$(MAKE) top_synth" \
+    "signoff run signoff/rockjumper.toml --early $(TOP)/1_synth.v"
+
+# Every step runs, in order; a step that needs an earlier one's result fails
+# with it. The last line counts the steps.
 ci:
-	signoff run signoff/rockjumper.toml --only lock,design,bench,mutants
-	signoff run signoff/rockjumper_slice.toml --only lock,design,bench,mutants
-	$(MAKE) slice_place slice_check slice_constraints
-	signoff run signoff/rockjumper_slice.toml --early $(SLICE)/3_place.odb
-	$(MAKE) top_synth
-	signoff run signoff/rockjumper.toml --early $(TOP)/1_synth.v
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "STEP FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ============================================================================
 # Verification outside CI

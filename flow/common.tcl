@@ -72,3 +72,33 @@ proc read_mode_constraints {mode} {
 proc apply_dont_use {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# ----------------------------------------------------------------------------
+# Slack summary
+# ----------------------------------------------------------------------------
+proc slack_summary {title} {
+    puts "$title"
+    puts [format "%-6s %-6s %10s %12s %8s" check corner WNS TNS failing]
+    foreach {kind check} {max setup min hold} {
+        foreach corner {slow fast} {
+            set worst 0.0
+            set total 0.0
+            set failing 0
+            set path_ends [find_timing_paths -path_delay $kind -corner $corner \
+                               -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            foreach path_end $path_ends {
+                set slack [expr {[$path_end slack] * 1e12}]
+                set worst [expr {min($worst, $slack)}]
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+            if {!$failing} {
+                set path_end [lindex [find_timing_paths -path_delay $kind -corner $corner \
+                                          -sort_by_slack] 0]
+                set worst [expr {[$path_end slack] * 1e12}]
+            }
+            puts [format "%-6s %-6s %10.1f %12.1f %8d" $check $corner $worst $total $failing]
+        }
+    }
+    puts ""
+}

@@ -7,3 +7,6 @@ top_first_global_placement,rockjumper,global placement,-3157.5,-32440.4,,0.10,,
 top_reset_paths_cut,rockjumper,placement,-22.8,-22.8,-1.6,0.10,,110520
 top_chains_out_and_back,rockjumper,placement,-36.7,-1060.8,,0.10,,108866
 top_control_pins_at_fifo,rockjumper,placement,-39.1,-1060.1,-1.9,0.10,,108831
+slice_cts,rockjumper_slice,cts,102.9,0.0,7.5,,,11521
+slice_global_route,rockjumper_slice,global route,70.6,0.0,0.2,0,,11521
+slice_route,rockjumper_slice,detailed route,84.0,0.0,-13.6,0,0,11521

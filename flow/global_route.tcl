@@ -1,0 +1,43 @@
+# ============================================================================
+# global_route.tcl
+# Global route and timing on its parasitics
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+read_stage 4_cts
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The router finds the clock nets by the SDC's clocks, so it is read first.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjust
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Congestion stops the stage, so no database with overflow reaches the
+# detailed router.
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Timing on global-route parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+slack_summary "After global route"
+
+puts "Worst setup paths, slow corner"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+puts "Worst hold paths, fast corner"
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -violators
+
+report_clock_skew -setup
+report_clock_skew -hold
+
+write_stage 5_1_grt

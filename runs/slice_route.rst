@@ -1,0 +1,94 @@
+.. ==========================================================================
+.. slice_route.rst
+.. Global and detailed route of the slice
+.. ==========================================================================
+
+=================
+Slice: Routing
+=================
+
+The slice with its clock tree is routed on M2 to M6, clocks on M4 to M6,
+with a layer adjustment of 0.25. The functional SDC is read before global
+routing, because the router takes its clock nets from the SDC's clocks.
+Global routing found 647 clock nets and ended with no overflow on any
+layer, in 6 s::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              418654        110524           26.40%             0 /  0 /  0
+    M3              550163        144538           26.27%             0 /  0 /  0
+    M4              428548         38330            8.94%             0 /  0 /  0
+    M5              483801         32015            6.62%             0 /  0 /  0
+    M6              374868         49482           13.20%             0 /  0 /  0
+    Total          2256034        374889           16.62%             0 /  0 /  0
+
+No congestion report was written, since no iteration left overflow. The
+stage runs no repair and times the slice on global-route parasitics only.
+No slew or capacitance violator was reported.
+
+Detailed routing ran on 8 threads for 19 min 43 s (peak 15.1 GB). The
+violations fell from 8,267 after the first pass to 944, 557, 14 and 0. The
+routed slice has 216,208 um of wire and 320,621 vias, and
+``check_antennas`` found no net or pin violation. Parasitics were then
+extracted with the platform's RCX rules and read for each corner.
+
+Slack at each stage is compared below (flow SDC with ``scan_en`` free, both
+corners in one session, propagated clocks). The last column is the routed
+and extracted slice.
+
+=================  ================  ================  ================
+Figure             Tree, repaired    Global route      Detailed route
+=================  ================  ================  ================
+Setup WNS, SS      +102.9 ps         +70.6 ps          +84.0 ps
+Setup WNS, FF      +325.1 ps         +322.8 ps         +323.6 ps
+Setup TNS          0                 0                 0
+Hold WNS, SS       +19.2 ps          +14.9 ps          -8.5 ps
+Hold WNS, FF       +7.5 ps           +0.2 ps           -13.6 ps
+Hold TNS, FF       0                 0                 -13.6 ps
+Overflow           n/a               0                 n/a
+DRC violations     n/a               n/a               0
+=================  ================  ================  ================
+
+The register clock latency on the routed slice is listed below, midway
+between early and late. The insertion delay is about 30 ps shorter than
+the tree stage estimated with the M5 wire figure, and the skew is
+unchanged.
+
+==========  ======  =========  =========  =========  =========
+Clock       Corner  Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
+==========  ======  =========  =========  =========  =========
+core_clk    SS      230.9      246.7      270.9      40.1
+core_clk    FF      135.6      146.6      160.8      25.2
+rx_clk      SS      232.9      236.2      242.1      9.1
+rx_clk      FF      131.2      134.3      142.9      11.7
+==========  ======  =========  =========  =========  =========
+
+One hold check fails on the routed slice, the scan input of chain 4 into
+its first register::
+
+    -13.6  (FF)  scan_in[4] -> scan_in_buffer_4 -> u_link_input/wr_data[6]$_DFFE_PP_/SI
+
+The input's minimum delay of 0 counts from the register nearest the mean
+arrival of ``rx_clk``, which is a link FIFO storage flop
+(``u_link_fifo/g_slot[3].word[55]``) on the slot trees behind two clock
+gates. The capturing register is on the rx register tree, which leaves the
+slot trees at the clock port, so no common path is credited and the 5%
+early and late derates of both branches of about 140 ps count in full. The
+data path is only the port buffer (14 ps). The check read +5.7 ps at global
+route and -13.6 ps once routed and extracted. Every other hold endpoint
+passes, the closest being the write data of accumulator bank 1 (+2.3 ps at
+FF), whose clock pin hangs on a leaf of the ``acc_clk`` tree.
+
+An incremental hold repair on the routed slice was tried once in a scratch
+session, outside the flow: ``global_route -start_incremental``,
+``repair_timing -hold -hold_margin 5`` (9 buffers, the worst endpoint at
++5.1 ps), legalization of the new buffers only and ``global_route
+-end_incremental``. The detailed router then read 364,170 violations at
+30% of its first pass, and the run was stopped. The miss needs either that
+round made to work (the wires of the split nets were not destroyed, as no
+touched net reported a wire) or more hold margin on the port paths of
+chain 4 before routing.
+
+Not checked here: sign-off (``signoff run``) on the routed slice, filler
+and decap insertion, the shift mode with ``scan_en`` held at 1, and
+utilization against the 53% target (52% before fill). The hold miss is
+not repaired in the flow.

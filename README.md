@@ -18,18 +18,22 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 The design is **not signed off**. This is the trial netlist: RTL, reference
 model, testbench, accumulator proof, constraints for both modes, and both
-levels taken through placement. Clock trees, routing, GDS and the full
-sign-off run come next.
+levels taken through placement. The slice has also had a first clock tree
+and route. The top's clock trunk and routing, GDS and the full sign-off run
+come next.
 
 The targets of the requirements are listed below against what has been
 measured so far. The figures come from the RTL of commit `abba731` and the
-flow of commit `59f607e`; each names the run or record that gave it.
+flow of commit `59f607e` (the slice's clock tree and route from the flow of
+the commit that adds `runs/slice_route.rst`); each names the run or record
+that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | 1.0 GHz, WNS >= 0 (trial: >= -50 ps) | +125.0 ps at placement, ideal clocks | `runs/slice_placement.rst` |
 | Core clock, setup at SS with 5% OCV, top | 1.0 GHz, WNS >= 0 (trial: >= -50 ps) | -39.1 ps at placement (TNS -1,060 ps, `axis_high_tready` into the FIFO head), ideal clocks | `runs/top_placement.rst` |
-| Hold at SS and FF | >= 0 | slice -10.2 ps at FF before hold repair | `runs/slice_placement.rst` |
+| Core clock, setup, routed slice | WNS >= 0 | +84.0 ps at SS, extracted (flow's own timing, not sign-off) | `runs/slice_route.rst` |
+| Hold at SS and FF | >= 0 | routed slice: -13.6 ps at FF, -8.5 ps at SS, one path (`scan_in[4]` into the rx chain) | `runs/slice_route.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 pass, 14 to 19 s in all | `signoff run --only bench` |
@@ -37,21 +41,22 @@ flow of commit `59f607e`; each names the run or record that gave it.
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
 | Cells per slice, first synthesis | about 25,000 | 34,082; 29,064 with `ACC_ADDERS` = 8 | `runs/slice_synthesis.rst` |
 | Cells at the top, first synthesis | about 15,000 | 27,186 | `runs/top_synthesis.rst` |
-| Slice utilization | 53% routed | 49.8% at placement (outline 186.30 x 124.20 um) | `runs/slice_floorplan.rst` |
+| Slice utilization | 53% routed | 49.8% at placement, 52% after the tree and hold buffers, before fill (outline 186.30 x 124.20 um) | `runs/slice_floorplan.rst`, `runs/slice_cts.rst` |
 | Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/top_floorplan.rst` |
 | Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch | `runs/top_floorplan.rst` |
 | SLVT share | <= 25% of cells | slice 13.9%, top 8.0% at placement | `runs/slice_placement.rst`, `runs/top_placement.rst` |
 | Layers | slice M1-M6, top M1-M7 | set in the flow; held by `scripts/check_floorplan.py` | `make slice_check` |
-| Insertion delay, pin to flop | <= 595 ps | not measured (no clock tree yet) | |
-| Skew: block / slice / slice pins | 100 / 80 / 25 ps | not measured (no clock tree yet) | |
+| Insertion delay, pin to flop | <= 595 ps | slice alone: 270.9 ps at SS (routed); the top's trunk is not built | `runs/slice_route.rst` |
+| Skew: block / slice / slice pins | 100 / 80 / 25 ps | slice 40.1 ps at SS, 25.2 ps at FF; block and slice pins not measured | `runs/slice_route.rst` |
 | Idle standard-cell power | <= 15% of full load | not measured | |
 | Static IR drop | slice 1.0%, top 2.0% | not measured | |
-| DRC, LVS, antennas | clean | not run (no routing yet) | |
+| DRC, LVS, antennas | clean | routed slice: 0 router violations, 0 antenna violations; kit DRC and LVS not run | `runs/slice_route.rst` |
 
 Closed: specification, reference model, RTL, testbench with every run
 passing, the accumulator proof, constraints for both modes, and placement
-of both levels within 50 ps of the period. Open: clock trees and the
-planned trunk, routing, GDS, the hand-off views, the full `signoff` run of
+of both levels within 50 ps of the period. Open: the slice's post-route
+hold miss, the top's `tready` path, the planned trunk and the top's clock
+tree, the top's routing, GDS, the hand-off views, the full `signoff` run of
 each level, flat timing, and the project's own scripts for clock, power
 and scan (listed in `signoff/pending` once the full run exists).
 
@@ -84,5 +89,6 @@ PASS counts as signed off.
 | `make ci` | the test command: lock, design and bench checks at both levels, the slice flow through global placement, the floorplan check and `signoff run --early` at both levels |
 | `make formal` | the accumulator proof, and the run that must fail with forwarding cut |
 | `make slice` | the slice from synthesis through placement and its timing report |
+| `make slice_route` | the slice's clock tree, global route and detailed route |
 | `make top` | the top from synthesis through placement, on the placed slice's views |
 | `make cases` | regenerates `tests/cases/` from the model |
