@@ -556,7 +556,22 @@ gate direction. Utilization is counted as standard cells, taps and macros
 over the core area, and the final routed slice must read 53%. The outline
 is sized from the routed cell area: the first synthesis plus about 10% for
 scan and about 20% for clock tree, repair and hold buffers. The macro area
-is 8 x 8.36 x 42.0 + 3 x 16.72 x 84.0 = 7022 um2.
+is 8 x 8.36 x 42.0 + 3 x 16.72 x 84.0 = 7022 um2. The outline is derived
+below from the synthesized netlist of the placed slice.
+
+==================================  ===============================
+Quantity                            Value
+==================================  ===============================
+Synthesized standard-cell area      3,671.7 um2
+Routed cell area (x 1.30)           4,773 um2
+Macros                              7,022 um2
+Core area at 53%                    22,255 um2
+Core, 3:2                           182.7 x 121.8 um
+Die with row and edge margins       186.30 x 124.20 um
+==================================  ===============================
+
+The outline follows the synthesized area until RTL freeze, when it is
+fixed.
 
 Inside the slice the link pins, the rx domain and the link FIFO sit on the
 north edge. The rotation banks take the west part as two rows of four, in
@@ -586,7 +601,9 @@ top      southwest quarter and the bands under both   readout buses south, then
 
 The gap between the two slices of a pair is at most 12 um. Then
 ``W/2 = 2w + 12 + 10`` um and ``H/2 = h + 10 + 40`` um (rx channel and top
-band). The four FIFO banks sit in one row near the west edge of the
+band). With the slice above this gives a bounding box of 789.264 x
+348.840 um and a notch of 394.632 x 174.420 um, after rounding to the site
+grid and to whole rows. The four FIFO banks sit in one row near the west edge of the
 southwest quarter (about 150 x 84 um), each stream's even and odd banks
 mirrored to face a shared pin channel beside the stream ports. Signal
 routing uses M1 to M7.
@@ -611,6 +628,11 @@ link FIFO storage with the registered valid, and the top gates its
 readout path while no image is moving. The top's own registers are fed
 from trunk branches with the same buffer count as the slot branches, so
 that they arrive with the slice flip-flops.
+
+The insertion budget is shared as follows at SS: about 170 ps for the
+trunk, 45 ps for the slot gate and at most 280 ps for the slice's own tree
+(271 ps measured on the routed slice), about 500 ps in all, which leaves
+about 95 ps of the 595 ps limit for the spread between the branches.
 
 The clock targets are an insertion delay from the ``core_clk`` pin to any
 flip-flop of at most 595 ps, skew of at most 100 ps across the block and 80
