@@ -295,8 +295,8 @@ top_check: $(TOP)/3_place.odb
 # its placed database, the top on its netlist.
 .PHONY: ci
 CI_STEPS := \
-    "signoff run signoff/rockjumper.toml --only lock,design,bench,mutants" \
-    "signoff run signoff/rockjumper_slice.toml --only lock,design,bench,mutants" \
+    "signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,mutants" \
+    "signoff run signoff/rockjumper_slice.toml --only lock,design,bench,coverage,mutants" \
     "$(MAKE) slice_place slice_check slice_constraints" \
     "signoff run signoff/rockjumper_slice.toml --early $(SLICE)/3_place.odb" \
     "$(MAKE) top_synth" \

@@ -37,6 +37,7 @@ that gave it.
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 pass, 14 to 19 s in all | `signoff run --only bench` |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | `signoff run --only coverage` |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | top 27 / 18, slice 27 / 19 | `signoff run --only mutants` |
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
 | Cells per slice, first synthesis | about 25,000 | 34,082; 29,064 with `ACC_ADDERS` = 8 | `runs/slice_synthesis.rst` |
@@ -86,7 +87,7 @@ PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks at both levels, the slice flow through global placement, the floorplan check and `signoff run --early` at both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
 | `make formal` | the accumulator proof, and the run that must fail with forwarding cut |
 | `make slice` | the slice from synthesis through placement and its timing report |
 | `make slice_route` | the slice's clock tree, global route and detailed route |
