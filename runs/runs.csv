@@ -10,3 +10,4 @@ top_control_pins_at_fifo,rockjumper,placement,-39.1,-1060.1,-1.9,0.10,,108831
 slice_cts,rockjumper_slice,cts,102.9,0.0,7.5,,,11521
 slice_global_route,rockjumper_slice,global route,70.6,0.0,0.2,0,,11521
 slice_route,rockjumper_slice,detailed route,84.0,0.0,-13.6,0,0,11521
+slice_route_hold_margin_25,rockjumper_slice,cts,,,,,,

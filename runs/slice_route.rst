@@ -92,3 +92,21 @@ Not checked here: sign-off (``signoff run``) on the routed slice, filler
 and decap insertion, the shift mode with ``scan_en`` held at 1, and
 utilization against the 53% target (52% before fill). The hold miss is
 not repaired in the flow.
+
+Hold margin of 25 ps (failed)
+=============================
+
+To cover the 21 ps that routing took from the worst hold path, the tree
+stage was run once more with ``repair_timing -hold -hold_margin 25`` in
+place of 10. The margin applies to every endpoint, so 5,352 endpoints fell
+under it, and the repair stopped on the buffer limit::
+
+    [INFO RSZ-0046] Found 5352 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6586 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The margin was set back to 10 ps. The miss is one port path, so the next
+attempt is aimed at it alone: a hold margin on the scan-in port paths, or
+buffers placed on that path before routing, followed by the sign-off of the
+routed slice.
