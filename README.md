@@ -23,10 +23,10 @@ and route. The top's clock trunk and routing, GDS and the full sign-off run
 come next.
 
 The targets of the requirements are listed below against what has been
-measured so far. The figures come from the RTL of commit `abba731` and the
-flow of commit `59f607e` (the slice's clock tree and route from the flow of
-the commit that adds `runs/slice_route.rst`); each names the run or record
-that gave it.
+measured so far. The figures come from the RTL of commit `abba731`, the
+testbench of commit `72ff2f0`, the flow through placement of commit
+`59f607e`, and the slice's clock tree and route of commit `9e5b60f`. Each
+row names the run or record that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
