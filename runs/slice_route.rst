@@ -110,3 +110,33 @@ The margin was set back to 10 ps. The miss is one port path, so the next
 attempt is aimed at it alone: a hold margin on the scan-in port paths, or
 buffers placed on that path before routing, followed by the sign-off of the
 routed slice.
+
+Sign-off timing of the routed slice
+===================================
+
+``signoff run signoff/rockjumper_slice.toml --only timing -D
+stage=5_2_route`` timed the routed slice with its own extraction, in both
+modes at SS, TT and FF. The results are listed below.
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+slack           setup +84.0 ps (every mode and corner); hold -13.6 ps
+                at FF, -12.2 ps at TT and -8.5 ps at SS, one endpoint
+                in each mode (``scan_in[4]`` to
+                ``u_link_input/wr_data[6]``, the SI pin)
+electrical      26 to 39 pins over the 320 ps slew limit, in the
+                accumulator (worst 345.5 ps at FF)
+clocks          pass (16 of 16)
+corners,        pass
+parasitics
+sdc,            pass
+constrained,
+exceptions
+==============  =========================================================
+
+The sign-off hold figure equals the flow's own, so the flow's timing of
+the routed slice can be trusted to the picosecond here. The slew misses
+are new: the flow's tree stage ran ``repair_design`` only before the tree,
+and no stage repairs slew on routed parasitics yet. Both misses are for the
+next pass, together with fill, GDS and the rest of the sign-off run.

@@ -7,9 +7,13 @@ include = "signoff/rockjumper_slice.limits.toml"
 design  = "designs/rockjumper_slice.json"
 patience = 3
 
+# The final database by default; an earlier stage by -D stage=NAME
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/rockjumper_slice/1_synth.v"
-odb   = "build/rockjumper_slice/6_final.odb"
+odb   = "build/rockjumper_slice/$stage.odb"
 gds   = "build/rockjumper_slice/6_final.gds"
 
 # Kit macros

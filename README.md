@@ -32,8 +32,9 @@ row names the run or record that gave it.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | 1.0 GHz, WNS >= 0 (trial: >= -50 ps) | +125.0 ps at placement, ideal clocks | `runs/slice_placement.rst` |
 | Core clock, setup at SS with 5% OCV, top | 1.0 GHz, WNS >= 0 (trial: >= -50 ps) | -39.1 ps at placement (TNS -1,060 ps, `axis_high_tready` into the FIFO head), ideal clocks | `runs/top_placement.rst` |
-| Core clock, setup, routed slice | WNS >= 0 | +84.0 ps at SS, extracted (flow's own timing, not sign-off) | `runs/slice_route.rst` |
-| Hold at SS and FF | >= 0 | routed slice: -13.6 ps at FF, -8.5 ps at SS, one path (`scan_in[4]` into the rx chain) | `runs/slice_route.rst` |
+| Core clock, setup, routed slice | WNS >= 0 | +84.0 ps in both modes at every corner (`signoff --only timing` on the routed database) | `runs/slice_route.rst` |
+| Hold at SS and FF | >= 0 | routed slice, `signoff` timing: -13.6 ps at FF, -8.5 ps at SS, one path in each mode (`scan_in[4]` into the rx chain) | `runs/slice_route.rst` |
+| Slew, capacitance, fanout | Liberty and SDC limits | routed slice, `signoff` timing: 26 to 39 accumulator pins over the 320 ps slew limit | `runs/slice_route.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 pass, 14 to 19 s in all | `signoff run --only bench` |
