@@ -25,6 +25,21 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
     -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# The routed slice lost up to 14 ps of hold against the tree stage's figure
+# and broke the slew limit on accumulator nets that the tree stage judged by
+# placement, so both are repaired here, on the router's own wires, and the
+# changed nets are routed again.
+estimate_parasitics -global_routing
+slack_summary "After global route, before repair"
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_incremental.rpt
+
+# ----------------------------------------------------------------------------
 # Timing on global-route parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing

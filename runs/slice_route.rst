@@ -140,3 +140,36 @@ the routed slice can be trusted to the picosecond here. The slew misses
 are new: the flow's tree stage ran ``repair_design`` only before the tree,
 and no stage repairs slew on routed parasitics yet. Both misses are for the
 next pass, together with fill, GDS and the rest of the sign-off run.
+
+Repair at global route
+======================
+
+The global-route stage now repairs on the router's own wires before the
+detailed route: ``repair_design``, then ``repair_timing -hold -hold_margin
+15``, inside an incremental global route. With 1,140 endpoints under the
+margin it inserted 1,163 hold buffers (area +1.0%) and changed no cell for
+slew::
+
+    [INFO RSZ-0046] Found 1140 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1163 hold buffers.
+
+Detailed routing then converged to no violation again (8,778, 886, 410, 7,
+2, 2, 0). Sign-off timing of the routed slice, before and after, is
+listed below.
+
+=====================  ======================  ======================
+Figure                 Without repair at GRT   With repair at GRT
+=====================  ======================  ======================
+Setup WNS (worst)      +84.0 ps                +17.7 ps
+Hold WNS (worst)       -13.6 ps (FF)           +5.0 ps
+Slack check            fail (1 endpoint)       pass (42 of 42 items)
+Slew misses            26 to 39 pins, worst    47 to 52 pins, worst
+                       345.5 ps                399.2 ps
+Router violations      0                       0
+=====================  ======================  ======================
+
+Setup and hold now pass in both modes at SS, TT and FF. The hold buffers
+took 66 ps of setup margin. The slew misses grew, and ``repair_design``
+reported nothing to fix on global-route parasitics, so the next pass needs a
+slew repair on extracted parasitics after the detailed route (an ECO
+stage), with the accumulator's high-fanout nets read first.

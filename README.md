@@ -25,16 +25,17 @@ come next.
 The targets of the requirements are listed below against what has been
 measured so far. The figures come from the RTL of commit `abba731`, the
 testbench of commit `72ff2f0`, the flow through placement of commit
-`59f607e`, and the slice's clock tree and route of commit `9e5b60f`. Each
+`59f607e`, and the slice's clock tree and route of the commit that adds
+"Repair at global route" to `runs/slice_route.rst`. Each
 row names the run or record that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | 1.0 GHz, WNS >= 0 (trial: >= -50 ps) | +125.0 ps at placement, ideal clocks | `runs/slice_placement.rst` |
 | Core clock, setup at SS with 5% OCV, top | 1.0 GHz, WNS >= 0 (trial: >= -50 ps) | -39.1 ps at placement (TNS -1,060 ps, `axis_high_tready` into the FIFO head), ideal clocks | `runs/top_placement.rst` |
-| Core clock, setup, routed slice | WNS >= 0 | +84.0 ps in both modes at every corner (`signoff --only timing` on the routed database) | `runs/slice_route.rst` |
-| Hold at SS and FF | >= 0 | routed slice, `signoff` timing: -13.6 ps at FF, -8.5 ps at SS, one path in each mode (`scan_in[4]` into the rx chain) | `runs/slice_route.rst` |
-| Slew, capacitance, fanout | Liberty and SDC limits | routed slice, `signoff` timing: 26 to 39 accumulator pins over the 320 ps slew limit | `runs/slice_route.rst` |
+| Core clock, setup, routed slice | WNS >= 0 | +17.7 ps in both modes at every corner (`signoff --only timing` on the routed database) | `runs/slice_route.rst` |
+| Hold at SS and FF | >= 0 | routed slice, `signoff` timing: +5.0 ps (all modes and corners pass) | `runs/slice_route.rst` |
+| Slew, capacitance, fanout | Liberty and SDC limits | routed slice, `signoff` timing: 47 to 52 accumulator pins over the 320 ps slew limit (worst 399 ps) | `runs/slice_route.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 pass, 14 to 19 s in all | `signoff run --only bench` |
@@ -56,8 +57,8 @@ row names the run or record that gave it.
 
 Closed: specification, reference model, RTL, testbench with every run
 passing, the accumulator proof, constraints for both modes, and placement
-of both levels within 50 ps of the period. Open: the slice's post-route
-hold miss, the top's `tready` path, the planned trunk and the top's clock
+of both levels within 50 ps of the period, and setup and hold of the
+routed slice. Open: the routed slice's slew misses, the top's `tready` path, the planned trunk and the top's clock
 tree, the top's routing, GDS, the hand-off views, the full `signoff` run of
 each level, flat timing, and the project's own scripts for clock, power
 and scan (listed in `signoff/pending` once the full run exists).
