@@ -11,4 +11,4 @@ slice_cts,rockjumper_slice,cts,102.9,0.0,7.5,,,11521
 slice_global_route,rockjumper_slice,global route,70.6,0.0,0.2,0,,11521
 slice_route,rockjumper_slice,detailed route,84.0,0.0,-13.6,0,0,11521
 slice_route_hold_margin_25,rockjumper_slice,cts,,,,,,
-slice_route_grt_repair,rockjumper_slice,detailed route,17.7,0.0,5.0,0,0,11637
+slice_route_grt_repair,rockjumper_slice,detailed route,17.7,0.0,5.0,0,0,
