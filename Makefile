@@ -17,6 +17,13 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SLICE       := build/rockjumper_slice
 TOP         := build/rockjumper
 
+SLICE_VIEWS := $(SLICE)/views/rockjumper_slice.lef \
+               $(SLICE)/views/rockjumper_slice_slow.lib \
+               $(SLICE)/views/rockjumper_slice_fast.lib \
+               $(SLICE)/views/rockjumper_slice_typical.lib \
+               $(SLICE)/views/clock_latency_slow.tcl \
+               $(SLICE)/views/clock_latency_fast.tcl
+
 SLICE_RTL   := $(addprefix rtl/, sram_256x32.sv sram_256x128.sv clock_gate.sv \
                sync_cell.sv reset_sync.sv link_input.sv link_fifo.sv \
                deinterleave.sv rotation_writer.sv rotation_banks.sv \
@@ -52,6 +59,12 @@ stage = mkdir -p build/$(1)/logs && \
         $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(2) \
         2>&1 | tee build/$(1)/logs/$(3).log
 
+# gds LEVEL: stream the final DEF with ORFS's KLayout merge
+gds = mkdir -p $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base && \
+      cp build/$(1)/6_final.def build/$(1)/orfs/results/asap7/$(1)/base/6_final.def && \
+      $(call orfs,$(1),do-gds) 2>&1 | tee build/$(1)/logs/6_gds.log && \
+      cp build/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@
+
 # hash STAMP INPUTS: rewrite the stamp only when an input's content changes
 hash = @scripts/content_hash.sh $(1) $(filter-out FORCE,$(2))
 
@@ -62,7 +75,8 @@ FORCE:
 # ============================================================================
 .PHONY: slice slice_synth slice_floorplan slice_macros slice_pins slice_pdn \
         slice_scan slice_global_place slice_place slice_timing slice_check \
-        slice_picture slice_cts slice_grt slice_route
+        slice_picture slice_cts slice_grt slice_route slice_eco slice_final slice_gds \
+        slice_views
 
 slice:              slice_timing slice_check
 slice_synth:        $(SLICE)/1_synth.v
@@ -77,6 +91,10 @@ slice_timing:       $(SLICE)/3_place_timing.rpt
 slice_cts:          $(SLICE)/4_cts.odb
 slice_grt:          $(SLICE)/5_1_grt.odb
 slice_route:        $(SLICE)/5_2_route.odb
+slice_eco:          $(SLICE)/5_3_eco.odb
+slice_final:        $(SLICE)/6_final.odb
+slice_gds:          $(SLICE)/6_final.gds
+slice_views:        $(SLICE_VIEWS)
 
 # Synthesis
 $(SLICE)/1_synth.sha: $(SLICE_RTL) $(SLICE_SDC) flow/rockjumper_slice/config.mk \
@@ -161,6 +179,22 @@ $(SLICE)/5_2_route.sha: $(SLICE)/5_1_grt.odb $(SLICE_SDC) $(SLICE_FLOW) flow/det
 $(SLICE)/5_2_route.odb: $(SLICE)/5_2_route.sha
 	$(call stage,rockjumper_slice,detail_route.tcl,5_2_route)
 
+# Slew and hold ECO on extracted parasitics
+$(SLICE)/5_3_eco.sha: $(SLICE)/5_2_route.odb $(SLICE_SDC) $(SLICE_FLOW) flow/eco_route.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.sha
+	$(call stage,rockjumper_slice,eco_route.tcl,5_3_eco)
+
+# Fill, final database, netlist and parasitics
+$(SLICE)/6_final.sha: $(SLICE)/5_3_eco.odb $(SLICE_SDC) $(SLICE_FLOW) flow/final.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/6_final.odb: $(SLICE)/6_final.sha
+	$(call stage,rockjumper_slice,final.tcl,6_final)
+
+# GDS, streamed by the flow's own merge from the final DEF
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	$(call gds,rockjumper_slice)
+
 # Layout picture of the placed slice
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
                 asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -190,7 +224,8 @@ slice_constraints: $(SLICE)/3_place.odb
 # Top
 # ============================================================================
 .PHONY: top top_synth top_floorplan top_macros top_pins top_pdn top_scan \
-        top_global_place top_place top_timing top_check
+        top_global_place top_place top_timing top_check top_cts top_grt top_route \
+        top_eco top_final top_gds
 
 top:                top_timing top_check
 top_synth:          $(TOP)/1_synth.v
@@ -202,14 +237,18 @@ top_scan:           $(TOP)/2_5_scan.odb
 top_global_place:   $(TOP)/3_1_global_place.odb
 top_place:          $(TOP)/3_place.odb
 top_timing:         $(TOP)/3_place_timing.rpt
+top_cts:            $(TOP)/4_cts.odb
+top_grt:            $(TOP)/5_1_grt.odb
+top_route:          $(TOP)/5_2_route.odb
+top_eco:            $(TOP)/5_3_eco.odb
+top_final:          $(TOP)/6_final.odb
+top_gds:            $(TOP)/6_final.gds
 
-# Slice views for the top, written from the placed slice
-SLICE_VIEWS := $(SLICE)/views/rockjumper_slice.lef \
-               $(SLICE)/views/rockjumper_slice_slow.lib \
-               $(SLICE)/views/rockjumper_slice_fast.lib \
-               $(SLICE)/views/rockjumper_slice_typical.lib
-
-$(SLICE)/views.sha: $(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW) \
+# Slice views for the top, written from the final slice: LEF, Liberty of
+# each corner in a session of its own, and the mean register latency
+VIEW_STAGE ?= 6_final
+export VIEW_STAGE
+$(SLICE)/views.sha: $(SLICE)/$(VIEW_STAGE).odb $(SLICE_SDC) $(SLICE_FLOW) \
     flow/rockjumper_slice/write_views.tcl FORCE
 	$(call hash,$@,$^)
 $(SLICE_VIEWS) &: $(SLICE)/views.sha
@@ -282,6 +321,45 @@ $(TOP)/3_place_timing.sha: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/timing
 $(TOP)/3_place_timing.rpt: $(TOP)/3_place_timing.sha
 	$(call stage,rockjumper,timing_report.tcl,3_place_timing)
 
+# Planned trunk, register trees, port budgets and timing repair
+$(TOP)/4_cts.sha: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/clock_tree.tcl \
+    flow/rockjumper/trunk.tcl $(SLICE_VIEWS) FORCE
+	$(call hash,$@,$^)
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sha
+	$(call stage,rockjumper,rockjumper/clock_tree.tcl,4_cts)
+
+# Global route
+$(TOP)/5_1_grt.sha: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/global_route.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha
+	$(call stage,rockjumper,global_route.tcl,5_1_grt)
+
+# Detailed route
+$(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_route.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
+	$(call stage,rockjumper,detail_route.tcl,5_2_route)
+
+# Slew and hold ECO on extracted parasitics
+$(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/eco_route.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
+	$(call stage,rockjumper,eco_route.tcl,5_3_eco)
+
+# Fill, final database, netlist and parasitics
+$(TOP)/6_final.sha: $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/6_final.odb: $(TOP)/6_final.sha
+	$(call stage,rockjumper,final.tcl,6_final)
+
+# GDS with the slice's GDS merged in
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
+	$(call gds,rockjumper)
+
+# Supply feed points for sign-off, from the top's power grid
+signoff/rockjumper.power.toml: $(TOP)/2_4_pdn.odb scripts/power_sources.py
+	$(OPENROAD) -python -no_splash -exit scripts/power_sources.py $(TOP)/2_4_pdn.odb $@
+
 # Floorplan targets
 top_check: $(TOP)/3_place.odb
 	PROJECT_DIR=$(CURDIR) $(OPENROAD) -python -no_init -no_splash -exit \
@@ -299,7 +377,7 @@ CI_STEPS := \
     "signoff run signoff/rockjumper_slice.toml --only lock,design,bench,coverage,mutants" \
     "$(MAKE) slice_place slice_check slice_constraints" \
     "signoff run signoff/rockjumper_slice.toml --early $(SLICE)/3_place.odb" \
-    "$(MAKE) top_synth" \
+    "$(MAKE) top_synth VIEW_STAGE=3_place" \
     "signoff run signoff/rockjumper.toml --early $(TOP)/1_synth.v"
 
 # Every step runs, in order; a step that needs an earlier one's result fails

@@ -27,6 +27,10 @@ puts "Detailed route DRC violations: $violations"
 
 check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 
+# Extraction drops the router's patches, so the database is written first.
+global_connect
+write_stage 5_2_route
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
@@ -43,5 +47,4 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 slack_summary "After detailed route, extracted"
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
-
-write_stage 5_2_route
+report_check_types -max_slew -max_capacitance -violators

@@ -27,15 +27,17 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# The routed slice lost up to 14 ps of hold against the tree stage's figure
-# and broke the slew limit on accumulator nets that the tree stage judged by
-# placement, so both are repaired here, on the router's own wires, and the
-# changed nets are routed again.
+# The routed slice lost up to 14 ps of hold against the tree stage's figure,
+# so hold is repaired here, on the router's own wires, and the changed nets
+# are routed again. Extracted slew on the accumulator's wide select nets came
+# out about 25% above this stage's estimate, and hold buffers land on some of
+# them, so slew is repaired with that margin after the hold buffers too.
 estimate_parasitics -global_routing
 slack_summary "After global route, before repair"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -hold -hold_margin 15
+repair_design -slew_margin 25 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_incremental.rpt
 

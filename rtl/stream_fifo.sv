@@ -43,16 +43,13 @@ module stream_fifo (
   logic         inflight_bank;
   logic [255:0] arrival;
   logic [1:0]   occupancy;
-  logic         advance;
+  logic [1:0]   out_valid;
+  logic [255:0] out_word [2];
+  logic         out_read;
+  logic         out_write;
   logic         pop;
   logic         head_valid;
-  logic         head_load;
   logic [255:0] head_data;
-  logic         head_last;
-  logic         head_user;
-  logic         skid_valid;
-  logic         skid_load;
-  logic [255:0] skid_word;
   logic         popped;
   logic [9:0]   level_up;
   logic [9:0]   level_down;
@@ -72,7 +69,7 @@ module stream_fifo (
   // Read issue
   // The output holds two beats, counting a read in flight. The late tready
   // port enters only in the last term.
-  assign occupancy = {1'b0, head_valid} + {1'b0, skid_valid} + {1'b0, inflight};
+  assign occupancy = {1'b0, out_valid[0]} + {1'b0, out_valid[1]} + {1'b0, inflight};
   assign available = accepted != read_pointer;
   assign issue = available & ((occupancy != 2'd2) | tready);
 
@@ -146,58 +143,44 @@ module stream_fifo (
 
   assign arrival = inflight_bank ? bank_rdata[1] : bank_rdata[0];
 
-  // Output register and skid entry
-  // The issue rule never leaves a read in flight while the skid entry is full.
-  assign advance = ~head_valid | tready;
+  // Output pair
+  // Beats take the two output registers in turn. A register loads only on
+  // registered state, so the late tready drives no 256-bit enable. The issue
+  // rule leaves the next register free when its beat arrives.
+  assign head_valid = out_valid[out_read];
   assign pop = head_valid & tready;
 
   always_ff @(posedge fifo_clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (advance) begin
-      head_valid <= skid_valid | inflight;
-      skid_valid <= 1'b0;
+      out_valid <= 2'b00;
+      out_read <= 1'b0;
+      out_write <= 1'b0;
     end else begin
-      skid_valid <= skid_valid | inflight;
+      for (int b = 0; b < 2; b++) begin
+        out_valid[b] <= (out_valid[b] & ~(pop & (out_read == b))) | (inflight & (out_write == b));
+      end
+      if (pop) begin
+        out_read <= ~out_read;
+      end
+      if (inflight) begin
+        out_write <= ~out_write;
+      end
     end
   end
 
-  // Plain enables here, not clock gates. When a Verilator bench drives tready
-  // on the clock edge, the flip-flops see the new value in that cycle but a
-  // gate latch keeps the old one.
-  assign head_load = advance & (skid_valid | inflight);
-  assign skid_load = inflight & ~advance;
-
-  always_ff @(posedge fifo_clk) begin
-    if (head_load) begin
-      head_data <= skid_valid ? skid_word : arrival;
+  for (genvar b = 0; b < 2; b++) begin : g_out
+    always_ff @(posedge fifo_clk) begin
+      if (inflight && out_write == b) begin
+        out_word[b] <= arrival;
+      end
     end
   end
 
-  always_ff @(posedge fifo_clk) begin
-    if (skid_load) begin
-      skid_word <= arrival;
-    end
-  end
-
-  always_ff @(posedge fifo_clk) begin
-    if (rst) begin
-      head_last <= 1'b0;
-      head_user <= 1'b0;
-    end else if (head_load && skid_valid) begin
-      head_last <= skid_word[31];
-      head_user <= skid_word[63];
-    end else if (head_load) begin
-      head_last <= arrival[31];
-      head_user <= arrival[63];
-    end
-  end
-
+  assign head_data = out_read ? out_word[1] : out_word[0];
   assign tvalid = head_valid & ~rst;
   assign tdata = {head_data[255:64], 1'b0, head_data[62:32], 1'b0, head_data[30:0]};
-  assign tlast = head_last;
-  assign tuser = head_user;
+  assign tlast = head_valid & head_data[31];
+  assign tuser = head_valid & head_data[63];
 
   // Level
   // A beat leaves the count one cycle after its transfer, which keeps tready

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/rockjumper.limits.toml"
+include = ["signoff/rockjumper.limits.toml", "signoff/rockjumper.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -22,10 +22,11 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
-# Hardened slice, from the views of the placed slice
+# Hardened slice, from the views of the final slice
 [[macro]]
 name = "rockjumper_slice"
 lef  = "build/rockjumper_slice/views/rockjumper_slice.lef"
+gds  = "build/rockjumper_slice/6_final.gds"
 lib  = { slow = "build/rockjumper_slice/views/rockjumper_slice_slow.lib", typical = "build/rockjumper_slice/views/rockjumper_slice_typical.lib", fast = "build/rockjumper_slice/views/rockjumper_slice_fast.lib" }
 
 # Modes
@@ -61,3 +62,12 @@ modes     = ["shift"]
 input_ns  = [0.1, 0.55]
 output_ns = [0.0, 0.55]
 optional  = true
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low"

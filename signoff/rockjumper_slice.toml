@@ -99,3 +99,53 @@ optional  = true
 name     = "*"
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_fifo.core_hold", "u_link_fifo.read_gray", "u_link_fifo.wr_clear",
+          "u_link_fifo.write_gray", "u_link_fifo.write_pointer[4]"]
+reason = "two-flop sync_cell chains: the core hold and rx clear flags and the Gray pointers of the link FIFO; synthesis merges write_gray[4] with the equal top bit of the binary write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rx_rst_n"]
+to     = ["u_rx_reset.capture", "u_rx_reset.settled"]
+reason = "asynchronous assertion, synchronous release through reset_sync in the rx domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.capture", "u_core_reset.settled"]
+reason = "asynchronous assertion, synchronous release through reset_sync in the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_link_fifo.wr_in_reset"]
+reason = "the rx domain's reset state, seen in the core domain through its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_fifo.g_slot[*].word"]
+to     = ["u_link_fifo.rd_data"]
+reason = "a link FIFO word is read only after the synchronised Gray write pointer has passed it"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rx_rst_n", "core_rst_n", "u_link_fifo.wr_in_reset"]
+reason = "in shift mode test_mode bypasses the reset synchronisers, so the resets are held by the tester"

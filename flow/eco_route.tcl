@@ -1,0 +1,101 @@
+# ============================================================================
+# eco_route.tcl
+# Slew and hold repair on extracted parasitics
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+read_stage 5_2_route
+apply_dont_use
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_2_route.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+slack_summary "Routed, before the ECO"
+report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# Netlist before
+# ----------------------------------------------------------------------------
+# Each net's pins are recorded, so that afterwards only the nets whose pins
+# changed lose their wires. Placed cells are locked, so that detailed
+# placement moves only the new ones.
+set block [ord::get_db_block]
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        format "%s/%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [[[$iterm getInst] getMaster] getName]
+    }]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+}
+set unlocked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unlocked $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 5
+detailed_placement
+foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+}
+
+set changed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+puts "Nets rerouted by the ECO: $changed"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+set drc_report $build_dir/5_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+        if {[string match "*violation type*" $line]} {
+            incr violations
+        }
+    }
+    close $report
+}
+puts "ECO detailed route DRC violations: $violations"
+check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
+
+global_connect
+write_stage 5_3_eco
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco.spef
+}
+slack_summary "After the ECO, extracted"
+report_check_types -max_slew -max_capacitance -violators

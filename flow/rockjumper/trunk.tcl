@@ -1,0 +1,252 @@
+# ============================================================================
+# trunk.tcl
+# Planned core clock trunk to the four slots
+# ============================================================================
+
+# The trunk runs from a root stage at the core_clk pin to a split stage in
+# the south band, and from there over five branches of five stages each: one
+# to each slot gate, just south of the slice's clock pin, and one to the tap
+# of the top's own registers. Each branch starts with a stage beside the
+# split, so that the split drives five equal stubs and no shared Steiner
+# tree (which put 17 ps between branches). The slot branches are drawn with
+# equal length, so the short ones (S1, S2) carry an out-and-back detour. The
+# other stage points are spaced evenly along each branch, except that a
+# detour's turn always takes a point, because a wire between points on either
+# side of it would cut the corner. The root is a buffer and every other
+# stage an inverter, six inversions to every tap. Longer segments with
+# fewer stages broke the 60 ps clock slew.
+
+set block        [ord::get_db_block]
+set root_buffer  BUFx16f_ASAP7_75t_L
+set split_buffer INVx13_ASAP7_75t_L
+set trunk_buffer INVx11_ASAP7_75t_L
+set branch_buffers 5
+
+proc um {dbu} {
+    expr {$dbu / 1000.0}
+}
+
+proc dbu {um} {
+    expr {round($um * 1000)}
+}
+
+# ----------------------------------------------------------------------------
+# Slot pins and gates
+# ----------------------------------------------------------------------------
+set gate_offset 4.0
+set gates {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    set pin [[$block findInst u_slice$slot] findITerm core_clk]
+    set box [$pin getBBox]
+    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [um [$box yMin]]
+    dict set gates $slot [list $pin_x [expr {$pin_y - $gate_offset}]]
+}
+
+# ----------------------------------------------------------------------------
+# Root and split
+# ----------------------------------------------------------------------------
+# The split stands where the two long branches (S0 north-west, S3 east) come
+# out equal: S0 runs north then west, S3 east then north.
+set root_pin [$block findBTerm core_clk]
+set root_box [$root_pin getBBox]
+set root_x   [um [expr {([$root_box xMin] + [$root_box xMax]) / 2}]]
+set root_y   3.0
+
+set split_y  20.0
+set band_rise 20.0
+lassign [dict get $gates 0] g0_x g0_y
+lassign [dict get $gates 3] g3_x g3_y
+set split_x [expr {($g0_x + $g3_x + ($g3_y - $split_y) - ($g0_y - $split_y)) / 2.0}]
+
+proc path_length {points} {
+    set total 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set total [expr {$total + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $total
+}
+
+# ----------------------------------------------------------------------------
+# Branch paths
+# ----------------------------------------------------------------------------
+set split [list $split_x $split_y]
+set paths {}
+lassign [dict get $gates 0] x y
+dict set paths 0 [list $split [list $split_x [expr {$y - $band_rise}]] [list $x [expr {$y - $band_rise}]] [list $x $y]]
+lassign [dict get $gates 3] x y
+dict set paths 3 [list $split [list $x $split_y] [list $x $y]]
+set branch_length [expr {max([path_length [dict get $paths 0]], [path_length [dict get $paths 3]])}]
+
+# S1 detours west through the top's logic area, above the split
+lassign [dict get $gates 1] x y
+set direct [path_length [list $split [list $split_x [expr {$y - $band_rise}]] [list $x [expr {$y - $band_rise}]] [list $x $y]]]
+set reach  [expr {($branch_length - $direct) / 2.0}]
+set low    [expr {$split_y + 40.0}]
+set high   [expr {$low + 8.0}]
+dict set paths 1 [list $split [list $split_x $low] [list [expr {$split_x - $reach}] $low] \
+    [list [expr {$split_x - $reach}] $high] [list $split_x $high] \
+    [list $split_x [expr {$y - $band_rise}]] [list $x [expr {$y - $band_rise}]] [list $x $y]]
+
+# S2 detours west along the south edge, below the split
+lassign [dict get $gates 2] x y
+set low    [expr {$split_y - 8.0}]
+set lowest [expr {$split_y - 14.0}]
+set direct [path_length [list $split [list $split_x $low] [list $split_x $lowest] [list $x $lowest] [list $x $y]]]
+set reach  [expr {($branch_length - $direct) / 2.0}]
+dict set paths 2 [list $split [list $split_x $low] [list [expr {$split_x - $reach}] $low] \
+    [list [expr {$split_x - $reach}] $lowest] [list $split_x $lowest] [list $x $lowest] [list $x $y]]
+
+# The top's registers: east along the band, then north into the logic area
+set top_x [expr {$split_x - 60.0}]
+set top_y [expr {$split_y + 90.0}]
+dict set paths top [list $split [list $split_x [expr {$split_y + 24.0}]] \
+    [list [expr {$split_x - 12.0}] [expr {$split_y + 24.0}]] [list $top_x [expr {$split_y + 24.0}]] [list $top_x $top_y]]
+
+# ----------------------------------------------------------------------------
+# Buffer points
+# ----------------------------------------------------------------------------
+# Points at equal arc length. Where the path reverses between two points,
+# the wire between them would cut the corner, so the nearer point moves onto
+# the vertex where the reversal starts.
+proc point_at {points arc} {
+    set walked 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        if {$walked + $length >= $arc - 1e-9} {
+            set t [expr {$length > 0 ? ($arc - $walked) / $length : 0}]
+            return [list [expr {[lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0])}] \
+                         [expr {[lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1])}]]
+        }
+        set walked [expr {$walked + $length}]
+    }
+    return [lindex $points end]
+}
+
+proc vertex_arcs {points} {
+    set result {}
+    set walked 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set walked [expr {$walked + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        lappend result $walked
+    }
+    return [lrange $result 0 end-1]
+}
+
+proc manhattan {a b} {
+    expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}
+}
+
+proc buffer_points {points count} {
+    set total [path_length $points]
+    set arcs [list 0.0]
+    for {set i 1} {$i <= $count} {incr i} {
+        lappend arcs [expr {$total * $i / ($count + 1)}]
+    }
+    lappend arcs $total
+    for {set i 1} {$i < [llength $arcs]} {incr i} {
+        set from [lindex $arcs [expr {$i - 1}]]
+        set to   [lindex $arcs $i]
+        set span [manhattan [point_at $points $from] [point_at $points $to]]
+        if {$span > $to - $from - 0.01} {
+            continue
+        }
+        # Move the nearer inner point onto the first vertex inside the span
+        # that keeps the span ahead of it monotone.
+        foreach vertex [vertex_arcs $points] {
+            if {$vertex > $from && $vertex < $to &&
+                [manhattan [point_at $points $from] [point_at $points $vertex]] >= $vertex - $from - 0.01} {
+                set moved $i
+                if {$i == [llength $arcs] - 1 || ($i > 1 && $vertex - $from < $to - $vertex)} {
+                    set moved [expr {$i - 1}]
+                }
+                lset arcs $moved $vertex
+            }
+        }
+    }
+    set result {}
+    foreach arc [lrange $arcs 1 end-1] {
+        lappend result [point_at $points $arc]
+    }
+    set stops [concat [list [lindex $points 0]] $result [list [lindex $points end]]]
+    if {abs([path_length $stops] - $total) > 0.1} {
+        error [format "trunk points cut a corner: %.1f um of %.1f" [path_length $stops] $total]
+    }
+    return $result
+}
+
+# ----------------------------------------------------------------------------
+# Cells and nets
+# ----------------------------------------------------------------------------
+proc place_fixed {inst x y} {
+    set site_width 0.054
+    set row_height 0.270
+    set master [$inst getMaster]
+    set x [expr {$site_width * round(($x - [um [$master getWidth]] / 2) / $site_width)}]
+    set row [expr {int(round($y / $row_height))}]
+    $inst setLocation [dbu $x] [dbu [expr {$row * $row_height}]]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setPlacementStatus FIRM
+}
+
+proc make_buffer {name master_name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    place_fixed $inst $x $y
+    [$inst findITerm A] connect $input_net
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+set core_net [$root_pin getNet]
+set sinks {}
+foreach iterm [$core_net getITerms] {
+    lappend sinks $iterm
+}
+
+set root_net  [make_buffer trunk_root $root_buffer $root_x $root_y $core_net]
+set split_net [make_buffer trunk_split $split_buffer $split_x $split_y $root_net]
+
+set stub_offsets {0 -6.0 1 -3.0 2 0.0 3 3.0 top 6.0}
+puts "Trunk plan (um)"
+puts [format "%-6s %8s %8s  %s" branch length buffers points]
+set branch_ends {}
+foreach branch {0 1 2 3 top} {
+    set points [dict get $paths $branch]
+    set net $split_net
+    set index 0
+    set stub [list [expr {$split_x + [dict get $stub_offsets $branch]}] $split_y]
+    set points [lreplace $points 0 0 $stub]
+    set stops [concat [list $stub] [buffer_points $points [expr {$branch_buffers - 1}]]]
+    lset stops 0 1 [expr {$split_y + 0.54}]
+    foreach stop $stops {
+        lassign $stop x y
+        set net [make_buffer trunk_b${branch}_$index $trunk_buffer $x $y $net]
+        incr index
+    }
+    dict set branch_ends $branch $net
+    set wire [path_length [concat $stops [list [lindex $points end]]]]
+    puts [format "%-6s %8.1f %8d  %s" $branch $wire [llength $stops] \
+        [join [lmap stop $stops {format "(%.1f, %.1f)" {*}$stop}] " "]]
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# Each slot gate stands at its branch end; every other sink of core_clk moves
+# to the top's tap.
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[regexp {^u_slot_gate(\d)/} [$inst getName] -> slot]} {
+        lassign [dict get $gates $slot] x y
+        place_fixed $inst $x $y
+        $iterm connect [dict get $branch_ends $slot]
+    } else {
+        $iterm connect [dict get $branch_ends top]
+    }
+}
+
+set top_tap_net [dict get $branch_ends top]
