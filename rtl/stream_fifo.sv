@@ -46,6 +46,7 @@ module stream_fifo (
   logic [1:0]   out_valid;
   logic [255:0] out_word [2];
   logic         out_read;
+  (* keep *) logic [7:0] out_select;
   logic         out_write;
   logic         pop;
   logic         head_valid;
@@ -150,6 +151,17 @@ module stream_fifo (
   assign head_valid = out_valid[out_read];
   assign pop = head_valid & tready;
 
+  // Copies of out_read steer the data lanes. They are kept apart, one for
+  // every 32 bits, to keep the select's fan-out short on the way to the
+  // stream pins.
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      out_select <= 8'h00;
+    end else if (pop) begin
+      out_select <= ~out_select;
+    end
+  end
+
   always_ff @(posedge fifo_clk) begin
     if (rst) begin
       out_valid <= 2'b00;
@@ -176,7 +188,9 @@ module stream_fifo (
     end
   end
 
-  assign head_data = out_read ? out_word[1] : out_word[0];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign head_data[32*lane +: 32] = out_select[lane] ? out_word[1][32*lane +: 32] : out_word[0][32*lane +: 32];
+  end
   assign tvalid = head_valid & ~rst;
   assign tdata = {head_data[255:64], 1'b0, head_data[62:32], 1'b0, head_data[30:0]};
   assign tlast = head_valid & head_data[31];
