@@ -63,7 +63,7 @@ stage = mkdir -p build/$(1)/logs && \
 gds = mkdir -p $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base && \
       cp build/$(1)/6_final.def build/$(1)/orfs/results/asap7/$(1)/base/6_final.def && \
       $(call orfs,$(1),do-gds) 2>&1 | tee build/$(1)/logs/6_gds.log && \
-      cp build/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@
+      cp build/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $@
 
 # hash STAMP INPUTS: rewrite the stamp only when an input's content changes
 hash = @scripts/content_hash.sh $(1) $(filter-out FORCE,$(2))

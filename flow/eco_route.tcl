@@ -34,6 +34,10 @@ set before [dict create]
 foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set unlocked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -47,31 +51,73 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5
+repair_timing -hold
 detailed_placement
 foreach inst $unlocked {
     $inst setPlacementStatus PLACED
 }
 
-set changed 0
+# Nets whose pins changed lose their wires, and so do the nets of every
+# cell beside a new or resized one, because the new cell can take the
+# access points that their wires use (DRT-1231 on an untouched flop).
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend touched $inst
+    }
+}
+set reroute [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-        continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+        dict set reroute $name $net
     }
+}
+set boxes {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+}
+foreach inst $touched {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 3000}]
+    set y0 [expr {[$box yMin] - 540}]
+    set x1 [expr {[$box xMax] + 3000}]
+    set y1 [expr {[$box yMax] + 540}]
+    foreach entry $boxes {
+        lassign $entry bx0 by0 bx1 by1 neighbour
+        if {$bx1 < $x0 || $bx0 > $x1 || $by1 < $y0 || $by0 > $y1} {
+            continue
+        }
+        foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr changed
 }
-puts "Nets rerouted by the ECO: $changed"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+puts "Cells added or resized by the ECO: [llength $touched]"
+puts "Nets rerouted by the ECO: [dict size $reroute]"
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
+# With nothing to repair the routed database passes through unchanged.
 set drc_report $build_dir/5_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+file delete -force $drc_report
+if {[dict size $reroute]} {
+    global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+} else {
+    global_route -end_incremental
+}
 set violations 0
 if {[file exists $drc_report]} {
     set report [open $drc_report]

@@ -173,3 +173,48 @@ took 66 ps of setup margin. The slew misses grew, and ``repair_design``
 reported nothing to fix on global-route parasitics, so the next pass needs a
 slew repair on extracted parasitics after the detailed route (an ECO
 stage), with the accumulator's high-fanout nets read first.
+
+Slew margin at global route and the router's patches
+====================================================
+
+The accumulator's slew misses sat on wide select nets (58 loads on one
+``BUFx10``, about 120 um of M2 and M3) whose extracted wire resistance came
+out well above the global-route estimate, and on one hold buffer
+(``HB4xp67``) placed 41 um from its load. ``repair_design`` at global route
+had run only before the hold buffers. It now runs before and after them,
+with a slew margin of 25% and a capacitance margin of 10%::
+
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 1163 hold buffers.
+
+The full sign-off probe of the earlier routed database also showed 2,346
+corner-spacing markers on M2 to M5 that the router had not reported. The
+detailed-route stage wrote its database after ``extract_parasitics``, which
+drops the router's patches. The database is now written right after
+detailed routing and the antenna check.
+
+The rerun of global and detailed routing (8 threads, 16 min) is compared
+below with the run before, both timed by the flow on extracted parasitics.
+
+=====================  ====================  ====================
+Figure                 Before                After
+=====================  ====================  ====================
+Setup WNS, SS          +17.7 ps              +24.2 ps
+Hold WNS, FF           +5.0 ps               +4.9 ps
+Slew violators         47 to 52              0
+Router violations      0                     0
+Antenna violations     0                     0
+=====================  ====================  ====================
+
+The ECO stage (``flow/eco_route.tcl``) then found no slew, capacitance or
+hold violation on the extracted slice and left it unchanged. Its first
+version repaired hold with a 5 ps margin. It added one buffer, and the
+router stopped on a flop beside it whose scan-enable pin had lost its
+access point::
+
+    [ERROR DRT-1231] Pin u_link_fifo/g_slot\[13\].word\[54\]$_DFF_P_/SE does not have access point
+
+The stage now repairs only real violations, and takes the wires off every
+net of the cells beside a new or resized cell as well as off the nets whose
+pins changed.
