@@ -12,3 +12,5 @@ slice_global_route,rockjumper_slice,global route,70.6,0.0,0.2,0,,11521
 slice_route,rockjumper_slice,detailed route,84.0,0.0,-13.6,0,0,11521
 slice_route_hold_margin_25,rockjumper_slice,cts,,,,,,
 slice_route_grt_repair,rockjumper_slice,detailed route,17.7,0.0,5.0,0,0,
+slice_route_slew_margin,rockjumper_slice,detailed route,24.2,0.0,4.9,0,0,11640
+slice_signoff,rockjumper_slice,sign-off,24.2,0.0,4.9,0,0,11640

@@ -143,9 +143,3 @@ scheme = "qualified"
 from   = ["u_link_fifo.g_slot[*].word"]
 to     = ["u_link_fifo.rd_data"]
 reason = "a link FIFO word is read only after the synchronised Gray write pointer has passed it"
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rx_rst_n", "core_rst_n", "u_link_fifo.wr_in_reset"]
-reason = "in shift mode test_mode bypasses the reset synchronisers, so the resets are held by the tester"
