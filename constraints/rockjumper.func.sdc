@@ -25,4 +25,5 @@ set_clock_uncertainty -hold  8   [all_clocks]
 # reset synchronizer follows its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
+set scan_share 0.1
 source [file join [file dirname [info script]] rockjumper.interface.sdc]

@@ -70,7 +70,9 @@ set_output_delay {*}$apb_reference -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 # Chain 5i + j (j = 0 to 3) holds core registers of slice i and chain 5i + 4
 # its rx registers; chain 20 holds the top's core registers and chain 21 its
-# APB registers. Each scan port gets 40% of its clock's period outside.
+# APB registers. Each scan port gets scan_share of its clock's period
+# outside: 40% while shifting, and 10% in functional mode, where the tester
+# holds the ports still and the chains of S0 and S1 cross half the die.
 set core_period [get_property [get_clocks core_clk] period]
 set rx_period   [get_property [get_clocks rx_clk0] period]
 set apb_period  [get_property [get_clocks apb_clk] period]
@@ -79,22 +81,22 @@ set core_chains {20}
 for {set slice 0} {$slice < 4} {incr slice} {
     lappend core_chains {*}[list [expr {5 * $slice}] [expr {5 * $slice + 1}] [expr {5 * $slice + 2}] [expr {5 * $slice + 3}]]
     set rx_chain [expr {5 * $slice + 4}]
-    set_input_delay  {*}$rx_reference($slice) -max [expr {0.4 * $rx_period}] [get_ports "scan_in\[$rx_chain\]"]
+    set_input_delay  {*}$rx_reference($slice) -max [expr {$scan_share * $rx_period}] [get_ports "scan_in\[$rx_chain\]"]
     set_input_delay  {*}$rx_reference($slice) -min 0 [get_ports "scan_in\[$rx_chain\]"]
-    set_output_delay {*}$rx_reference($slice) -max [expr {0.4 * $rx_period}] [get_ports "scan_out\[$rx_chain\]"]
+    set_output_delay {*}$rx_reference($slice) -max [expr {$scan_share * $rx_period}] [get_ports "scan_out\[$rx_chain\]"]
     set_output_delay {*}$rx_reference($slice) -min 0 [get_ports "scan_out\[$rx_chain\]"]
 }
 
 foreach chain $core_chains {
-    set_input_delay  {*}$core_reference -max [expr {0.4 * $core_period}] [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$core_reference -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$core_reference -max [expr {0.4 * $core_period}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core_reference -max [expr {$scan_share * $core_period}] [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$core_reference -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$apb_reference -max [expr {0.4 * $apb_period}] [get_ports {scan_in[21]}]
+set_input_delay  {*}$apb_reference -max [expr {$scan_share * $apb_period}] [get_ports {scan_in[21]}]
 set_input_delay  {*}$apb_reference -min 0 [get_ports {scan_in[21]}]
-set_output_delay {*}$apb_reference -max [expr {0.4 * $apb_period}] [get_ports {scan_out[21]}]
+set_output_delay {*}$apb_reference -max [expr {$scan_share * $apb_period}] [get_ports {scan_out[21]}]
 set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[21]}]
 
 # ----------------------------------------------------------------------------

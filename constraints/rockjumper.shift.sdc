@@ -25,4 +25,5 @@ set_clock_uncertainty -hold  8   [all_clocks]
 # test enable and the reset synchronizers pass their reset input straight on.
 set_case_analysis 1 [get_ports scan_en]
 
+set scan_share 0.4
 source [file join [file dirname [info script]] rockjumper.interface.sdc]

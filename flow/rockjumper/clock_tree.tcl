@@ -10,7 +10,9 @@ apply_dont_use
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjust
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
+
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Planned trunk
@@ -23,6 +25,14 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_touch [get_cells $trunk_cells]
+
+# The tree builder cloned the low FIFO's gate and left the copy's 548
+# registers with no tree, so no clock gate may be cloned.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -43,8 +53,20 @@ proc gated_nets {net} {
     return $result
 }
 
-set tree_nets [gated_nets $top_tap_net]
+set tree_nets {}
+foreach tap $top_taps {
+    set tree_nets [concat $tree_nets [gated_nets $tap]]
+}
 lappend tree_nets [[$block findBTerm apb_clk] getNet]
+
+# The tree builder took a hierarchical name such as u_low_fifo/fifo_clk for
+# a module net with a dozen sinks and left the flat net unbuilt, so every
+# tree net gets a flat name first.
+foreach net $tree_nets {
+    if {[string first / [$net getName]] >= 0} {
+        $net rename [string map {/ _ \\ {}} [$net getName]]
+    }
+}
 
 set bank_pins {}
 foreach inst [$block getInsts] {
@@ -57,8 +79,8 @@ foreach inst [$block getInsts] {
 
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -balance_levels -repair_clock_nets \
-    -clk_nets [lmap net $tree_nets {$net getName}]
+    -sink_clustering_enable -repair_clock_nets \
+    -clk_nets [lsort -decreasing [lmap net $tree_nets {$net getName}]]
 
 foreach entry $bank_pins {
     lassign $entry clock_pin net
@@ -87,6 +109,27 @@ foreach entry $bank_pins {
         [expr {$nearest_distance / 1000.0}]]
 }
 
+# ----------------------------------------------------------------------------
+# Nested gates
+# ----------------------------------------------------------------------------
+# The FIFO gates sit behind the readout gate and the write-buffer gates
+# behind the FIFO gates. As sinks of their parent's tree they saw its whole
+# latency and clocked the FIFO registers 170 ps after the others, so each
+# moves to its parent gate's output, ahead of that tree.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_*_fifo/*/u_icg $name]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set parent_name [expr {[string match */u_gate/* $name] ? "u_readout_gate/u_icg" \
+        : [string map {u_buffer_gate u_gate} $name]}]
+    set parent_net [[[$block findInst $parent_name] findITerm GCLK] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+    puts "$name CLK -> [$parent_net getName]"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -94,19 +137,26 @@ estimate_parasitics -placement
 # Top registers against the slice flops
 # ----------------------------------------------------------------------------
 # The slice's mean register latency behind its clock pin comes with its
-# views. The tap gets a chain of buffers ahead of its tree until the top's
-# registers arrive with the slice flops at the slow corner.
+# views. Each region's tap gets a chain of buffers ahead of its tree until
+# the region's registers arrive with the slice flops at the slow corner.
 set slice_clock_latency {}
 foreach corner {slow fast} {
     source $::env(PROJECT_DIR)/build/rockjumper_slice/views/clock_latency_$corner.tcl
 }
 
-proc top_register_mean {corner} {
-    set times {}
+# Registers by region and by whether a readout gate copy lies ahead of them
+proc group_means {corner} {
+    set sums [dict create]
+    set counts [dict create]
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-        lappend times [dict get $corners $corner]
+        set clock_net [get_full_name [get_nets -of_objects $pin]]
+        set kind [expr {[string match *trunk_b* $clock_net] ? "direct" : "gated"}]
+        set group "[region_of [sta::sta_to_db_inst [$pin instance]]] $kind"
+        dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) \
+            + [dict get $corners $corner] * 1e12}]
+        dict incr counts $group
     }
-    expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}
+    dict map {group sum} $sums {expr {$sum / [dict get $counts $group]}}
 }
 
 proc slice_flop_mean {corner} {
@@ -121,35 +171,91 @@ proc slice_flop_mean {corner} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-set pad_unit  20.0
-set pad_limit 24
-set pad_count 0
-set tap_driver [[$top_tap_net getFirstOutput] getInst]
-lassign [$tap_driver getLocation] tap_x tap_y
+# Pads go between a region's tap and either its gate copy or its direct
+# tree, each chain placed beside the tap. The tree builder hangs the gate
+# copy behind a buffer of its own, so a load leads to the gate when the gate
+# lies downstream of it through buffers.
+proc leads_to {iterm target} {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq $target} {
+        return 1
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    # Dummy loads of the tree builder drive nothing
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [leads_to $load $target]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc add_pad {region kind} {
+    global pads clock_buffer branch_ends region_gates
+    set block [ord::get_db_block]
+    set tap_net [dict get $branch_ends $region]
+    set gate [dict get $region_gates $region]
+    set count [dict get $pads "$region $kind"]
+    set driver [[$tap_net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] \
+        trunk_pad_${region}_${kind}_$count]
+    $pad setLocation $x [expr {$y + 270 * ($count % 8 + 1)}]
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block trunk_pad_${region}_${kind}_${count}_out]
+    $pad_net setSigType CLOCK
+    # The chain's last pad drives the group; its input moves to the new pad.
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set on_chain [string match trunk_pad_${region}_${kind}_* [$inst getName]]
+        set on_other [string match trunk_pad_${region}_* [$inst getName]]
+        set to_gate [expr {!$on_other && [leads_to $iterm [$gate getName]]}]
+        if {$on_chain || ($kind eq "gated" && $to_gate) || ($kind eq "direct" && !$to_gate && !$on_other)} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $pad_net
+    }
+    [$pad findITerm A] connect $tap_net
+    [$pad findITerm Y] connect $pad_net
+    dict set pads "$region $kind" [expr {$count + 1}]
+}
+
+set clock_buffer_delay 20.0
+set pad_limit 16
+set pads [dict create]
+foreach region {nw se sw} {
+    dict set pads "$region direct" 0
+    dict set pads "$region gated" 0
+}
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    set shortfall [expr {[slice_flop_mean slow] - [top_register_mean slow]}]
-    puts [format "Top registers %.1f ps ahead of the slice flops at SS, %d pad buffers" $shortfall $pad_count]
-    set add [expr {min(int(round($shortfall / $pad_unit)), $pad_limit - $pad_count)}]
-    if {$add <= 0} {
-        break
-    }
-    for {set i 0} {$i < $add} {incr i} {
-        set tap_net [[$tap_driver findITerm Y] getNet]
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] trunk_pad_$pad_count]
-        $pad setLocation $tap_x [expr {$tap_y + 270 * ($pad_count % 8 + 1)}]
-        $pad setPlacementStatus PLACED
-        set pad_net [odb::dbNet_create $block trunk_pad_${pad_count}_out]
-        $pad_net setSigType CLOCK
-        foreach iterm [$tap_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $pad_net
-            }
+    set target [slice_flop_mean slow]
+    set added 0
+    dict for {group mean} [group_means slow] {
+        set shortfall [expr {$target - $mean}]
+        puts [format "Round %d: %-10s registers %6.1f ps ahead of the slice flops at SS, %d pad buffers" \
+            $round $group $shortfall [dict get $pads $group]]
+        set add [expr {min(int(round($shortfall / $clock_buffer_delay)), $pad_limit - [dict get $pads $group])}]
+        for {set i 0} {$i < $add} {incr i} {
+            add_pad {*}$group
+            incr added
         }
-        [$pad findITerm A] connect $tap_net
-        [$pad findITerm Y] connect $pad_net
-        incr pad_count
+    }
+    if {!$added} {
+        break
     }
 }
 detailed_placement
@@ -185,15 +291,18 @@ puts "Slot clock pins and gates (ps)"
 sta::worst_slack_cmd max
 foreach pin_name {u_slice0/core_clk u_slice1/core_clk u_slice2/core_clk u_slice3/core_clk
                   u_slot_gate0/u_icg/CLK u_slot_gate1/u_icg/CLK u_slot_gate2/u_icg/CLK
-                  u_slot_gate3/u_icg/CLK} {
+                  u_slot_gate3/u_icg/CLK u_readout_gate/u_icg/CLK u_readout_gate/u_icg_nw/CLK
+                  u_readout_gate/u_icg_se/CLK} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
     set arrival [dict get [::clock_arrival::at_vertex $vertex rise] core_clk]
     puts [format "%-26s slow %7.1f fast %7.1f" $pin_name [expr {[dict get $arrival slow] * 1e12}] \
         [expr {[dict get $arrival fast] * 1e12}]]
 }
 foreach corner {slow fast} {
-    puts [format "Top registers mean %.1f ps, slice flops mean %.1f ps (%s)" \
-        [top_register_mean $corner] [slice_flop_mean $corner] $corner]
+    dict for {group mean} [group_means $corner] {
+        puts [format "Top registers (%s) mean %.1f ps, slice flops mean %.1f ps (%s)" \
+            $group $mean [slice_flop_mean $corner] $corner]
+    }
 }
 puts ""
 

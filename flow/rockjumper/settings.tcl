@@ -5,7 +5,9 @@
 
 # Routing
 set signal_layers  M2-M7
-set clock_layers   M4-M7
+# Clocks cross the die, so they keep off M4, whose resistance per um is
+# nearly twice M6's and M7's.
+set clock_layers   M5-M7
 set layer_adjust   0.25
 
 # Placement

@@ -4,9 +4,11 @@
 # ============================================================================
 
 # The trunk runs from a root stage at the core_clk pin to a split stage in
-# the south band, and from there over five branches of five stages each: one
-# to each slot gate, just south of the slice's clock pin, and one to the tap
-# of the top's own registers. Each branch starts with a stage beside the
+# the south band, and from there over seven branches of five stages each: one
+# to each slot gate, just south of the slice's clock pin, and one to each of
+# three regions of the top's own registers (the band under S0 and S1, the
+# band under S2 and S3, and the southwest quarter). Each branch starts with a
+# stage beside the
 # split, so that the split drives five equal stubs and no shared Steiner
 # tree (which put 17 ps between branches). The slot branches are drawn with
 # equal length, so the short ones (S1, S2) carry an out-and-back detour. The
@@ -97,11 +99,51 @@ set reach  [expr {($branch_length - $direct) / 2.0}]
 dict set paths 2 [list $split [list $split_x $low] [list [expr {$split_x - $reach}] $low] \
     [list [expr {$split_x - $reach}] $lowest] [list $split_x $lowest] [list $x $lowest] [list $x $y]]
 
-# The top's registers: east along the band, then north into the logic area
-set top_x [expr {$split_x - 60.0}]
-set top_y [expr {$split_y + 90.0}]
-dict set paths top [list $split [list $split_x [expr {$split_y + 24.0}]] \
-    [list [expr {$split_x - 12.0}] [expr {$split_y + 24.0}]] [list $top_x [expr {$split_y + 24.0}]] [list $top_x $top_y]]
+# The top's registers, by region. The readout path's registers lie near
+# every slot's readout pins, so its gate gets a copy in each region.
+set half_x [um [expr {[[$block getDieArea] xMax] / 2}]]
+set half_y [um [expr {[[$block getDieArea] yMax] / 2}]]
+proc region_of {inst} {
+    global half_x half_y
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    if {$y > $half_y} {
+        return nw
+    }
+    if {$x > $half_x} {
+        return se
+    }
+    return sw
+}
+
+set readout_gate [$block findInst u_readout_gate/u_icg]
+set readout_net  [[$readout_gate findITerm GCLK] getNet]
+set region_sinks [dict create nw {} se {} sw {}]
+foreach iterm [concat [[$root_pin getNet] getITerms] [$readout_net getITerms]] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $readout_gate || [string match u_slot_gate* [$inst getName]]} {
+        continue
+    }
+    dict lappend region_sinks [region_of $inst] $iterm
+}
+foreach region {nw se sw} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count [llength [dict get $region_sinks $region]]
+    foreach iterm [dict get $region_sinks $region] {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + [um $x]}]
+        set sum_y [expr {$sum_y + [um $y]}]
+    }
+    dict set centres $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+foreach region {nw sw} {
+    lassign [dict get $centres $region] x y
+    dict set paths $region [list $split [list $split_x $y] [list $x $y]]
+}
+lassign [dict get $centres se] x y
+dict set paths se [list $split [list $x $split_y] [list $x $y]]
 
 # ----------------------------------------------------------------------------
 # Buffer points
@@ -209,11 +251,11 @@ foreach iterm [$core_net getITerms] {
 set root_net  [make_buffer trunk_root $root_buffer $root_x $root_y $core_net]
 set split_net [make_buffer trunk_split $split_buffer $split_x $split_y $root_net]
 
-set stub_offsets {0 -6.0 1 -3.0 2 0.0 3 3.0 top 6.0}
+set stub_offsets {0 -6.0 1 -3.0 2 0.0 3 3.0 nw 6.0 se 9.0 sw -9.0}
 puts "Trunk plan (um)"
 puts [format "%-6s %8s %8s  %s" branch length buffers points]
 set branch_ends {}
-foreach branch {0 1 2 3 top} {
+foreach branch {0 1 2 3 nw se sw} {
     set points [dict get $paths $branch]
     set net $split_net
     set index 0
@@ -235,18 +277,45 @@ foreach branch {0 1 2 3 top} {
 # ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
-# Each slot gate stands at its branch end; every other sink of core_clk moves
-# to the top's tap.
+# Each slot gate stands at its branch end. The top's sinks of core_clk move
+# to their region's tap, and the readout gate's sinks to its copy in their
+# region. The copies share the gate's enable and test enable.
 foreach iterm $sinks {
     set inst [$iterm getInst]
-    $iterm disconnect
     if {[regexp {^u_slot_gate(\d)/} [$inst getName] -> slot]} {
+        $iterm disconnect
         lassign [dict get $gates $slot] x y
         place_fixed $inst $x $y
         $iterm connect [dict get $branch_ends $slot]
-    } else {
-        $iterm connect [dict get $branch_ends top]
     }
 }
 
-set top_tap_net [dict get $branch_ends top]
+set readout_enable [[$readout_gate findITerm ENA] getNet]
+set readout_test   [[$readout_gate findITerm SE] getNet]
+[$readout_gate findITerm CLK] disconnect
+foreach region {nw se sw} {
+    set tap [dict get $branch_ends $region]
+    if {$region eq "sw"} {
+        set gate $readout_gate
+        set gated $readout_net
+    } else {
+        set gate [odb::dbInst_create $block [$readout_gate getMaster] u_readout_gate/u_icg_$region]
+        [$gate findITerm ENA] connect $readout_enable
+        [$gate findITerm SE] connect $readout_test
+        set gated [odb::dbNet_create $block readout_clk_$region]
+        $gated setSigType CLOCK
+        [$gate findITerm GCLK] connect $gated
+        lassign [dict get $centres $region] x y
+        $gate setLocation [dbu $x] [dbu $y]
+        $gate setPlacementStatus PLACED
+    }
+    [$gate findITerm CLK] connect $tap
+    foreach iterm [dict get $region_sinks $region] {
+        set from [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [expr {$from eq $readout_net ? $gated : $tap}]
+    }
+    dict set region_gates $region $gate
+}
+
+set top_taps [lmap region {nw se sw} {dict get $branch_ends $region}]
