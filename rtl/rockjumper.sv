@@ -365,8 +365,11 @@ module rockjumper (
     .beat_user  (beat_user)
   );
 
+  // The FIFOs gate the free-running clock themselves, so that no gate stands
+  // behind the readout gate. The collector stays busy while a FIFO holds
+  // beats, which keeps the readout gate open meanwhile.
   stream_fifo u_low_fifo (
-    .clk         (readout_clk),
+    .clk         (core_clk),
     .rst         (rst),
     .test_enable (scan_en),
     .in_valid    (beat_valid),
@@ -382,7 +385,7 @@ module rockjumper (
   );
 
   stream_fifo u_high_fifo (
-    .clk         (readout_clk),
+    .clk         (core_clk),
     .rst         (rst),
     .test_enable (scan_en),
     .in_valid    (beat_valid),

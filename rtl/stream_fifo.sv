@@ -111,8 +111,11 @@ module stream_fifo (
     end
   end
 
+  // The write buffer's gate takes the free-running clock, so that no gate
+  // stands behind another. in_valid also opens u_gate, so this equals
+  // gating fifo_clk.
   clock_gate u_buffer_gate (
-    .clk         (fifo_clk),
+    .clk         (clk),
     .enable      (in_valid),
     .test_enable (test_enable),
     .gclk        (buffer_clk)

@@ -26,14 +26,6 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $trunk_cells]
 
-# The tree builder cloned the low FIFO's gate and left the copy's 548
-# registers with no tree, so no clock gate may be cloned.
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
@@ -109,29 +101,13 @@ foreach entry $bank_pins {
         [expr {$nearest_distance / 1000.0}]]
 }
 
-# ----------------------------------------------------------------------------
-# Nested gates
-# ----------------------------------------------------------------------------
-# The FIFO gates sit behind the readout gate and the write-buffer gates
-# behind the FIFO gates. As sinks of their parent's tree they saw its whole
-# latency and clocked the FIFO registers 170 ps after the others, so each
-# moves to its parent gate's output, ahead of that tree.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_*_fifo/*/u_icg $name]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set parent_name [expr {[string match */u_gate/* $name] ? "u_readout_gate/u_icg" \
-        : [string map {u_buffer_gate u_gate} $name]}]
-    set parent_net [[[$block findInst $parent_name] findITerm GCLK] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $parent_net
-    puts "$name CLK -> [$parent_net getName]"
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Every register must still see its clock after the build
+sta::worst_slack_cmd max
+set clocked [dict size [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]]
+puts "Core registers with a clock arrival: $clocked"
 
 # ----------------------------------------------------------------------------
 # Top registers against the slice flops
@@ -144,7 +120,7 @@ foreach corner {slow fast} {
     source $::env(PROJECT_DIR)/build/rockjumper_slice/views/clock_latency_$corner.tcl
 }
 
-# Registers by region and by whether a readout gate copy lies ahead of them
+# Registers by region and by whether a clock gate lies ahead of them
 proc group_means {corner} {
     set sums [dict create]
     set counts [dict create]
@@ -171,13 +147,13 @@ proc slice_flop_mean {corner} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Pads go between a region's tap and either its gate copy or its direct
-# tree, each chain placed beside the tap. The tree builder hangs the gate
-# copy behind a buffer of its own, so a load leads to the gate when the gate
-# lies downstream of it through buffers.
-proc leads_to {iterm target} {
+# Pads go between a region's tap and either its clock gates or its direct
+# tree, each chain placed beside the tap. The tree builder hangs the gates
+# behind buffers of their own, so a load leads to a gate when one lies
+# downstream of it through buffers.
+proc leads_to_gate {iterm} {
     set inst [$iterm getInst]
-    if {[$inst getName] eq $target} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
         return 1
     }
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -189,7 +165,7 @@ proc leads_to {iterm target} {
         return 0
     }
     foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [leads_to $load $target]} {
+        if {[$load isInputSignal] && [leads_to_gate $load]} {
             return 1
         }
     }
@@ -200,7 +176,6 @@ proc add_pad {region kind} {
     global pads clock_buffer branch_ends region_gates
     set block [ord::get_db_block]
     set tap_net [dict get $branch_ends $region]
-    set gate [dict get $region_gates $region]
     set count [dict get $pads "$region $kind"]
     set driver [[$tap_net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
@@ -219,7 +194,7 @@ proc add_pad {region kind} {
         set inst [$iterm getInst]
         set on_chain [string match trunk_pad_${region}_${kind}_* [$inst getName]]
         set on_other [string match trunk_pad_${region}_* [$inst getName]]
-        set to_gate [expr {!$on_other && [leads_to $iterm [$gate getName]]}]
+        set to_gate [expr {!$on_other && [leads_to_gate $iterm]}]
         if {$on_chain || ($kind eq "gated" && $to_gate) || ($kind eq "direct" && !$to_gate && !$on_other)} {
             lappend loads $iterm
         }
