@@ -392,6 +392,56 @@ ci:
 	test $$failed -eq 0
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from a clean checkout to GDS, then the signoff command at each
+# level and the project's own checks of the targets that it does not
+# measure. Every step runs; the last line counts them.
+FINAL_NETLISTS := $(TOP)/6_final.v $(SLICE)/6_final.v
+FLAT_ARGS = --netlist $(TOP)/6_final.v --spef $(TOP)/6_final.spef \
+            --block rockjumper_slice --block-netlist $(SLICE)/6_final.v \
+            --block-spef $(SLICE)/6_final.spef \
+            --instances u_slice0 u_slice1 u_slice2 u_slice3
+
+.PHONY: signoff checks flat_timing
+CHECK_STEPS := \
+    "python3 scripts/scan_shift.py rockjumper_slice $(SLICE)/6_final.v" \
+    "python3 scripts/scan_shift.py rockjumper $(TOP)/6_final.v $(SLICE)/6_final.v" \
+    "python3 scripts/fourstate.py rockjumper" \
+    "python3 scripts/fourstate.py rockjumper_slice" \
+    "python3 scripts/flat_timing.py --mode func --corner SS $(FLAT_ARGS)" \
+    "python3 scripts/flat_timing.py --mode func --corner FF $(FLAT_ARGS)" \
+    "python3 scripts/flat_timing.py --mode shift --corner SS $(FLAT_ARGS)" \
+    "python3 scripts/flat_timing.py --mode shift --corner FF $(FLAT_ARGS)" \
+    "python3 scripts/clock_report.py --ss build/flatsta/rockjumper_func_SS/results.tsv --ff build/flatsta/rockjumper_func_FF/results.tsv --plan flow/rockjumper/clock_plan.csv --out build/flatsta/clock_report.txt" \
+    "python3 scripts/slvt_share.py --slice $(SLICE)/6_final.v --top $(TOP)/6_final.v" \
+    "$(OPENROAD) -python -no_init -no_splash -exit scripts/utilization.py --slice $(SLICE)/6_final.odb --top $(TOP)/6_final.odb" \
+    "python3 scripts/idle_power.py --slice-netlist $(SLICE)/6_final.v --slice-spef $(SLICE)/6_final.spef --top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef"
+
+checks: $(TOP)/6_final.odb $(SLICE)/6_final.odb
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    echo "==== $$step"; \
+	    if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CHECK FAILED: $$step"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+SIGNOFF_STEPS := \
+    "signoff run signoff/rockjumper_slice.toml" \
+    "signoff run signoff/rockjumper.toml" \
+    "$(MAKE) checks"
+
+signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds signoff/rockjumper.power.toml
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "STEP FAILED: $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
 # Verification outside CI
 # ============================================================================
 # The accumulator proof at 16 and 8 adders, and the same proof with the

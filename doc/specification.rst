@@ -612,10 +612,15 @@ routing uses M1 to M7.
 ==================
 
 ``core_clk`` enters at the middle of the south edge. A planned trunk, placed
-by the project's script, runs from the root buffer to the four slot taps
-with the same number of buffers and nearly equal wire length on every
-branch, so that the slot arrivals track at both corners. The short
-branches to S1 and S2 are lengthened to match the long ones to S0 and S3.
+by the project's script, runs from a root buffer at the pin to a split
+inverter in the south band, and from there over seven branches of five
+inverters each. Four branches end at the slot clock gates, and three at
+taps for the top's own registers. The slot branches have nearly equal wire
+length (401 to 409 um), so that the slot arrivals track at both corners.
+The short branches to S1 and S2 carry an out-and-back detour to match the
+long ones to S0 and S3. Each branch starts with an inverter beside the
+split, so that the split drives five equal stubs and no shared wire.
+
 A slot clock gate sits on the trunk just south of each slice's clock pin.
 It is open while any of the following holds: the slice's synchronized
 ``rx_active``, its ``status_busy``, a readout request or restart from the
@@ -624,15 +629,21 @@ in progress.
 
 Inside the slice, clock gates ahead of the rotation banks and of the
 accumulator close while those units have no work. The rx domain gates the
-link FIFO storage with the registered valid, and the top gates its
-readout path while no image is moving. The top's own registers are fed
-from trunk branches with the same buffer count as the slot branches, so
-that they arrive with the slice flip-flops.
+link FIFO storage with the registered valid. The top's registers fall in
+three regions: the band under S0 and S1, the band under S2 and S3, and the
+southwest quarter with the FIFOs. Each region has its own trunk tap. The
+readout path's registers lie beside every slot's readout pins, so the
+readout gate has a copy at each region's tap, all with the same enable.
+Each stream FIFO gates the free-running clock itself, and no clock gate
+stands behind another. Each region's direct and gated registers get a
+chain of clock buffers after the tap, so that they arrive with the slice
+flip-flops at SS.
 
-The insertion budget is shared as follows at SS: about 170 ps for the
-trunk, 45 ps for the slot gate and at most 280 ps for the slice's own tree
-(271 ps measured on the routed slice), about 500 ps in all, which leaves
-about 95 ps of the 595 ps limit for the spread between the branches.
+The insertion budget at SS is shared as follows: about 280 ps for the
+trunk up to the slot gate, about 45 ps for the slot gate and at most 250 ps
+for the slice's own tree, which leaves about 20 ps of the 595 ps limit.
+The trunk is slower than first planned (170 ps) because each of its 80 um
+segments costs about 20 ps of wire on the clock layers.
 
 The clock targets are an insertion delay from the ``core_clk`` pin to any
 flip-flop of at most 595 ps, skew of at most 100 ps across the block and 80

@@ -215,7 +215,8 @@ module rockjumper_tb;
     longint key;
     for (int n = 0; n < MAX_RECORDS; n++)
       cases[n] = '1;
-    path = $sformatf("tests/cases/%s.hex", test_name);
+    // The idle run configures as the workload does, so it shares its expectation file.
+    path = $sformatf("tests/cases/%s.hex", test_name == "idle" ? "workload" : test_name);
     $readmemh(path, cases);
     for (int n = 0; n < MAX_RECORDS; n++) begin
       if (cases[n][127:120] == 8'hFF)
@@ -2013,6 +2014,26 @@ module rockjumper_tb;
     check_registers_at_end(1'b1);
   endtask
 
+  task automatic run_idle();
+    real idle_ns;
+    real start_ns;
+    if (!$value$plusargs("idle_ns=%f", idle_ns))
+      idle_ns = 20000.0;
+    power_up();
+    enable_with(0, 4'hF);
+
+    // Links idle, clocks running
+    // The window opens 1 us after the enable, once the slot gates have seen no enable change for 32 cycles.
+    #1000.0;
+    start_ns = $realtime;
+    #(idle_ns);
+    note($sformatf("links idle from %0.1f ns to %0.1f ns", start_ns, $realtime));
+    if (stream_beats_total[0] != 0 || stream_beats_total[1] != 0)
+      fail($sformatf("streams moved %0d and %0d beats with the links idle", stream_beats_total[0],
+                     stream_beats_total[1]));
+    check_registers_at_end(1'b1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2053,6 +2074,7 @@ module rockjumper_tb;
         "resets_together": run_resets_together();
         "disable":         run_disable();
         "apply":           run_apply();
+        "idle":            run_idle();
         default:           fail($sformatf("unknown test %s", test_name));
       endcase
       #2000.0;
