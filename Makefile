@@ -59,10 +59,12 @@ stage = mkdir -p build/$(1)/logs && \
         $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/$(2) \
         2>&1 | tee build/$(1)/logs/$(3).log
 
-# gds LEVEL: stream the final DEF with ORFS's KLayout merge
+# gds LEVEL: stream the final DEF with ORFS's KLayout merge, with the GDS of
+# the level's hardened blocks
+GDS_BLOCKS_rockjumper := $(CURDIR)/$(SLICE)/6_final.gds
 gds = mkdir -p $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base && \
       cp build/$(1)/6_final.def build/$(1)/orfs/results/asap7/$(1)/base/6_final.def && \
-      $(call orfs,$(1),do-gds) 2>&1 | tee build/$(1)/logs/6_gds.log && \
+      $(call orfs,$(1),do-gds ADDITIONAL_GDS='$(GDS_BLOCKS_$(1))') 2>&1 | tee build/$(1)/logs/6_gds.log && \
       cp build/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $@
 
 # hash STAMP INPUTS: rewrite the stamp only when an input's content changes
@@ -329,10 +331,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha
 	$(call stage,rockjumper,rockjumper/clock_tree.tcl,4_cts)
 
 # Global route
-$(TOP)/5_1_grt.sha: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/global_route.tcl FORCE
+$(TOP)/5_1_grt.sha: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/global_route.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha
-	$(call stage,rockjumper,global_route.tcl,5_1_grt)
+	$(call stage,rockjumper,rockjumper/global_route.tcl,5_1_grt)
 
 # Detailed route
 $(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_route.tcl FORCE

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/flow/rockjumper/trunk.tcl
 set trunk_cells {}
 foreach inst [$block getInsts] {
-    if {[string match trunk_* [$inst getName]] || [string match u_slot_gate*/* [$inst getName]]} {
+    if {[string match trunk_* [$inst getName]]} {
         lappend trunk_cells [$inst getName]
     }
 }

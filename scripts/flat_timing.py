@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py
+# Flat setup and hold across the hierarchy
+# ============================================================================
+
+import argparse
+import gzip
+import os
+import re
+import subprocess
+import sys
+import time
+
+PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+NLDM_DIR = os.path.join(PLATFORM_DIR, "lib", "NLDM")
+
+CELL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
+THRESHOLDS = ["RVT", "LVT", "SLVT"]
+MACROS = ["fakeram7_256x32", "fakeram_256x128", "fakeram7_256x256"]
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+GATE_ARCS_PER_LIBRARY = 10
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Flat timing of a level with its hardened blocks")
+    parser.add_argument("--mode", required=True, choices=["func", "shift"])
+    parser.add_argument("--corner", required=True, choices=["SS", "FF"])
+    parser.add_argument("--top", default="rockjumper")
+    parser.add_argument("--netlist", required=True, help="final netlist of the top")
+    parser.add_argument("--spef", required=True, help="SPEF of the top at this corner")
+    parser.add_argument("--block", default="", help="module name of the hardened block")
+    parser.add_argument("--block-netlist", default="")
+    parser.add_argument("--block-spef", default="")
+    parser.add_argument("--instances", nargs="*", default=[], help="block instances, each read with -path")
+    parser.add_argument("--block-clock", default="core_clk")
+    parser.add_argument("--sdc", default="", help="default constraints/TOP.MODE.sdc")
+    parser.add_argument("--out", default="", help="default build/flatsta/TOP_MODE_CORNER")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+    return parser.parse_args()
+
+
+# ----------------------------------------------------------------------------
+# Liberty for one corner
+# ----------------------------------------------------------------------------
+# OpenSTA drops a timing arc whose when condition is false under case
+# analysis. The ICG's GCLK arcs carry one on ENA and SE, so in shift mode
+# (SE at 1) the gated registers would go untimed. Those arcs are read here
+# without the condition, as sign-off reads them.
+def prepare_liberty(corner, out_dir, failures):
+    files = []
+    library_dir = os.path.join(out_dir, "liberty")
+    os.makedirs(library_dir, exist_ok=True)
+    for group in CELL_GROUPS:
+        for threshold in THRESHOLDS:
+            prefix = "asap7sc7p5t_%s_%s_%s_nldm_" % (group, threshold, corner)
+            found = sorted(name for name in os.listdir(NLDM_DIR) if name.startswith(prefix))
+            if not found:
+                failures.append("no Liberty %s*" % prefix)
+                continue
+            path = os.path.join(NLDM_DIR, found[0])
+            if group == "SEQ":
+                path = strip_gate_conditions(path, library_dir, failures)
+            files.append(path)
+    for macro in MACROS:
+        path = os.path.join(NLDM_DIR, macro + ".lib")
+        if not os.path.isfile(path):
+            failures.append("no Liberty %s" % path)
+        files.append(path)
+    return files
+
+
+def strip_gate_conditions(path, library_dir, failures):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        lines = handle.read().split("\n")
+    stripped = 0
+    previous = ""
+    for index, line in enumerate(lines):
+        if line.strip() == GATE_CONDITION and "timing_type : combinational" in previous:
+            lines[index] = line[: len(line) - len(line.lstrip())]
+            stripped += 1
+        previous = line
+    if stripped != GATE_ARCS_PER_LIBRARY:
+        failures.append("%s: %d gated clock arcs, expected %d" % (path, stripped, GATE_ARCS_PER_LIBRARY))
+    target = os.path.join(library_dir, os.path.basename(path))
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+    return target
+
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+def run_session(arguments, out_dir, libraries, sdc_files):
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_PROJECT": PROJECT_DIR,
+        "FLAT_OUT": out_dir,
+        "FLAT_TOP": arguments.top,
+        "FLAT_TOP_NETLIST": os.path.abspath(arguments.netlist),
+        "FLAT_TOP_SPEF": os.path.abspath(arguments.spef),
+        "FLAT_BLOCK": arguments.block,
+        "FLAT_BLOCK_NETLIST": os.path.abspath(arguments.block_netlist) if arguments.block else "",
+        "FLAT_BLOCK_SPEF": os.path.abspath(arguments.block_spef) if arguments.block else "",
+        "FLAT_INSTANCES": " ".join(arguments.instances),
+        "FLAT_BLOCK_CLOCK": arguments.block_clock,
+        "FLAT_SDC": " ".join(os.path.abspath(path) for path in sdc_files),
+        "FLAT_LIBERTY": " ".join(libraries),
+    })
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
+               os.path.join(PROJECT_DIR, "scripts", "flat_timing.tcl")]
+    log_path = os.path.join(out_dir, "sta.log")
+    with open(os.path.join(out_dir, "sta.log.cmd"), "w") as handle:
+        names = sorted(key for key in environment if key.startswith("FLAT_"))
+        handle.write(" ".join("%s='%s'" % (key, environment[key]) for key in names) + " " + " ".join(command) + "\n")
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
+                                  timeout=arguments.timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+    return code, time.time() - start, log_path
+
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+def read_results(path):
+    rows = []
+    if os.path.isfile(path):
+        with open(path) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    return rows
+
+
+# Every warning fails the run except two that the session itself accounts
+# for: a block port left open at the top, and a black box, which is counted
+# as unlinked or physical only.
+def judge_log(log_path, open_ports, failures):
+    fatal = 0
+    for line in open(log_path, errors="replace"):
+        line = line.rstrip()
+        if re.match(r"^(Error|Segmentation|Abort)", line) or "Error:" in line:
+            failures.append("tool: " + line)
+            continue
+        match = re.match(r"^Warning( \d+)?: (.*)$", line)
+        if not match:
+            continue
+        text = match.group(2)
+        opened = re.search(r"line \d+, (\S+) not connected to net (\S+)\.$", text)
+        if opened and opened.group(2).rsplit("/", 1)[0] + "/" + opened.group(1) in open_ports:
+            continue
+        if "Creating black box for" in text:
+            continue
+        fatal += 1
+        if fatal <= 20:
+            failures.append("warning: " + line)
+    if fatal > 20:
+        failures.append("%d more warnings" % (fatal - 20))
+
+
+def count(failures):
+    return "%d problem%s" % (len(failures), "" if len(failures) == 1 else "s")
+
+
+def main():
+    arguments = parse_arguments()
+    failures = []
+    name = "flat_timing %s %s" % (arguments.mode, arguments.corner)
+
+    sdc = arguments.sdc or os.path.join(PROJECT_DIR, "constraints", "%s.%s.sdc" % (arguments.top, arguments.mode))
+    out_dir = os.path.abspath(arguments.out or os.path.join(
+        PROJECT_DIR, "build", "flatsta", "%s_%s_%s" % (arguments.top, arguments.mode, arguments.corner)))
+    os.makedirs(out_dir, exist_ok=True)
+    for stale in ("results.tsv", "setup.rpt", "hold.rpt", "check_setup.rpt", "summary.txt"):
+        if os.path.exists(os.path.join(out_dir, stale)):
+            os.remove(os.path.join(out_dir, stale))
+
+    # Crossings that lie inside the blocks, which only the flat run sees
+    sdc_files = [sdc]
+    flat_sdc = os.path.join(PROJECT_DIR, "constraints", "%s.flat.sdc" % arguments.top)
+    if arguments.block and not arguments.sdc:
+        sdc_files.append(flat_sdc)
+
+    inputs = [arguments.netlist, arguments.spef] + sdc_files
+    if arguments.block:
+        inputs += [arguments.block_netlist, arguments.block_spef]
+        if not arguments.instances:
+            failures.append("--block given without --instances")
+    elif arguments.instances:
+        failures.append("--instances given without --block")
+    for path in inputs:
+        if not path or not os.path.isfile(path):
+            failures.append("missing input %s" % (path or "(empty)"))
+    libraries = prepare_liberty(arguments.corner, out_dir, failures)
+
+    if failures:
+        for failure in failures:
+            print("  " + failure)
+        print("FAIL %s: %s with the inputs" % (name, count(failures)))
+        return 1
+
+    code, seconds, log_path = run_session(arguments, out_dir, libraries, sdc_files)
+    rows = read_results(os.path.join(out_dir, "results.tsv"))
+    if code != 0:
+        failures.append("sta ended with %s after %.0f s (see %s)" % (code, seconds, log_path))
+    if not rows or rows[-1][0] != "end":
+        failures.append("results.tsv is incomplete")
+
+    values = {}
+    paths = {"setup": [], "hold": []}
+    block_instances = []
+    open_ports = set()
+    for row in rows:
+        try:
+            kind = row[0]
+            if kind in ("wns", "tns", "failing"):
+                values[(kind, row[1])] = row[2]
+            elif kind in ("unlinked_count", "unannotated_count", "partial_count", "unconstrained_count",
+                          "untimed_count", "leaf_instances", "physical_count"):
+                values[kind] = int(row[1])
+            elif kind == "path":
+                paths[row[1]].append(row[2:])
+            elif kind == "block_instance":
+                block_instances.append(row[1])
+            elif kind == "open_port":
+                open_ports.add(row[1])
+            elif kind in ("missing_instance", "parse_error", "missing_block_clock"):
+                failures.append(" ".join(row))
+            elif kind == "unlinked" and len([f for f in failures if f.startswith("unlinked")]) < 10:
+                failures.append(" ".join(row))
+            elif kind == "unannotated" and len([f for f in failures if f.startswith("unannotated")]) < 10:
+                failures.append("unannotated driver " + row[1])
+            elif kind == "untimed" and len([f for f in failures if f.startswith("untimed")]) < 10:
+                failures.append("untimed endpoint " + row[1])
+            elif kind == "joined" and not float(row[3]) > float(row[2]) + 1e-3:
+                failures.append("block side of %s not joined to the top (%s fF, %s fF)" % tuple(row[1:4]))
+        except (IndexError, KeyError, ValueError):
+            failures.append("unreadable result row: " + " ".join(row))
+    judge_log(log_path, open_ports, failures)
+
+    if "unconstrained_count" not in values:
+        failures.append("no unconstrained_count in results")
+    for key in ("unlinked_count", "unannotated_count", "partial_count", "untimed_count"):
+        if key not in values:
+            failures.append("no %s in results" % key)
+        elif values[key] > 0:
+            failures.append("%s %d" % (key, values[key]))
+    if sorted(block_instances) != sorted(arguments.instances):
+        failures.append("linked block instances %s, expected %s" % (block_instances, arguments.instances))
+
+    lines = ["Flat timing of %s, mode %s, corner %s (%.0f s)" % (arguments.top, arguments.mode,
+                                                                 arguments.corner, seconds),
+             "",
+             "%-8s %12s %14s %10s" % ("Check", "WNS (ps)", "TNS (ps)", "Failing")]
+    slacks = {}
+    for check in ("setup", "hold"):
+        try:
+            slacks[check] = float(values[("wns", check)])
+            lines.append("%-8s %12.2f %14.2f %10s" % (check, slacks[check], float(values[("tns", check)]),
+                                                      values[("failing", check)]))
+        except (KeyError, ValueError):
+            failures.append("no %s slack in results" % check)
+            continue
+        if slacks[check] < 0:
+            failures.append("%s WNS %.2f ps" % (check, slacks[check]))
+    lines.append("")
+    for key, label in (("leaf_instances", "Leaf instances"), ("physical_count", "Physical-only instances"),
+                       ("unlinked_count", "Unlinked instances"),
+                       ("unannotated_count", "Unannotated loaded drivers"),
+                       ("unconstrained_count", "Unconstrained endpoints (check_setup)"),
+                       ("untimed_count", "Endpoints without any path")):
+        lines.append("%-38s %s" % (label, values.get(key, "-")))
+    for check in ("setup", "hold"):
+        lines.append("")
+        lines.append("Worst %s endpoints (slack ps, endpoint, startpoint, check)" % check)
+        for slack, endpoint, startpoint, role in paths[check][:10]:
+            lines.append("  %9s  %s  <-  %s  (%s)" % (slack, endpoint, startpoint, role))
+    lines.append("")
+    for failure in failures:
+        lines.append("  " + failure)
+    figure = "setup %s ps, hold %s ps" % (values.get(("wns", "setup"), "-"), values.get(("wns", "hold"), "-"))
+    verdict = ("FAIL %s: %s, %s" % (name, figure, count(failures)) if failures
+               else "PASS %s: %s" % (name, figure))
+    lines.append(verdict)
+    with open(os.path.join(out_dir, "summary.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
