@@ -343,10 +343,12 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
 	$(call stage,rockjumper,detail_route.tcl,5_2_route)
 
 # Slew and hold ECO on extracted parasitics
-$(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/eco_route.tcl FORCE
+$(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/eco_route.tcl \
+    flow/rockjumper/supply.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
 	$(call stage,rockjumper,eco_route.tcl,5_3_eco)
+	$(call stage,rockjumper,rockjumper/supply.tcl,5_3_supply)
 
 # Fill, final database, netlist and parasitics
 $(TOP)/6_final.sha: $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE

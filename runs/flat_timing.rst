@@ -20,7 +20,7 @@ the top's SPEF is read, and then the slice's SPEF once per copy with
 all three thresholds and the three fakeram views.
 
 The session follows sign-off's own timing run: parasitics, the budget
-helper, ``::clock_tree_built``, the mode's SDC from the project root,
+procedures, ``::clock_tree_built``, the mode's SDC from the project root,
 propagated clocks, on-chip variation with recovery, removal and clock
 gating checks, and the parasitics read again after the SDC. The ICG's
 ``GCLK`` arcs carry a ``when`` condition on ``ENA`` and ``SE``, which makes

@@ -132,7 +132,7 @@ foreach path $block_paths {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Same order as sign-off: parasitics, the budget helper, the SDC from the
+# Same order as sign-off: parasitics, the budget procedures, the SDC from the
 # project root with the tree built, propagated clocks, on-chip variation,
 # then parasitics again because an SDC that asks for arrivals freezes each
 # net's reduced model.
