@@ -35,7 +35,7 @@ TOP_RTL     := $(addprefix rtl/, sram_256x256.sv clock_gate.sv sync_cell.sv \
                rockjumper.sv)
 
 SLICE_SDC   := $(wildcard constraints/rockjumper_slice.*.sdc)
-TOP_SDC     := $(wildcard constraints/rockjumper.*.sdc)
+TOP_SDC     := $(filter-out %.flat.sdc,$(wildcard constraints/rockjumper.*.sdc))
 
 SLICE_FLOW  := flow/common.tcl flow/rockjumper_slice/settings.tcl
 TOP_FLOW    := flow/common.tcl flow/rockjumper/settings.tcl
@@ -337,10 +337,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha
 	$(call stage,rockjumper,rockjumper/global_route.tcl,5_1_grt)
 
 # Detailed route
-$(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_route.tcl FORCE
+$(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/detail_route.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
-	$(call stage,rockjumper,detail_route.tcl,5_2_route)
+	$(call stage,rockjumper,rockjumper/detail_route.tcl,5_2_route)
 
 # Slew and hold ECO on extracted parasitics
 $(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/eco_route.tcl \
