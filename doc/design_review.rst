@@ -50,17 +50,25 @@ No  Failing case                           Severity  Fix                        
 8   A frame-length write 1 us after a      medium    Staged configuration, committed by      ``test=config`` (writes and APPLY
     window end misaligned later frames               every slice at one target window        at random times)
                                                      (specification 4.4)
-9   Idle power 25 to 50% of full load      high      Slot gates open on activity; the rx     idle-power script on the final
-                                                     domain gates the FIFO storage; the      netlists (first full pass)
-                                                     top gates its readout path
-10  Top registers about 250 ps early       high      Top registers fed from trunk branches   clock report and flat timing at
-    against slice flip-flops                         with the slot branches' buffer count    SS and FF (first full pass)
-11  IR split left the top too little       medium    1.0% for the slice, 2.0% for the top,   ``signoff`` ir at each level and an
-                                                     fed at the chip's M8 crossings          early drop run on the placed top
-                                                                                             (first full pass)
-12  Outline sized before scan and repair;  medium    Outline sized from the routed cell      floorplan check in CI at
-    FIFO stack too tall                              area; FIFO banks in one row             placement; utilization script
-                                                                                             on the routed slice
+9   Idle power 25 to 50% of full load      high      Slot gates open on activity; the rx     ``scripts/idle_power.py``: idle at
+                                                     domain gates the FIFO storage; the      0.049 of the workload on the
+                                                     top gates its readout path              routed slice and synthesized top
+                                                                                             (``runs/idle_power.rst``)
+10  Top registers about 250 ps early       high      Top registers fed from trunk taps,      ``runs/top_clock.rst``: every top
+    against slice flip-flops                         with pads to the slice flops' arrival   group within 32 ps of the slice
+                                                                                             flops at SS; the clock report
+                                                                                             and flat timing of the routed
+                                                                                             top (``runs/top_signoff.rst``)
+11  IR split left the top too little       medium    1.0% for the slice, 2.0% for the top,   ``signoff`` ir: slice 0.554%
+                                                     fed at the chip's M8 crossings          (``runs/slice_signoff.rst``); the
+                                                                                             top's feed points in
+                                                                                             ``signoff/rockjumper.power.toml``
+                                                                                             (``runs/top_signoff.rst``)
+12  Outline sized before scan and repair;  medium    Outline sized from the routed cell      floorplan check in CI;
+    FIFO stack too tall                              area; FIFO banks in one row             ``scripts/utilization.py``: final
+                                                                                             slice 52.10% against 53%, a
+                                                                                             listed miss
+                                                                                             (``runs/utilization.rst``)
 ==  =====================================  ========  ======================================  =================================
 
 3. Second Review

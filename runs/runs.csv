@@ -14,3 +14,7 @@ slice_route_hold_margin_25,rockjumper_slice,cts,,,,,,
 slice_route_grt_repair,rockjumper_slice,detailed route,17.7,0.0,5.0,0,0,
 slice_route_slew_margin,rockjumper_slice,detailed route,24.2,0.0,4.9,0,0,11640
 slice_signoff,rockjumper_slice,sign-off,24.2,0.0,4.9,0,0,11640
+top_placement_fifo_pair,rockjumper,placement,1.8,0.0,,0.10,,108904
+top_cts_regional_taps,rockjumper,cts,-2.1,-4.5,-15.7,,,109683
+top_global_route,rockjumper,global route,-20.3,-353.8,-49.2,0,,
+top_detailed_route_drt0073,rockjumper,detailed route,,,,,,

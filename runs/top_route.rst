@@ -1,0 +1,92 @@
+.. ==========================================================================
+.. top_route.rst
+.. Global route of the top and the detailed-route blocker
+.. ==========================================================================
+
+=================
+Top: Routing
+=================
+
+1. Global Route
+===============
+
+The top with its clock trunk and register trees (``runs/top_clock.rst``)
+was routed globally on M2 to M7, clocks on M5 to M7, with a layer
+adjustment of 0.25. It ended with no overflow on any layer and 873,144 um
+of wire::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2851565        429679           15.07%             0 /  0 /  0
+    M3             3617521        344723            9.53%             0 /  0 /  0
+    M4             2767271        320248           11.57%             0 /  0 /  0
+    M5             2790775         86572            3.10%             0 /  0 /  0
+    M6             1881308        221756           11.79%             0 /  0 /  0
+    M7             1888314           541            0.03%             0 /  0 /  0
+
+Unlike the slice, the top lost setup on the router's wires: the worst
+path, from a collector register near S2 to a pair register in the
+southwest quarter, read -134 ps against -2 ps at the tree stage. The
+top's global-route stage (``flow/rockjumper/global_route.tcl``) therefore
+repairs setup as well as slew and hold. The flow's timing before and
+after that repair is listed below.
+
+==============  =====================  =====================
+Figure          Before repair          After repair
+==============  =====================  =====================
+Setup WNS, SS   -134.4 ps (232)        -20.3 ps (56)
+Setup WNS, FF   +76.9 ps               +129.6 ps
+Hold WNS, SS    -44.4 ps (36)          -12.9 ps (3)
+Hold WNS, FF    -43.4 ps (425)         -49.2 ps (41)
+==============  =====================  =====================
+
+The repair found 1,041 slew violators at the 25% margin (1,367 buffers)
+and 201 setup endpoints. Hold repair ran for 28 minutes on 1,804 endpoints
+and inserted one buffer::
+
+    [INFO RSZ-0046] Found 1804 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+
+The worst hold endpoints are the link inputs of S0 (``u_slice0/rx_word``):
+the top times them from the rx clock pin, where no top register sits,
+while the slice captures them behind its own rx tree (about 136 ps at FF).
+
+2. Detailed Route
+=================
+
+Detailed routing stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_slice2/core_clk (rockjumper_slice).
+    [ERROR DRT-0073] No access point for u_slice0/core_clk (rockjumper_slice).
+
+The same two pins fail in ``pin_access`` alone on every database from the
+pins stage on, while S1 and S3, with the same view, pass. The attempts,
+each on a copy of a database, are listed below. None changed the result.
+
+========================================================  ==============
+Attempt                                                   Database
+========================================================  ==============
+Slot gate of S0 moved 5.4 um east and 2.7 um south        5_1_grt
+Clock layers M4 to M7 in place of M5 to M7                5_1_grt
+Every slot shifted by one M5 track (48 nm)                5_1_grt
+Every slot shifted by nine M5 tracks (432 nm)             5_1_grt
+S0 and S2 shifted by 144 nm, to S1's offset on M4 to M7   2_3_pins
+Via-in-pin layers M5 and M6                               5_1_grt
+At least one access point (``-min_access_points 1``)      5_1_grt
+Via access layer M6                                       5_1_grt
+Every cell within 6 um of the two pins removed            5_1_grt
+Top power grid removed                                    5_1_grt
+The two pins taken off their nets for the route           5_1_grt
+========================================================  ==============
+
+The last attempt shows that the router needs an access point on every
+pin of a block, connected or not. The slice's abstract covers M5 and M6 of
+the whole slice with one obstruction (``-bloat_occupied_layers``), which
+leaves the pin reachable only from below on its own track. Why that holds
+for S1 and S3 and not for S0 and S2 is not known. The next attempt is a
+slice abstract with exact obstructions, which needs the top rebuilt from
+synthesis on the new view.
+
+Not done for the top because of this: detailed route, the ECO, fill, GDS,
+extraction, the full ``signoff run``, flat timing, the clock report on the
+routed top, and the own checks on its final netlist.

@@ -1,0 +1,64 @@
+.. ==========================================================================
+.. top_signoff.rst
+.. Full sign-off run of the top at global route
+.. ==========================================================================
+
+==================
+Top: Sign-off
+==================
+
+The top has no final database, because detailed routing stops on the
+clock pins of S0 and S2 (``runs/top_route.rst``). To list every remaining
+failure, ``signoff run signoff/rockjumper.toml -D stage=5_1_grt`` judged
+the global-route database (``build/rockjumper/5_1_grt.odb``, from the flow
+of commit ``22a21e0``) with the final slice's views. It took 9 minutes on
+6 cores and ended with::
+
+    SIGNOFF FAIL rockjumper (not signed off): 14 passed; failed: grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The checks are listed below by result.
+
+===========  ========================================================
+Result       Checks
+===========  ========================================================
+Pass         lock, placement, size, structure, design, crossings,
+             equiv, bench, coverage, rtl, macros, gatesim, mutants,
+             goals
+Fail         routing (45,255 of 45,471 signal nets open, no routed
+             net, one VDD to VSS short on V1 beside ``u_slot_gate0``),
+             grid (74 trunk supply pins on no net, ``u_slot_gate0``
+             rails cut off), levels (the slice's run predates the
+             stream FIFO change), record (no row for the top)
+Error        parasitics, slack, clocks, electrical, sdc, exceptions,
+             constrained, corners, power, ir (no routed net to
+             extract); drc, lvs (no GDS)
+===========  ========================================================
+
+The main figures that the run did give are listed below.
+
+=========================  ===============================================
+Figure                     Value
+=========================  ===============================================
+Cells, synthesized         27,197 (24,362 logic cells; limit 30,000)
+Cells, all levels          130,250 logic cells
+Cells, placed              42,851
+Utilization                40.4%
+Registers                  7,395
+Crossings                  94, every one listed
+Coverage                   99.5% lines, 99.4% branches
+Mutants                    90% of 30, 90% of 20 in control logic
+=========================  ===============================================
+
+Three mutants survived, as in the trial netlist: 20 (a constant bit of
+the idle timer's reset value in ``link_input``), 21 (the APB reset held
+low) and 24 (a run angle bit of S3 stuck at 0). The checks that need the
+layout were also run with ``signoff run --early`` on the same database
+and passed: placement, sdc, constrained and exceptions (27 and 19 items).
+
+Two of the failures are faults of the flow that the run exposed and that
+a routed top would still show. The trunk's inverters are marked
+do-not-touch, which ``global_connect`` skips (ODB-0383); the top's ECO
+stage now frees and connects them (``flow/rockjumper/supply.tcl``), but
+it was not reached. The slot gate of S0 is placed by the trunk script
+without legalization, and its rails disagree with the row: the next run
+must take the row's own orientation.
