@@ -220,15 +220,24 @@ proc buffer_points {points count} {
 # ----------------------------------------------------------------------------
 # Cells and nets
 # ----------------------------------------------------------------------------
+# A fixed cell takes the orientation of its row, so that its rails meet the
+# row's rails (a slot gate flipped against its row shorted VDD to VSS).
 proc place_fixed {inst x y} {
     set site_width 0.054
     set row_height 0.270
     set master [$inst getMaster]
     set x [expr {$site_width * round(($x - [um [$master getWidth]] / 2) / $site_width)}]
-    set row [expr {int(round($y / $row_height))}]
-    $inst setLocation [dbu $x] [dbu [expr {$row * $row_height}]]
-    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $inst setPlacementStatus FIRM
+    set y [dbu [expr {$row_height * round($y / $row_height)}]]
+    set orient R0
+    foreach row [[ord::get_db_block] getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            set orient [$row getOrient]
+            break
+        }
+    }
+    $inst setLocation [dbu $x] $y
+    $inst setOrient $orient
+    $inst setPlacementStatus PLACED
 }
 
 proc make_buffer {name master_name x y input_net} {
@@ -319,3 +328,13 @@ foreach region {nw se sw} {
 }
 
 set top_taps [lmap region {nw se sw} {dict get $branch_ends $region}]
+
+# Legalize the planned cells where they stand, then fix them. A slot gate
+# placed over a tap cell was moved by later legalization without its
+# orientation, which cut its rails off the grid.
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match trunk_* [$inst getName]] || [string match u_slot_gate*/* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
