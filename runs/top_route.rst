@@ -23,6 +23,10 @@ of wire::
     M6             1881308        221756           11.79%             0 /  0 /  0
     M7             1888314           541            0.03%             0 /  0 /  0
 
+The globally routed top is pictured in ``runs/rockjumper_top_global_route.png``
+(S0 and S1 north-west, S2 and S3 under the notch, the FIFO banks in the
+south-west quarter, the power grid in red).
+
 Unlike the slice, the top lost setup on the router's wires: the worst
 path, from a collector register near S2 to a pair register in the
 southwest quarter, read -134 ps against -2 ps at the tree stage. The

@@ -10,6 +10,7 @@ built in ASAP7 for a 1.0 GHz core clock, as one slice hardened once and
 placed four times in an L-shaped top, with 48 SRAM macros.
 
 ![Final slice](runs/rockjumper_slice_final.png)
+![Top at global route](runs/rockjumper_top_global_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review record is `doc/design_review.rst`.
