@@ -46,3 +46,8 @@ mended here.
 Not covered by this run: flat timing with the top, the slice's views
 against its layout (the top reads them as given), and the shift mode's
 crossings.
+
+The slice's bench reads the top's RTL around the slice, so the run was
+repeated on the same layout after the stream FIFO change (commit
+``c25c4f6``). It passed all 27 checks again, with the same figures, which
+the top's ``levels`` check needs.

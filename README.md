@@ -37,7 +37,7 @@ report, a review or a failing test.
 
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
-come from the final slice of commit `4cf0147`; top figures from the flow
+come from the final slice of commit `4cf0147`, judged again on the RTL of commit `c25c4f6`; top figures from the flow
 of the commit that adds this table, at the stage named.
 
 | Target | Limit | Measured | Run |
