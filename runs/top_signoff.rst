@@ -62,3 +62,12 @@ stage now frees and connects them (``flow/rockjumper/supply.tcl``), but
 it was not reached. The slot gate of S0 is placed by the trunk script
 without legalization, and its rails disagree with the row: the next run
 must take the row's own orientation.
+
+The configured run, ``signoff run signoff/rockjumper.toml`` on the final
+database that does not exist yet, ends with every failure on the pending
+list::
+
+    SIGNOFF OPEN rockjumper (not signed off): 7 passed; open: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, record; not applicable: frozen, rebuilt, faults
+
+The checks that pass there are lock, size, design, bench, coverage,
+mutants and goals.

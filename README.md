@@ -26,7 +26,8 @@ the clock pins of S0 and S2 (DRT-0073), so the top has no GDS. A full
 logic checks (bench, coverage, mutants, gate simulation, equivalence with
 the synthesized netlist and the RTL, structure, crossings) and fails every
 check that needs a routed layout (`runs/top_signoff.rst`). Every open item
-is listed in `signoff/pending`.
+is listed in `signoff/pending`, and the configured run of the top ends with
+SIGNOFF OPEN.
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
