@@ -87,9 +87,13 @@ The last attempt shows that the router needs an access point on every
 pin of a block, connected or not. The slice's abstract covers M5 and M6 of
 the whole slice with one obstruction (``-bloat_occupied_layers``), which
 leaves the pin reachable only from below on its own track. Why that holds
-for S1 and S3 and not for S0 and S2 is not known. The next attempt is a
-slice abstract with exact obstructions, which needs the top rebuilt from
-synthesis on the new view.
+for S1 and S3 and not for S0 and S2 is not known. With the same bloated
+abstract, the pins-stage database read back from DEF fails the same way.
+An abstract with exact obstructions (``write_abstract_lef`` without
+``-bloat_occupied_layers``, 47,405 shapes) was tried on that DEF; its pin
+access had not finished after 40 minutes, so the result is not known.
+That abstract is the next attempt, with the top rebuilt from synthesis on
+it.
 
 Not done for the top because of this: detailed route, the ECO, fill, GDS,
 extraction, the full ``signoff run``, flat timing, the clock report on the
