@@ -62,6 +62,7 @@ Netlist                                 Simulator   Chains  Flops      Time
 Slice, routed                           Verilator   5       5,185      67 s
 Slice, routed                           Icarus      5       5,185      53 s
 Slice, sign-off probe export            Verilator   5       5,185      69 s
+Slice, final (``6_final.v``)            Verilator   5       5,185      54 s
 Top, placed, with the routed slice      Verilator   22      28,111     226 s
 ======================================  ==========  ======  =========  ========
 

@@ -45,6 +45,19 @@ The check passes with 12.60% against 25%. The synthesized top
 (``build/rockjumper/1_synth.v``, 13.77% of 27,197 cells) with the routed
 slice's netlist also reads 13.77% for the block.
 
+The final slice (``build/rockjumper_slice/6_final.v``) with the top's
+netlist written from its global-route database
+(``build/rockjumper/5_1_grt.odb``, after its clock tree and repair) gives
+the figures below. The check passes with 11.94%.
+
+=========================  ========  ======  =======
+Level                      Cells     SLVT    Share
+=========================  ========  ======  =======
+Slice, final               33,551    4,621   13.77%
+Top, global route          42,851    2,655   6.20%
+Block (top + 4 slices)     177,055   21,139  11.94%
+=========================  ========  ======  =======
+
 3. Failure on a Bad Input
 =========================
 

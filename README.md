@@ -58,7 +58,7 @@ of the commit that adds this table, at the stage named.
 | Slice utilization | 53% routed | 52.10% (miss) | `runs/utilization.rst` |
 | Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/utilization.rst` |
 | Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch, 206,495 um2 | `runs/utilization.rst` |
-| SLVT share | <= 25% of cells | 12.6% (routed slice and placed top) | `runs/slvt_share.rst` |
+| SLVT share | <= 25% of cells | 11.94% (final slice, top at global route) | `runs/slvt_share.rst` |
 | Insertion delay, pin to flop | <= 595 ps | slice alone 276.5 ps (flat); top at the tree stage 603 ps on one slice flop (miss) | `runs/clock_report.rst` |
 | Skew: block / slice / slice pins | 100 / 80 / 25 ps | slice 45.8 ps; slice pins 5.0 ps; block 181.9 ps at the tree stage (miss, before the FIFO gate change) | `runs/clock_report.rst`, `runs/top_clock.rst` |
 | Top registers against slice flops | aligned | every group within 32 ps at SS, 24 ps at FF (tree stage) | `runs/top_clock.rst` |
@@ -66,7 +66,7 @@ of the commit that adds this table, at the stage named.
 | Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top not run | `runs/slice_signoff.rst` |
 | DRC, LVS, antennas | clean | slice: DRC and LVS pass, 0 router violations; top not routed | `runs/slice_signoff.rst` |
 | Flat timing, SS and FF, both modes | >= 0 | final slice alone passes; top not routed | `runs/flat_timing.rst` |
-| Scan shift through every chain | all chains pass | slice (routed) and top (placed) pass | `runs/scan_shift.rst` |
+| Scan shift through every chain | all chains pass | final slice and placed top pass | `runs/scan_shift.rst` |
 | Four-state reset, control outputs | no X | pass at both levels (RTL) | `runs/fourstate.rst` |
 
 The project's own checks stand in for the targets that `signoff` does not
