@@ -91,8 +91,9 @@ for S1 and S3 and not for S0 and S2 is not known. With the same bloated
 abstract, the pins-stage database read back from DEF fails the same way.
 An abstract with exact obstructions (``write_abstract_lef`` without
 ``-bloat_occupied_layers``, 47,405 shapes) was tried on that DEF; its pin
-access was stopped by the run's 20-minute time-out before it finished, so
-the result is not known.
+access was stopped by the run's 20-minute time-out before it finished,
+and a second run on 12 threads was stopped after 30 minutes, still in the
+same step, so the result is not known.
 That abstract is the next attempt, with the top rebuilt from synthesis on
 it.
 
