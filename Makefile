@@ -337,10 +337,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha
 	$(call stage,rockjumper,rockjumper/global_route.tcl,5_1_grt)
 
 # Detailed route
-$(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/detail_route.tcl FORCE
+$(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_route.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
-	$(call stage,rockjumper,rockjumper/detail_route.tcl,5_2_route)
+	$(call stage,rockjumper,detail_route.tcl,5_2_route)
 
 # Slew and hold ECO on extracted parasitics
 $(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/eco_route.tcl \

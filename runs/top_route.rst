@@ -97,6 +97,31 @@ same step, so the result is not known.
 That abstract is the next attempt, with the top rebuilt from synthesis on
 it.
 
+
+3. Cause of the Pin-Access Failure
+==================================
+
+A reduced test settled it: a DEF of the pins-stage top with the four
+slices alone and their nets, run through ``pin_access`` with the slice's
+abstract, takes seconds. In it S0 and S2 fail as in the full top; with S1
+alone in the DEF, S1 fails too; with every slot shifted by 16 nm, S1 and S3
+fail and S0 and S2 pass. So the failure is the pin's, not the slot's, and
+which copies fail follows only the order in which the router computes its
+classes of instances.
+
+The slice places ``core_clk`` with a pin of 48 x 576 nm on M5, twice the
+layer's wire width, and every other signal pin at 24 nm. Under the
+abstract's one M5 obstruction, the router finds no legal access point on the
+wide pin. With the pin's rectangle in a copy of the abstract cut to the
+24 nm strip on its centre line (its M5 track), the same test passes for all
+four slices, and so does the full top read back from DEF with that copy.
+
+The slice's view writer (``flow/rockjumper_slice/write_views.tcl``) now
+presents every signal pin wider than its layer's wire as the wire-wide
+strip on its centre line, inside the drawn shape; the layout keeps the full
+pin. Only ``core_clk`` is affected. The three timing views came out
+byte-identical. The top is rebuilt on that abstract from synthesis on.
+
 Not done for the top because of this: detailed route, the ECO, fill, GDS,
 extraction, the full ``signoff run``, flat timing, the clock report on the
 routed top, and the own checks on its final netlist.
