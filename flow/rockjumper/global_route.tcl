@@ -33,7 +33,11 @@ slack_summary "After global route, before repair"
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+# Hold is repaired to a margin of 5 ps here and to none on the extracted
+# layout. With 15 ps, 1,804 endpoints qualified and the repair ran 28
+# minutes for one buffer: the bank inputs that fail it are reached from
+# axis_*_tready, whose setup slack leaves no room (runs/top_route.rst).
+repair_timing -hold -hold_margin 5
 repair_design -slew_margin 25 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_incremental.rpt
