@@ -342,12 +342,13 @@ $(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_rout
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
 	$(call stage,rockjumper,detail_route.tcl,5_2_route)
 
-# Slew and hold ECO on extracted parasitics
+# Slew and hold ECO on extracted parasitics, then a setup round
 $(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/eco_route.tcl \
-    flow/rockjumper/supply.tcl FORCE
+    flow/rockjumper/eco_setup.tcl flow/rockjumper/supply.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
 	$(call stage,rockjumper,eco_route.tcl,5_3_eco)
+	$(call stage,rockjumper,rockjumper/eco_setup.tcl,5_3_setup)
 	$(call stage,rockjumper,rockjumper/supply.tcl,5_3_supply)
 
 # Fill, final database, netlist and parasitics

@@ -18,3 +18,7 @@ top_placement_fifo_pair,rockjumper,placement,1.8,0.0,,0.10,,108904
 top_cts_regional_taps,rockjumper,cts,-2.1,-4.5,-15.7,,,109683
 top_global_route,rockjumper,global route,-20.3,-353.8,-49.2,0,,
 top_detailed_route_drt0073,rockjumper,detailed route,,,,,,
+top_cts_bank_chains,rockjumper,cts,-0.7,-0.7,-53.7,,,
+top_grt_bank_chains_stopped_before_repair,rockjumper,global route,-206.5,-21095.8,-138.1,,,
+top_cts_bank_leaf,rockjumper,cts,0.1,0.0,-39.1,,,109842
+top_grt_hold_margin_5,rockjumper,global route,-84.5,-4540.6,-56.3,0,,

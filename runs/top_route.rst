@@ -125,3 +125,34 @@ byte-identical. The top is rebuilt on that abstract from synthesis on.
 Not done for the top because of this: detailed route, the ECO, fill, GDS,
 extraction, the full ``signoff run``, flat timing, the clock report on the
 routed top, and the own checks on its final netlist.
+
+
+4. Bank Clocks and the tready Window
+====================================
+
+The rebuilt top's tree stage was run twice on the same placed database.
+The first run gave each FIFO bank's clock pin a chain of three light
+buffers from the net that feeds its nearest leaf, in place of the leaf
+itself, so that the bank clock would scale with the corner like the
+register tree. The chain's first buffer hangs on that net's 70 um of wire
+from its driver and took 114 ps at FF: after the tree stage hold read
+-53.7 ps at FF (40 endpoints, all bank inputs), and at global route,
+before repair, -138.1 ps, against -43.4 ps with the bank pin on the leaf.
+Its hold repair made no progress in 15 minutes and was stopped. The
+second run, with the bank pins on their nearest leaf as before, gave
+setup +0.1 ps and hold -39.1 ps at FF (59 endpoints) after the tree
+stage's repair, and was kept.
+
+Variants measured on the first run's database with placement parasitics
+(the bank pin on the feeding net itself, after one, two or three chain
+buffers) moved the bank inputs' worst hold at FF between -14.5 and
+-45.4 ps and their worst setup at SS between -55.3 and -10.5 ps in the
+opposite sense; none met both. The bank address, chip enable and write
+enable depend on ``axis_*_tready`` through the read-issue logic
+(``rtl/stream_fifo.sv``, "Read issue"), and the port's budget (550 ps
+outside, 0 ps minimum) leaves these paths a window narrower than the
+clock's spread between corners: at the tree stage 37 of the 59 hold
+paths at FF start at ``axis_low_tready`` or ``axis_high_tready``,
+three at the FIFOs' read pointers and 19 on scan shift paths. Closing
+the window needs a third output register, so that tready enters no
+bank input; that is an RTL change, not made in this pass.
