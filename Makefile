@@ -203,10 +203,19 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201
                 asap7sc7p5t_28_SL_1x_220121a.lef)
 
 slice_picture: runs/rockjumper_slice_placed.png
+.PHONY: top_picture
 runs/rockjumper_slice_placed.png: $(SLICE)/3_place.odb scripts/layout_picture.py
 	klayout -zz -rd def_file=$(SLICE)/3_place.def -rd out=$@ \
 	    -rd lefs="$(PLATFORM_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
 	              fakeram7_256x32.lef fakeram_256x128.lef)" \
+	    -r scripts/layout_picture.py
+
+# Layout picture of the final top, signal layers over the cell outlines
+top_picture: runs/rockjumper_top_final.png
+runs/rockjumper_top_final.png: $(TOP)/6_final.odb scripts/layout_picture.py
+	klayout -zz -rd def_file=$(TOP)/6_final.def -rd out=$@ -rd layers="OUTLINE M2 M3 M4 M5 M6 M7" \
+	    -rd lefs="$(PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+	              $(CURDIR)/$(SLICE)/views/rockjumper_slice.lef" \
 	    -r scripts/layout_picture.py
 
 # Floorplan and scan targets
@@ -342,13 +351,12 @@ $(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_rout
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
 	$(call stage,rockjumper,detail_route.tcl,5_2_route)
 
-# Slew and hold ECO on extracted parasitics, then a setup round
-$(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/eco_route.tcl \
-    flow/rockjumper/eco_setup.tcl flow/rockjumper/supply.tcl FORCE
+# Slew, setup and hold ECO on extracted parasitics
+$(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_route.tcl \
+    flow/rockjumper/supply.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
-	$(call stage,rockjumper,eco_route.tcl,5_3_eco)
-	$(call stage,rockjumper,rockjumper/eco_setup.tcl,5_3_setup)
+	$(call stage,rockjumper,rockjumper/eco_route.tcl,5_3_eco)
 	$(call stage,rockjumper,rockjumper/supply.tcl,5_3_supply)
 
 # Fill, final database, netlist and parasitics

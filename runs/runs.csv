@@ -22,3 +22,4 @@ top_cts_bank_chains,rockjumper,cts,-0.7,-0.7,-53.7,,,
 top_grt_bank_chains_stopped_before_repair,rockjumper,global route,-206.5,-21095.8,-138.1,,,
 top_cts_bank_leaf,rockjumper,cts,0.1,0.0,-39.1,,,109842
 top_grt_hold_margin_5,rockjumper,global route,-84.5,-4540.6,-56.3,0,,
+top_detailed_route,rockjumper,detailed route,-66.1,-1095.0,-61.3,0,110,

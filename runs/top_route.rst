@@ -156,3 +156,35 @@ paths at FF start at ``axis_low_tready`` or ``axis_high_tready``,
 three at the FIFOs' read pointers and 19 on scan shift paths. Closing
 the window needs a third output register, so that tready enters no
 bank input; that is an RTL change, not made in this pass.
+
+
+5. Detailed Route of the Rebuilt Top
+====================================
+
+On the abstract with the narrowed clock pin, pin access found a point on
+every pin, and detailed routing of the top took 41 minutes on 8 threads.
+The first pass left 12,101 markers; after 64 passes 110 remained, all on
+M5 in one strip at the notch's south edge (x 694.3 to 697.0 um, y 174.18
+to 174.42 um) between the link pins of S3: 44 metal spacing and 66
+rect-only markers. Those pins are 48 nm wide and stand two tracks apart,
+so a wire on the track between two of them is 12 nm from each. No
+antenna violations were found. Extracted timing of the routed top:
+
+==============  ===========================
+Figure          Detailed route, extracted
+==============  ===========================
+Setup WNS, SS   -66.1 ps (34 endpoints)
+Setup WNS, FF   +143.6 ps
+Hold WNS, SS    -61.3 ps (27 endpoints)
+Hold WNS, FF    -49.5 ps (415 endpoints)
+==============  ===========================
+
+The worst setup endpoints are the high FIFO's read-issue registers
+(``buffer_bank``, ``read_pointer``, ``out_valid``), reached from
+``axis_high_tready``, and the collector's pair registers.
+
+The setup round after the ECO (``flow/rockjumper/eco_setup.tcl``) also
+cuts each port pin that has another port pin within two tracks to the
+wire-wide strip on its centre line, and routes its net again: 134 pins,
+the links of S2 and S3. The pin stage still places them 48 nm wide; the
+next rebuild should place them narrow there.

@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # klayout -zz -rd def_file=FILE -rd lefs="A.lef B.lef" -rd out=FILE.png
-#         -r scripts/layout_picture.py
+#         [-rd layers="OUTLINE M1 M4"] -r scripts/layout_picture.py
 
 import klayout.db as db
 import klayout.lay as lay
@@ -21,7 +21,8 @@ layout = view.cellview(0).layout()
 
 # Cell outlines, M1 and the macros' M4 read best; the supply straps and
 # upper layers would cover them.
-shown = ("OUTLINE", "M1", "M4")
+# A routed layout reads best with its signal layers (-rd layers=...).
+shown = tuple(globals().get("layers", "OUTLINE M1 M4").split())
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
