@@ -183,8 +183,16 @@ The worst setup endpoints are the high FIFO's read-issue registers
 (``buffer_bank``, ``read_pointer``, ``out_valid``), reached from
 ``axis_high_tready``, and the collector's pair registers.
 
-The setup round after the ECO (``flow/rockjumper/eco_setup.tcl``) also
-cuts each port pin that has another port pin within two tracks to the
-wire-wide strip on its centre line, and routes its net again: 134 pins,
-the links of S2 and S3. The pin stage still places them 48 nm wide; the
-next rebuild should place them narrow there.
+The slice's ECO stage, run on this database, stopped after 4 minutes of
+routing with DRT-1231 on ``u_readout_collector/slot_data_q[474]``, a cell
+that the repair had not touched. The top now has an ECO stage of its own
+(``flow/rockjumper/eco_route.tcl``). It repairs slew, then setup (23
+endpoints, -66.1 ps to +1.0 ps on the flow's figures), then hold (423
+endpoints at the start, 196 buffers, -61.3 ps to -39.5 ps: what is left
+starts at ``axis_*_tready``, section 4). It cuts each port pin that has
+another port pin within two tracks to the wire-wide strip on its centre
+line and routes its net again: 134 pins, the links of S2 and S3. If the
+router stops on a pin without access, the wires of the nets around that
+cell are removed as well and the route runs again, up to six times. The
+pin stage still places the link pins 48 nm wide; the next rebuild should
+place them narrow there.

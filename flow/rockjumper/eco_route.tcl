@@ -198,57 +198,22 @@ puts "Nets rerouted by the ECO: [dict size $reroute]"
 # With nothing to repair the routed database passes through unchanged.
 set drc_report $build_dir/5_3_eco_drc.rpt
 file delete -force $drc_report
-# Wires of every net on the cell and on the cells within 5 um beside it
-# and two rows above and below it
-proc free_around {inst} {
-    global boxes
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - 5000}]
-    set y0 [expr {[$box yMin] - 540}]
-    set x1 [expr {[$box xMax] + 5000}]
-    set y1 [expr {[$box yMax] + 540}]
-    set freed 0
-    foreach entry $boxes {
-        lassign $entry bx0 by0 bx1 by1 neighbour
-        if {$bx1 < $x0 || $bx0 > $x1 || $by1 < $y0 || $by0 > $y1} {
-            continue
-        }
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
-            }
-        }
-    }
-    return $freed
-}
-
+# The changed nets and their neighbours were routed incrementally at
+# first, but the router stopped twice with DRT-1231 on a collector flop
+# that the repair had not touched, and, once the wires around that flop
+# were removed, with a net that it left open (checkConnectivity on apb_clk).
+# So every signal net is now routed again from a fresh global route, as at
+# the detailed-route stage (runs/top_route.rst).
 if {[dict size $reroute]} {
-    global_route -end_incremental -congestion_report_file $build_dir/5_3_eco_congestion.rpt
-    set route_log $build_dir/5_3_eco_route_attempt.log
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeFileBegin $route_log
-        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-        utl::teeFileEnd
-        if {!$failed} {
-            break
+    global_route -end_incremental
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
-        set log [open $route_log]
-        set text [read $log]
-        close $log
-        if {$attempt >= 6 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
-            error $message
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "$message: no instance $inst_name"
-        }
-        puts "Route attempt $attempt stopped at $inst_name; wires freed around it: [free_around $inst]"
     }
+    set_global_routing_layer_adjustment $signal_layers $layer_adjust
+    global_route -congestion_iterations 30 -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 } else {
     global_route -end_incremental
 }
