@@ -23,3 +23,5 @@ top_grt_bank_chains_stopped_before_repair,rockjumper,global route,-206.5,-21095.
 top_cts_bank_leaf,rockjumper,cts,0.1,0.0,-39.1,,,109842
 top_grt_hold_margin_5,rockjumper,global route,-84.5,-4540.6,-56.3,0,,
 top_detailed_route,rockjumper,detailed route,-66.1,-1095.0,-61.3,0,110,
+top_eco_incremental_drt1231,rockjumper,eco,,,,,,
+top_eco_incremental_retry_drt0206,rockjumper,eco,,,,,2684,

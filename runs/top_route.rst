@@ -191,8 +191,13 @@ endpoints, -66.1 ps to +1.0 ps on the flow's figures), then hold (423
 endpoints at the start, 196 buffers, -61.3 ps to -39.5 ps: what is left
 starts at ``axis_*_tready``, section 4). It cuts each port pin that has
 another port pin within two tracks to the wire-wide strip on its centre
-line and routes its net again: 134 pins, the links of S2 and S3. If the
-router stops on a pin without access, the wires of the nets around that
-cell are removed as well and the route runs again, up to six times. The
-pin stage still places the link pins 48 nm wide; the next rebuild should
-place them narrow there.
+line: 134 pins, the links of S2 and S3. The pin stage still places the
+link pins 48 nm wide; the next rebuild should place them narrow there.
+
+Its first version rerouted the changed nets and their neighbours
+incrementally. The router stopped again with DRT-1231 on the same
+collector flop; with the wires of the nets around that flop removed, the
+second attempt ran 50 minutes and then stopped in post-processing with
+``checkConnectivity`` on ``apb_clk`` (DRT-0206), after its third pass
+had left 2,684 markers. The stage now routes every signal net again from
+a fresh global route after the repair, as the detailed-route stage does.

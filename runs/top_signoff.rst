@@ -71,3 +71,46 @@ list::
 
 The checks that pass there are lock, size, design, bench, coverage,
 mutants and goals.
+
+Routed Top, Before the ECO
+==========================
+
+With the narrowed clock pin in the slice's abstract the top was rebuilt
+and detailed-routed (``runs/top_route.rst``, sections 3 to 5).
+``signoff run signoff/rockjumper.toml -D stage=5_2_route -j 6`` judged
+the routed database ``build/rockjumper/5_2_route.odb`` (flow of commit
+``e157d11``) before the ECO, with no GDS yet. It took 21 minutes, most
+of it in routing::
+
+    SIGNOFF FAIL rockjumper (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, antenna, power, corners, parasitics, sdc, constrained, exceptions, levels; open: grid, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
+
+Every check listed as failed there failed only on its own pending row:
+nothing failed under it any more, so the rows were removed. The open
+items, with the figures of this run:
+
+===========  ==============================================================
+Check        Finding
+===========  ==============================================================
+slack        setup -66.5 ps at SS (34 endpoints; worst ``axis_high_tready``
+             to ``u_high_fifo/buffer_bank[0]``); hold -61.3 ps at SS (27;
+             ``rx_word[120]`` to ``u_slice1/rx_word[56]``), -32.9 ps at TT
+             (187), -49.2 ps at FF (415; worst ``axis_low_tready`` to a
+             bank's ``we_in``); both modes alike
+electrical   slew over 320 ps on 63 pins at SS (worst 468 ps at a
+             collector pair register's D), one pin 0.5 fF over its
+             capacitance limit
+clocks       port skew 67.8 ps on ``u_high_fifo/out_select[4]`` (limit
+             50 ps); clock slew 102 ps at TT on 12 pins (limit 60 ps)
+routing      110 M5 markers between the link pins of S3 (44 spacing,
+             66 rect-only), as the router reported
+grid, ir     74 supply pins of the trunk cells on no net (the ECO stage
+             connects them); no VDD to VSS short any more
+drc, lvs     no GDS at this stage
+record       no row for the top
+===========  ==============================================================
+
+Figures: 33,308 timed endpoints, 825,740 um of wire, 236.8 mW in all
+(each slice with the 45.52 mW of its own run), cell area 5,996 um2 at
+the top. Gate simulation, equivalence, crossings, structure, macros,
+power, bench, coverage and mutants (90% and 90%, the same survivors)
+pass.
