@@ -25,3 +25,4 @@ top_grt_hold_margin_5,rockjumper,global route,-84.5,-4540.6,-56.3,0,,
 top_detailed_route,rockjumper,detailed route,-66.1,-1095.0,-61.3,0,110,
 top_eco_incremental_drt1231,rockjumper,eco,,,,,,
 top_eco_incremental_retry_drt0206,rockjumper,eco,,,,,2684,
+top_eco_full_reroute_overlaps,rockjumper,eco,-53.5,-226.8,-67.1,0,0,

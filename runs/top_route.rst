@@ -201,3 +201,32 @@ second attempt ran 50 minutes and then stopped in post-processing with
 ``checkConnectivity`` on ``apb_clk`` (DRT-0206), after its third pass
 had left 2,684 markers. The stage now routes every signal net again from
 a fresh global route after the repair, as the detailed-route stage does.
+
+
+6. ECO of the Routed Top
+========================
+
+The top's ECO stage, with the full reroute, ran 52 minutes on 8 threads.
+It repaired slew, setup and hold on the routed parasitics, cut the 134
+crowded link pins, and routed the top again: the router ended with no
+violation and no antenna violation. Its extracted timing, against the
+routed top before it::
+
+    Routed, before the ECO
+    check  corner        WNS          TNS  failing
+    setup  slow        -66.1      -1095.0       34
+    hold   slow        -61.3       -276.0       27
+    hold   fast        -49.5      -5090.8      415
+
+    After the ECO, extracted
+    check  corner        WNS          TNS  failing
+    setup  slow        -53.5       -226.8       15
+    hold   slow        -48.8       -332.5       19
+    hold   fast        -67.1      -1609.4       56
+
+Hold at FF got worse in the end because the full reroute came after the
+hold repair. The final stage then stopped in its placement check on six
+overlaps: the setup repair had resized cells that the stage keeps locked
+during legalization, and a grown cell overlapped its neighbour. Resized
+cells are now unlocked for the legalization as well, and the stage was
+run again.

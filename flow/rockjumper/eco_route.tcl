@@ -61,6 +61,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold
+# Setup repair resizes cells in place, and a locked cell that grew
+# overlapped its neighbour (six overlaps stopped the final stage's
+# placement check): resized cells are unlocked for the legalization too.
+foreach inst $unlocked {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst $unlocked {
     $inst setPlacementStatus PLACED
