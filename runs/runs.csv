@@ -26,3 +26,5 @@ top_detailed_route,rockjumper,detailed route,-66.1,-1095.0,-61.3,0,110,
 top_eco_incremental_drt1231,rockjumper,eco,,,,,,
 top_eco_incremental_retry_drt0206,rockjumper,eco,,,,,2684,
 top_eco_full_reroute_overlaps,rockjumper,eco,-53.5,-226.8,-67.1,0,0,
+top_eco,rockjumper,eco,-36.8,-167.2,-55.1,0,0,
+top_final,rockjumper,final,-36.8,-145.5,-57.6,0,0,110148

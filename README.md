@@ -10,7 +10,7 @@ built in ASAP7 for a 1.0 GHz core clock, as one slice hardened once and
 placed four times in an L-shaped top, with 48 SRAM macros.
 
 ![Final slice](runs/rockjumper_slice_final.png)
-![Top at global route](runs/rockjumper_top_global_route.png)
+![Final top](runs/rockjumper_top_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review record is `doc/design_review.rst`.
@@ -19,15 +19,19 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 The design is **not signed off**. The slice is: `signoff run` on its final
 layout ends with SIGNOFF PASS (27 checks, `runs/slice_signoff.rst`). The
-top has its planned clock trunk and register trees and a global route with
-no overflow, but no detailed route. The router finds no access point on
-the clock pins of S0 and S2 (DRT-0073), so the top has no GDS. A full
-`signoff run` of the top's global-route database passes the function and
-logic checks (bench, coverage, mutants, gate simulation, equivalence with
-the synthesized netlist and the RTL, structure, crossings) and fails every
-check that needs a routed layout (`runs/top_signoff.rst`). Every open item
-is listed in `signoff/pending`, and the configured run of the top ends with
-SIGNOFF OPEN.
+top is routed to GDS: with the slice's 48 nm clock pin presented in its
+abstract as the 24 nm strip on its track, the router finds access on all
+four slices; the top's own ECO stage repairs slew, setup and hold and
+routes it again with no router violation, and the final stage adds fill
+and streams the GDS with the slice's (`runs/top_route.rst`,
+`runs/top_final.rst`). Its timing still fails: the flow reads setup
+-36.8 ps and hold -57.6 ps at FF on the final top, mostly paths from
+`axis_*_tready` into the stream FIFOs' read issue and banks, whose window
+between setup at SS and hold at FF is narrower than the clock's spread
+between corners (a third output register in the stream FIFO would take
+tready off those paths), and the collector's pair registers across the
+die. The full `signoff run` of the final top and every open item are in
+`runs/top_signoff.rst` and `signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
@@ -38,15 +42,15 @@ report, a review or a failing test.
 
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
-come from the final slice of commit `4cf0147`, judged again on the RTL of commit `c25c4f6`; top figures from the flow
-of the commit that adds this table, at the stage named.
+come from the final slice of commit `4cf0147`, judged again on the RTL of commit `c25c4f6`; top figures from the final
+top of the flow at commit `d8987ba`, by the run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +24.2 ps, every mode and corner | `runs/slice_signoff.rst` |
-| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -20.3 ps at global route (56 endpoints), flow's own timing | `runs/top_route.rst` |
+| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -36.8 ps on the final top (14 endpoints), flow's extracted timing (miss) | `runs/top_final.rst` |
 | Hold at SS and FF, slice | >= 0 | +4.9 ps (FF) | `runs/slice_signoff.rst` |
-| Hold at SS and FF, top | >= 0 | -49.2 ps at FF at global route (41 endpoints) | `runs/top_route.rst` |
+| Hold at SS and FF, top | >= 0 | -48.8 ps at SS, -57.6 ps at FF on the final top (flow's extracted timing; miss) | `runs/top_final.rst` |
 | Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/slice_signoff.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
@@ -58,20 +62,20 @@ of the commit that adds this table, at the stage named.
 | Slice utilization | 53% routed | 52.10% (miss) | `runs/utilization.rst` |
 | Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/utilization.rst` |
 | Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch, 206,495 um2 | `runs/utilization.rst` |
-| SLVT share | <= 25% of cells | 11.94% (final slice, top at global route) | `runs/slvt_share.rst` |
-| Insertion delay, pin to flop | <= 595 ps | slice alone 276.5 ps (flat); top at the tree stage 603 ps on one slice flop (miss) | `runs/clock_report.rst` |
-| Skew: block / slice / slice pins | 100 / 80 / 25 ps | slice 45.8 ps; slice pins 5.0 ps; block 181.9 ps at the tree stage (miss, before the FIFO gate change) | `runs/clock_report.rst`, `runs/top_clock.rst` |
+| SLVT share | <= 25% of cells | 12.03% of 179,073 cells (final slice and final top) | `runs/top_final.rst` |
+| Insertion delay, pin to flop | <= 595 ps | 592.3 ps at SS, flat on the final top | `runs/top_final.rst` |
+| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat, SS: block 162.2 ps (miss), each slice 45.5 ps, slice pins 28.3 ps (miss) | `runs/top_final.rst` |
 | Top registers against slice flops | aligned | every group within 32 ps at SS, 24 ps at FF (tree stage) | `runs/top_clock.rst` |
 | Idle standard-cell power | <= 15% of full load | 4.9% (routed slice, synthesized top) | `runs/idle_power.rst` |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top not run | `runs/slice_signoff.rst` |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass, 0 router violations; top not routed | `runs/slice_signoff.rst` |
-| Flat timing, SS and FF, both modes | >= 0 | final slice alone passes; top not routed | `runs/flat_timing.rst` |
-| Scan shift through every chain | all chains pass | final slice and placed top pass | `runs/scan_shift.rst` |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top in the final run | `runs/slice_signoff.rst`, `runs/top_signoff.rst` |
+| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: 0 router and antenna violations after the ECO, DRC and LVS in the final run | `runs/slice_signoff.rst`, `runs/top_signoff.rst` |
+| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -36.83 ps (SS), hold -58.94 ps (FF); shift setup -104.16 ps (SS, core_rst_n into the slices) (miss) | `runs/top_final.rst` |
+| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,131 flops) | `runs/scan_shift.rst`, `runs/top_final.rst` |
 | Four-state reset, control outputs | no X | pass at both levels (RTL) | `runs/fourstate.rst` |
 
 The project's own checks stand in for the targets that `signoff` does not
-measure. They run on the final netlists through `make checks`; until the
-top is routed they were run on the databases named in their records.
+measure. They run on the final netlists through `make checks`; each row
+names the record of its run.
 Clock-pin slew is not checked by an own script because no SDC limits slew
 on clock paths.
 
