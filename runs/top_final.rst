@@ -61,6 +61,9 @@ Scan shift, top         PASS: 22 chains, 28,131 flops (the slices' chains
                         cycles, Verilator, 165 s
 SLVT share              PASS: 12.03% of 179,073 cells (slice 13.77%, top
                         6.81%; limit 25%)
+Idle power              PASS: idle standard-cell power 6.5% of the
+                        workload's (4.208 of 64.723 mW at TT; each slice
+                        2.2%, the top 15.8%; limit 15% for the block)
 Utilization             FAIL: slice 52.10% against 53%; widest pair
                         channel 11.988 um (limit 12 um, pass)
 ======================  ===================================================

@@ -114,3 +114,27 @@ Figures: 33,308 timed endpoints, 825,740 um of wire, 236.8 mW in all
 the top. Gate simulation, equivalence, crossings, structure, macros,
 power, bench, coverage and mutants (90% and 90%, the same survivors)
 pass.
+
+Final Top
+=========
+
+``signoff run signoff/rockjumper.toml --record -j 8`` was started on the
+final top (``build/rockjumper/6_final.odb`` and ``6_final.gds``, flow of
+commit ``d8987ba``) at 01:42. The checks that had reported when this
+section was written, 37 minutes into the run:
+
+===========  ==============================================================
+Check        Result
+===========  ==============================================================
+pass         lock, size, design, structure, equiv, bench, coverage, rtl,
+             crossings, gatesim, placement, mutants
+lvs          passes on the GDS (metal and vias traced to the cells' and
+             the slices' pins; ASAP7 has no device-level deck); its
+             pending row was removed
+grid         passes: the trunk cells' supply pins are connected and no
+             rail is cut off; its pending row was removed
+===========  ==============================================================
+
+DRC, routing, parasitics, slack, clocks, electrical, power, IR, corners,
+the constraint checks, levels and the record had not reported; DRC was
+then in its 206th window.

@@ -66,7 +66,7 @@ top of the flow at commit `d8987ba`, by the run named.
 | Insertion delay, pin to flop | <= 595 ps | 592.3 ps at SS, flat on the final top | `runs/top_final.rst` |
 | Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat, SS: block 162.2 ps (miss), each slice 45.5 ps, slice pins 28.3 ps (miss) | `runs/top_final.rst` |
 | Top registers against slice flops | aligned | every group within 32 ps at SS, 24 ps at FF (tree stage) | `runs/top_clock.rst` |
-| Idle standard-cell power | <= 15% of full load | 4.9% (routed slice, synthesized top) | `runs/idle_power.rst` |
+| Idle standard-cell power | <= 15% of full load | 6.5% (4.208 of 64.723 mW, final netlists of both levels) | `runs/top_final.rst` |
 | Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top in the final run | `runs/slice_signoff.rst`, `runs/top_signoff.rst` |
 | DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: 0 router and antenna violations after the ECO, DRC and LVS in the final run | `runs/slice_signoff.rst`, `runs/top_signoff.rst` |
 | Flat timing, SS and FF, both modes | >= 0 | final top: func setup -36.83 ps (SS), hold -58.94 ps (FF); shift setup -104.16 ps (SS, core_rst_n into the slices) (miss) | `runs/top_final.rst` |
