@@ -138,3 +138,24 @@ grid         passes: the trunk cells' supply pins are connected and no
 DRC, routing, parasitics, slack, clocks, electrical, power, IR, corners,
 the constraint checks, levels and the record had not reported; DRC was
 then in its 206th window.
+
+Reported later in the same run, at 37 to 43 minutes:
+
+===========  ==============================================================
+Check        Result
+===========  ==============================================================
+parasitics,  pass
+corners,
+power,
+macros
+slack        setup -36.8 ps at SS (11 of 16,081 endpoints; worst the
+             collector's ``slot_valid_q[2]`` to ``pair_data_q[390]``);
+             stream output setup -22.8 ps (3 of 570, ``axis_high_tdata``);
+             hold -48.8 ps at SS (14; ``rx_word[2]`` into S0), -44.0 ps
+             at TT (32) and -56.5 ps at FF (47; ``axis_high_tready`` to a
+             bank address); shift mode alike
+electrical   slew over 320 ps on 35 pins at SS (worst 440 ps at
+             ``u_threshold_splitter/_394_/A``), 1 at TT and FF; one pin
+             over its capacitance limit at each corner (23.1 to 23.2 fF
+             against 23.04 fF)
+===========  ==============================================================
