@@ -159,3 +159,10 @@ electrical   slew over 320 ps on 35 pins at SS (worst 440 ps at
              over its capacitance limit at each corner (23.1 to 23.2 fF
              against 23.04 fF)
 ===========  ==============================================================
+
+At 51 minutes: constrained, exceptions and sdc pass; clocks is open with
+a clock slew of 233 ps at TT on ``u_high_fifo/out_select[4]/CLK`` (3
+pins over 60 ps) and a port skew of 54.0 ps at TT and 58.4 ps at FF on
+the stream output registers (71 and 107 of 1,076 over 50 ps). DRC was
+then in its 485th window; routing, IR, levels and the record had not
+reported.
