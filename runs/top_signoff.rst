@@ -166,3 +166,14 @@ pins over 60 ps) and a port skew of 54.0 ps at TT and 58.4 ps at FF on
 the stream output registers (71 and 107 of 1,076 over 50 ps). DRC was
 then in its 485th window; routing, IR, levels and the record had not
 reported.
+
+At 57 minutes: DRC is open on the 553 of the die's 2,765 windows that the
+deck ran: M4.W.3 (616 markers) and M5.W.3 (146) where the top's port pins,
+48 nm wide, are an even multiple of the 24 nm minimum width (west and
+south edges), and M5.AUX.3 (2, a bent M5 shape at 291.41 214.65 um);
+166,357 markers in 18 rules that stock blocks break too are not judged.
+The ECO cut only the crowded link pins; every port pin must be placed at
+wire width by the pin stage. IR is open: 18.98% static drop on VDD (133
+mV at ``place15410``, 305.4 339.9 um, by the north edge) and 3.11% on VSS
+(at ``u_slice0``), against 2%; the cause of the VDD drop was not
+analysed. Routing, levels and the record had not reported.
