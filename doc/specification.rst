@@ -332,7 +332,7 @@ readout_collector   word requests and credits to the slots, zero fill for
                     absent slices, ``tuser`` and ``tlast``
 threshold_splitter  low sums to the low stream, high sums to the high stream
 stream_fifo (two)   512 beats in two 256x256 banks (even and odd beats),
-                    output skid buffer, AXI4-Stream master
+                    three output registers, AXI4-Stream master
 clock_gate (four)   slot clock gates on the core clock trunk
 ==================  =========================================================
 

@@ -105,6 +105,7 @@ module readout_collector #(
   logic [1:0]        pair_valid_q;
   logic [1:0]        pair_odd_q;
   logic [1:0][383:0] pair_data_q;
+  (* keep *) logic [1:0][7:0] pair_select_q;
 
   // Tag line and output
   tag_t             tag_new;
@@ -284,9 +285,26 @@ module readout_collector #(
     end
   end
 
+  // Copies of slot_valid_q of each pair's even slot steer the merge, one for
+  // every 48 bits, so that each stands beside its lanes: the single register
+  // reached all 384 through a buffer chain across the die and missed setup
+  // by 37 ps at SS on the final top of the first full pass.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_select_q <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pair_select_q[p] <= {8{bus_valid_q[2*p]}};
+      end
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    always_ff @(posedge clk) begin
-      pair_data_q[p] <= slot_valid_q[2*p] ? slot_data_q[2*p] : slot_data_q[2*p+1];
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        pair_data_q[p][48*lane +: 48] <= pair_select_q[p][lane] ? slot_data_q[2*p][48*lane +: 48]
+                                                                : slot_data_q[2*p+1][48*lane +: 48];
+      end
     end
   end
 

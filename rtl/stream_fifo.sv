@@ -43,11 +43,11 @@ module stream_fifo (
   logic         inflight_bank;
   logic [255:0] arrival;
   logic [1:0]   occupancy;
-  logic [1:0]   out_valid;
-  logic [255:0] out_word [2];
-  logic         out_read;
-  (* keep *) logic [7:0] out_select;
-  logic         out_write;
+  logic [2:0]   out_valid;
+  logic [255:0] out_word [3];
+  logic [2:0]   out_read;
+  (* keep *) logic [23:0] out_select;
+  logic [2:0]   out_write;
   logic         pop;
   logic         head_valid;
   logic [255:0] head_data;
@@ -68,11 +68,16 @@ module stream_fifo (
   assign in_word = {in_data[255:64], in_user, in_data[62:32], in_last, in_data[30:0]};
 
   // Read issue
-  // The output holds two beats, counting a read in flight. The late tready
-  // port enters only in the last term.
-  assign occupancy = {1'b0, out_valid[0]} + {1'b0, out_valid[1]} + {1'b0, inflight};
+  // The output holds three beats, counting a read in flight, and a read is
+  // issued while fewer than three are held. The rule reads registers only:
+  // the late tready port reaches no bank input and no register of the issue.
+  // Two held beats and one in flight still sustain a beat every cycle,
+  // since the read issued beside a transfer lands in the register that the
+  // transfer frees.
+  assign occupancy = {1'b0, out_valid[0]} + {1'b0, out_valid[1]} + {1'b0, out_valid[2]}
+                   + {1'b0, inflight};
   assign available = accepted != read_pointer;
-  assign issue = available & ((occupancy != 2'd2) | tready);
+  assign issue = available & (occupancy != 2'd3);
 
   // Bank access, the read wins a clash
   assign clash = in_valid & issue & (read_pointer[0] == accepted[0]);
@@ -147,52 +152,55 @@ module stream_fifo (
 
   assign arrival = inflight_bank ? bank_rdata[1] : bank_rdata[0];
 
-  // Output pair
-  // Beats take the two output registers in turn. A register loads only on
-  // registered state, so the late tready drives no 256-bit enable. The issue
-  // rule leaves the next register free when its beat arrives.
-  assign head_valid = out_valid[out_read];
+  // Output registers
+  // Beats take the three output registers in turn, each pointer one-hot. A
+  // register loads only on registered state, so the late tready drives no
+  // 256-bit enable. The issue rule leaves the next register free when its
+  // beat arrives.
+  assign head_valid = |(out_valid & out_read);
   assign pop = head_valid & tready;
 
   // Copies of out_read steer the data lanes. They are kept apart, one for
   // every 32 bits, to keep the select's fan-out short on the way to the
   // stream pins.
-  always_ff @(posedge fifo_clk) begin
-    if (rst) begin
-      out_select <= 8'h00;
-    end else if (pop) begin
-      out_select <= ~out_select;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_select
+    always_ff @(posedge fifo_clk) begin
+      if (rst) begin
+        out_select[3*lane +: 3] <= 3'b001;
+      end else if (pop) begin
+        out_select[3*lane +: 3] <= {out_select[3*lane +: 2], out_select[3*lane + 2]};
+      end
     end
   end
 
   always_ff @(posedge fifo_clk) begin
     if (rst) begin
-      out_valid <= 2'b00;
-      out_read <= 1'b0;
-      out_write <= 1'b0;
+      out_valid <= 3'b000;
+      out_read <= 3'b001;
+      out_write <= 3'b001;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        out_valid[b] <= (out_valid[b] & ~(pop & (out_read == b))) | (inflight & (out_write == b));
-      end
+      out_valid <= (out_valid & ~(out_read & {3{pop}})) | (out_write & {3{inflight}});
       if (pop) begin
-        out_read <= ~out_read;
+        out_read <= {out_read[1:0], out_read[2]};
       end
       if (inflight) begin
-        out_write <= ~out_write;
+        out_write <= {out_write[1:0], out_write[2]};
       end
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_out
+  for (genvar b = 0; b < 3; b++) begin : g_out
     always_ff @(posedge fifo_clk) begin
-      if (inflight && out_write == b) begin
+      if (inflight && out_write[b]) begin
         out_word[b] <= arrival;
       end
     end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign head_data[32*lane +: 32] = out_select[lane] ? out_word[1][32*lane +: 32] : out_word[0][32*lane +: 32];
+    assign head_data[32*lane +: 32] = ({32{out_select[3*lane]}} & out_word[0][32*lane +: 32])
+                                    | ({32{out_select[3*lane + 1]}} & out_word[1][32*lane +: 32])
+                                    | ({32{out_select[3*lane + 2]}} & out_word[2][32*lane +: 32]);
   end
   assign tvalid = head_valid & ~rst;
   assign tdata = {head_data[255:64], 1'b0, head_data[62:32], 1'b0, head_data[30:0]};
