@@ -105,6 +105,15 @@ set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[21]}]
 # core_rst_n is asynchronous. It reaches the top's core reset synchronizer and
 # the slices' own synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# In shift mode the slices' synchronizers pass core_rst_n straight on to
+# their registers, about 540 ps at SS inside a slice, and each level's
+# 1000 ps budget alone let the flat path take 1080 ps (flat timing of the
+# final top of the first full pass, shift mode, SS: -104 ps into S3's
+# accumulator). The slice's timing view checks its core_rst_n pin against
+# the path to its own reset synchronizer (326 ps at SS), so 700 ps to the
+# pin leaves the top about 370 ps at SS.
+set_max_delay 700 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins u_slice*/core_rst_n]
 # The core reset is released through synchronizers, so no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 

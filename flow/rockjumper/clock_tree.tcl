@@ -31,8 +31,11 @@ set_dont_touch [get_cells $trunk_cells]
 # ----------------------------------------------------------------------------
 # The tap feeds the top's core registers directly and through the readout and
 # FIFO gates; each gated net is listed, or it gets no tree. The FIFO banks'
-# clock pins come off their nets for the build and go on the nearest leaf
-# after, so that the banks are clocked with the registers around them.
+# clock pins come off their nets for the build and are clocked after it by a
+# leaf buffer of their own, fed beside the nearest leaf from the same net, so
+# that the banks are clocked with the registers around them and load no
+# leaf: a bank on a leaf's net (12 loads, 35 fF) took that leaf's delay to
+# 118 ps at FF on the final top of the first full pass.
 proc gated_nets {net} {
     set result [list $net]
     foreach iterm [$net getITerms] {
@@ -87,19 +90,83 @@ foreach entry $bank_pins {
         lassign [$inst getLocation] buffer_x buffer_y
         set distance [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]
         if {$distance < $nearest_distance} {
-            set nearest [[$inst findITerm Y] getNet]
+            set nearest [[$inst findITerm A] getNet]
             set nearest_distance $distance
         }
     }
     # A net small enough to need no buffers keeps its pin
     if {$nearest eq ""} {
-        set nearest $net
-        set nearest_distance 0
+        $clock_pin connect $net
+        puts [format "%s clk -> %s" [[$clock_pin getInst] getName] [$net getName]]
+        continue
     }
-    $clock_pin connect $nearest
+    set bank_name [string map {/ _ \\ {} [ _ ] _ . _} [[$clock_pin getInst] getName]]
+    set bank_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] \
+        clkbuf_bank_$bank_name]
+    $bank_buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $bank_buffer setPlacementStatus PLACED
+    set bank_net [odb::dbNet_create $block clknet_bank_$bank_name]
+    $bank_net setSigType CLOCK
+    [$bank_buffer findITerm A] connect $nearest
+    [$bank_buffer findITerm Y] connect $bank_net
+    $clock_pin connect $bank_net
     puts [format "%s clk -> %s (%.1f um)" [[$clock_pin getInst] getName] [$nearest getName] \
         [expr {$nearest_distance / 1000.0}]]
 }
+
+# ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+# The tree builder can leave a register on a net that drives leaf buffers:
+# u_high_fifo/out_select[4] hung on a branch net 100 um long and saw 233 ps
+# of clock slew at TT on the final top of the first full pass (limit 60 ps).
+# Each such register moves to the output of the nearest leaf buffer on that
+# net, one buffer deeper, like the registers around it. The tree builder's
+# dummy loads (clkload*) stay where it put them.
+set moved 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        } elseif {![string match BUF* $master] && ![string match INV* $master]
+                  && ![string match ICG* $master] && ![[$inst getMaster] isBlock]
+                  && ![string match clkload* [$inst getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $leaves]} {
+        continue
+    }
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        set nearest_distance 1e12
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts [format "%s/%s moved from branch %s to %s (%.1f um)" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [$net getName] [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+        incr moved
+    }
+}
+puts "Registers moved from branch nets to leaf buffers: $moved"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -13,6 +13,12 @@ set die_height  [expr {[$die yMax] / 1000.0}]
 set half_width  [expr {$die_width / 2}]
 set half_height [expr {$die_height / 2}]
 
+# Every port pin is as wide as its layer's wire (24 nm) and centred on a
+# track. Pins of 48 nm broke the deck's rule that an M4 or M5 shape may not
+# be an even multiple of the minimum width (M4.W.3, M5.W.3: 762 markers on
+# the final top of the first full pass), and beside the link pins of S3
+# they left 12 nm to a wire on the next track.
+#
 # Pins in a row from (x, y), one step (dx, dy) apart. M4 and M5 tracks both
 # lie at 0.012 um plus multiples of 0.048 um, so the row starts on a track.
 proc on_track {value} {
@@ -48,7 +54,7 @@ proc link_pins {slice} {
 # um apart, and stand just inside the die.
 set pin_pitch 1.152
 foreach slice {0 1} start [list [expr {$die_height - 3.0}] [expr {$half_height + 3.0 + 67 * $pin_pitch}]] {
-    place_row [link_pins $slice] M4 [expr {$half_width - 0.12}] $start 0 -$pin_pitch {0.24 0.048}
+    place_row [link_pins $slice] M4 [expr {$half_width - 0.12}] $start 0 -$pin_pitch {0.24 0.024}
 }
 
 # ----------------------------------------------------------------------------
@@ -66,14 +72,14 @@ foreach slice {2 3} {
         set box [[lindex [[[$slot getMaster] findMTerm $slice_pin] getMPins] 0] getBBox]
         set x [expr {$slot_x + ([$box xMin] + [$box xMax]) / 2000.0}]
         place_pin -pin_name $name -layer M5 -location [list $x [expr {$half_height - 0.12}]] \
-            -pin_size {0.048 0.24}
+            -pin_size {0.024 0.24}
     }
 }
 
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
-place_pin -pin_name core_clk -layer M5 -location [list [on_track $half_width] 0.288] -pin_size {0.048 0.576}
+place_pin -pin_name core_clk -layer M5 -location [list [on_track $half_width] 0.288] -pin_size {0.024 0.576}
 
 # ----------------------------------------------------------------------------
 # Streams west
@@ -81,7 +87,7 @@ place_pin -pin_name core_clk -layer M5 -location [list [on_track $half_width] 0.
 # The low stream's pins run south of the FIFO row's middle line and the high
 # stream's north of it, six M4 tracks apart. Each stream's tvalid, tready,
 # tlast and tuser stand at the inner end, next to the line, because tready
-# steers the FIFO's 256-bit output registers. The pin placer cannot take the
+# steers the FIFO's output pointers and lane selects. The pin placer cannot take the
 # L outline, so every pin is placed here.
 proc stream_data {stream} {
     set names {}
@@ -107,9 +113,9 @@ set fifo_middle [expr {$fifo_middle / $fifo_banks}]
 
 set stream_pitch 0.288
 place_row [concat [stream_control low] [stream_data low]] M4 0.12 \
-    [expr {$fifo_middle - 0.5}] 0 -$stream_pitch {0.24 0.048}
+    [expr {$fifo_middle - 0.5}] 0 -$stream_pitch {0.24 0.024}
 place_row [concat [stream_control high] [stream_data high]] M4 0.12 \
-    [expr {$fifo_middle + 0.5}] 0 $stream_pitch {0.24 0.048}
+    [expr {$fifo_middle + 0.5}] 0 $stream_pitch {0.24 0.024}
 
 # ----------------------------------------------------------------------------
 # APB, resets and scan south
@@ -122,6 +128,6 @@ foreach port [get_ports {apb_p*}] {
 for {set chain 0} {$chain < 22} {incr chain} {
     lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_row $south_pins M5 [expr {$half_width - 4.8 - [llength $south_pins] * 0.96}] 0.12 0.96 0 {0.048 0.24}
+place_row $south_pins M5 [expr {$half_width - 4.8 - [llength $south_pins] * 0.96}] 0.12 0.96 0 {0.024 0.24}
 
 write_stage 2_3_pins
