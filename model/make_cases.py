@@ -98,7 +98,10 @@ def runs():
     table["stall"] = Run(4, [
         config(CONCATENATE, 128, 1, [0, 1, 2, 3, 0, 1, 2, 3]),
         config(ACCUMULATE, 128, 2, [3, 2, 1, 0, 3, 2, 1, 0]),
-    ], [Epoch([0], 20, subsets=True), Epoch([1], 20, subsets=True)])
+        config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 2, 0, 0, 2]),
+        config(ACCUMULATE, 16, 1, [2, 0, 0, 2, 0, 2, 2, 0]),
+    ], [Epoch([0], 20, subsets=True), Epoch([1], 20, subsets=True),
+        Epoch([2], 24, subsets=True), Epoch([3], 24, subsets=True)])
 
     table["spread"] = Run(5, [
         config(ACCUMULATE, 128, 1, [1] * 8),

@@ -781,6 +781,7 @@ module rockjumper_tb;
   int     match_kind [4] = '{default: 0};
   int     image_kind [int];
   int     match_mask [4] = '{default: 0};
+  int     empty_shares [4] = '{default: 0};
 
   function automatic int unsigned share_hash(int st, int slot, int start, int count);
     int unsigned h;
@@ -992,6 +993,8 @@ module rockjumper_tb;
         MATCH_FULL: ;
         MATCH_SUBSET: begin
           subset_matches++;
+          if (match_mask[s] == 0)
+            empty_shares[s]++;
           if (!drops_allowed)
             fail($sformatf("epoch %0d window %0d: slice %0d dropped frames (accepted mask %0h of %0d frames)",
                            e, w, s, match_mask[s], size));
@@ -1429,6 +1432,24 @@ module rockjumper_tb;
       #1100.0;
       stall(3, 3300.0);
       wait_links();
+    end
+
+    // Short windows that lose every frame
+    // Such a window has no accepted frame to take its length from. Two lengths are run, so that a
+    // length left over from power-up or from an earlier window cannot pass both.
+    for (int c = 2; c < 4; c++) begin
+      restart_with(c, 4'hF);
+      for (int s = 0; s < 4; s++)
+        empty_shares[s] = 0;
+      start_links(24, 100.0);
+      wait (link_done[0] >= 1);
+      stall(3, 6000.0);
+      wait_links();
+      wait_drain(20000.0);
+      for (int s = 0; s < 4; s++)
+        if (empty_shares[s] == 0)
+          fail($sformatf("case not reached: slice %0d read out no window of L = %0d with every frame dropped", s,
+                         config_length(c)));
     end
     wait_drain(20000.0);
     note($sformatf("dropped frames per slice %0d %0d %0d %0d, first frame dropped and later loaded: %0d %0d",
