@@ -28,3 +28,9 @@ top_eco_incremental_retry_drt0206,rockjumper,eco,,,,,2684,
 top_eco_full_reroute_overlaps,rockjumper,eco,-53.5,-226.8,-67.1,0,0,
 top_eco,rockjumper,eco,-36.8,-167.2,-55.1,0,0,
 top_final,rockjumper,final,-36.8,-145.5,-57.6,0,0,110148
+top2_cts,rockjumper,clock tree,0.8,0.0,12.7,,,109892
+top2_global_route,rockjumper,global route,-40.2,-205.5,-4.8,0,,
+top2_detailed_route,rockjumper,detailed route,29.6,0.0,-32.6,0,0,
+top2_eco,rockjumper,eco,0.9,0.0,-41.5,0,0,
+top2_eco_hold_round,rockjumper,eco,-12.0,-12.8,3.4,0,0,
+top2_final,rockjumper,final,-12.0,-12.8,3.4,0,0,110122

@@ -178,3 +178,84 @@ Hold WNS, SS    -41.5 ps (8)        +15.1 ps
 Hold WNS, FF    -17.8 ps (29)       +3.4 ps
 Slew pins, SS   8                   1 (368 ps)
 ==============  ==================  ==================
+
+5. RTL Checks
+=============
+
+The two RTL changes were checked with ``signoff run
+signoff/rockjumper.toml --only lock,design,structure,bench,coverage,
+rtl,crossings,mutants`` before synthesis: the bench (12 runs), coverage
+(99.5% of lines, 99.4% of branches) and mutants (27 of 30, control 18 of
+20) passed, and the rtl check failed only because the old final netlist
+was compared with the new RTL. The top synthesized to 28,316 cells
+(27,197 before). The full sign-off of section 3 then passed equiv, rtl,
+bench, coverage, gatesim and mutants on the new netlists.
+
+Of the five surviving mutants, 94 (``run_add`` stuck at 0 in the control
+of S3) is caught by a longer ``stall`` run, which now reads out windows
+that lost every frame at L = 32 and L = 16 (control draw 19 of 20). For
+20, 21 and 24 a port monitor recorded identical output traces to the real
+RTL in all 12 runs, and each has an argument for equivalence at the
+ports: 20 only holds slot 2's clock gate open for up to 32 more rx cycles
+while the link is idle, 21 (as netlisted) loses only the core-side hold
+during an APB reset, which no pending request can reach, and 24 changes a
+bit that close-only descriptors never read. These arguments were not
+proved formally. Mutant 108 (band release of chip B at its first read)
+changes a frame-accept decision only when a frame starts in one cycle of
+the window that the specification leaves open ("about 150 cycles"), so no
+check written from the specification can catch it; it stays a survivor.
+
+The same study found a weakness in the APB bridge: after an APB reset,
+the first request and the end of the core side's hold cross through two
+separate synchronizers from the same ``apb_clk`` edge. If they resolve a
+core cycle apart, the core takes the request during its hold and the
+transfer ends with ``apb_pslverr``, where the interface document says it
+completes normally. RTL simulation cannot show this, and it is not fixed.
+
+6. Own Checks after the Hold Round
+==================================
+
+``make checks`` on the final netlists after the hold round:
+
+======================  ====================================================
+Check                   Result
+======================  ====================================================
+Scan shift              PASS at both levels (top: 22 chains, 28,685 flops)
+Four-state reset        PASS at both levels
+Flat timing, func, SS   FAIL: setup -12.01 ps (``slot_valid_q[2]`` to a pair
+                        register, then ``axis_low_tready`` to lane selects
+                        of the low FIFO at -11.32 ps), hold +18.37 ps
+Flat timing, func, FF   FAIL: hold -1.14 ps (S3's readout data into the
+                        collector's bus registers)
+Flat timing, shift, SS  FAIL: setup +44.96 ps and hold +18.37 ps, but the
+                        700 ps budget's pins ``u_slice*/core_rst_n`` are
+                        hierarchical in the flat netlist (four warnings
+                        1551, counted as problems)
+Flat timing, shift, FF  FAIL: hold -1.14 ps
+Clock report            FAIL: insertion 635.9 ps, block skew 221.4 ps (SS),
+                        slice pins 31.6 ps, each slice 45.5 ps (pass)
+SLVT share              PASS: 11.99% of 177,348 cells
+Utilization             FAIL: slice 52.10%, widest pair channel 11.988 um
+Idle power              PASS: 6.5%
+======================  ====================================================
+
+The flat setup miss names ``slot_valid_q[2]``: the eight copies of each
+pair's select were merged with ``slot_valid_q`` in synthesis, because the
+``keep`` attribute on a two-dimensional packed array was not carried to
+the registers (the stream FIFO's one-dimensional ``out_select`` kept its
+24 copies). A one-dimensional vector is the fix for the next pass. The
+budget line for ``core_rst_n`` must apply only where the slice is a
+hardened block, so that flat timing does not read it.
+
+7. Open Items for the Next Pass
+===============================
+
+- Clock tree: pad each gated tree, not each region's mean, to the slice
+  flops (block skew, insertion, port skew of the FIFO output registers),
+  and keep the register clusters of the direct trees small: the worst of
+  the 22 pins with 86.9 ps of clock slew at TT hangs with eight others on
+  ``clknet_1_1_0_trunk_bnw_4_out_regs``, which drives registers only.
+- Collector pair-select copies as a one-dimensional kept vector.
+- The trunk's last M5 segment to S1's ``core_clk`` straight onto the pin
+  (M5.AUX.3).
+- The routing check's markers on the final database.

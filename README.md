@@ -19,58 +19,60 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 The design is **not signed off**. The slice is: `signoff run` on its final
 layout ends with SIGNOFF PASS (27 checks, `runs/slice_signoff.rst`). The
-top is routed to GDS: with the slice's 48 nm clock pin presented in its
-abstract as the 24 nm strip on its track, the router finds access on all
-four slices; the top's own ECO stage repairs slew, setup and hold and
-routes it again with no router violation, and the final stage adds fill
-and streams the GDS with the slice's (`runs/top_route.rst`,
-`runs/top_final.rst`). Its timing still fails: the flow reads setup
--36.8 ps and hold -57.6 ps at FF on the final top, mostly paths from
-`axis_*_tready` into the stream FIFOs' read issue and banks, whose window
-between setup at SS and hold at FF is narrower than the clock's spread
-between corners (a third output register in the stream FIFO would take
-tready off those paths), and the collector's pair registers across the
-die. The full `signoff run` of the final top and every open item are in
-`runs/top_signoff.rst` and `signoff/pending`.
+top has been through two full passes to GDS. The second
+(`runs/top_second_pass.rst`) took its fixes from the first pass's
+reports: the stream FIFO's read issue no longer sees `axis_*_tready`, the
+collector's pair select has a copy for every 48 bits, every port pin is
+24 nm wide, the grid reaches the rails beside the slices and has an M7
+strap every 5.4 um, and a hold round follows the ECO's reroute. Sign-off
+of its final top before the hold round passed setup, IR (VDD 1.98%, VSS
+1.93%), LVS and the grid; hold, one slew pin, clock slew and port skew,
+two DRC markers at S1's clock pin and the routing check remain open, as
+do the block's skew and insertion in the project's clock report. Every
+open item is in `signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
 utilization 52.10%, and the die outline that they give is an L in a
 789.264 x 348.840 um box with a 394.632 x 174.420 um notch, 206,495 um2 in
 all (`runs/utilization.rst`). Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Two have been made since, each on the
+first pass's sign-off reports (`runs/top_second_pass.rst`, section 1): the
+stream FIFO's third output register and the collector's pair-select
+copies. The slice's RTL is unchanged.
 
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
-come from the final slice of commit `4cf0147`, judged again on the RTL of commit `c25c4f6`; top figures from the final
-top of the flow at commit `d8987ba`, by the run named.
+come from the final slice of commit `4cf0147`, judged again on the RTL of
+commit `c25c4f6`; top figures from the second pass's final top (flow of
+commit `559a796`), by the run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +24.2 ps, every mode and corner | `runs/slice_signoff.rst` |
-| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -36.8 ps on the final top (14 endpoints), flow's extracted timing (miss) | `runs/top_final.rst` |
+| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -12.0 ps (2 endpoints, the collector's pair registers), flow's extracted timing after the hold round (miss); sign-off before the round met setup in every mode and corner | `runs/top_second_pass.rst` |
 | Hold at SS and FF, slice | >= 0 | +4.9 ps (FF) | `runs/slice_signoff.rst` |
-| Hold at SS and FF, top | >= 0 | -48.8 ps at SS, -57.6 ps at FF on the final top (flow's extracted timing; miss) | `runs/top_final.rst` |
+| Hold at SS and FF, top | >= 0 | +15.1 ps at SS, +3.4 ps at FF, flow's extracted timing after the hold round; sign-off before the round -41.5 ps at SS, -17.8 ps at FF (miss) | `runs/top_second_pass.rst` |
 | Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/slice_signoff.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
-| Testbench | every run passes | 12 of 12 | `signoff run --only bench` |
+| Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_second_pass.rst` |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | `runs/top_signoff.rst`, `runs/slice_signoff.rst` |
-| Mutants (all / control) | 85% / 70% | top 90% / 90%, slice 90% / 95% | `runs/top_signoff.rst`, `runs/slice_signoff.rst` |
+| Mutants (all / control) | 85% / 70% | top 90% / 95% (108 survives; 20, 21, 24 argued equivalent), slice 90% / 95% | `runs/top_second_pass.rst`, `runs/slice_signoff.rst` |
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
-| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 27,197; 130,250 logic cells over all levels | `runs/top_signoff.rst`, `runs/slice_signoff.rst` |
+| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 28,316 | `runs/top_second_pass.rst`, `runs/slice_signoff.rst` |
 | Slice utilization | 53% routed | 52.10% (miss) | `runs/utilization.rst` |
 | Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/utilization.rst` |
 | Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch, 206,495 um2 | `runs/utilization.rst` |
-| SLVT share | <= 25% of cells | 12.03% of 179,073 cells (final slice and final top) | `runs/top_final.rst` |
-| Insertion delay, pin to flop | <= 595 ps | 592.3 ps at SS, flat on the final top | `runs/top_final.rst` |
-| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat, SS: block 162.2 ps (miss), each slice 45.5 ps, slice pins 28.3 ps (miss) | `runs/top_final.rst` |
-| Top registers against slice flops | aligned | every group within 32 ps at SS, 24 ps at FF (tree stage) | `runs/top_clock.rst` |
-| Idle standard-cell power | <= 15% of full load | 6.5% (4.208 of 64.723 mW, final netlists of both levels) | `runs/top_final.rst` |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top in the final run | `runs/slice_signoff.rst`, `runs/top_signoff.rst` |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: 0 router and antenna violations after the ECO, DRC and LVS in the final run | `runs/slice_signoff.rst`, `runs/top_signoff.rst` |
-| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -36.83 ps (SS), hold -58.94 ps (FF); shift setup -104.16 ps (SS, core_rst_n into the slices) (miss) | `runs/top_final.rst` |
-| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,131 flops) | `runs/scan_shift.rst`, `runs/top_final.rst` |
+| SLVT share | <= 25% of cells | 11.99% of 177,348 cells (final slice and final top) | `runs/top_second_pass.rst` |
+| Insertion delay, pin to flop | <= 595 ps | 635.9 ps at SS, flat on the final top (miss) | `runs/top_second_pass.rst` |
+| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat, SS: block 221.4 ps (miss), each slice 45.5 ps, slice pins 31.6 ps (miss) | `runs/top_second_pass.rst` |
+| Top registers against slice flops | aligned | every group's mean within 21 ps at SS, 23 ps at FF (tree stage) | `runs/top_second_pass.rst` |
+| Idle standard-cell power | <= 15% of full load | 6.5% (4.179 of 64.776 mW, final netlists of both levels) | `runs/top_second_pass.rst` |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off before the hold round) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
+| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: LVS passes, DRC 2 M5.AUX.3 markers at S1's clock pin, 0 router and antenna violations in the flow, sign-off's routing check not ended (miss) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
+| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -12.01 ps (SS), hold -1.14 ps (FF); shift setup +44.96 ps (SS) (miss) | `runs/top_second_pass.rst` |
+| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,685 flops) | `runs/scan_shift.rst`, `runs/top_second_pass.rst` |
 | Four-state reset, control outputs | no X | pass at both levels (RTL) | `runs/fourstate.rst` |
 
 The project's own checks stand in for the targets that `signoff` does not
