@@ -259,3 +259,27 @@ hardened block, so that flat timing does not read it.
 - The trunk's last M5 segment to S1's ``core_clk`` straight onto the pin
   (M5.AUX.3).
 - The routing check's markers on the final database.
+
+8. Sign-off after the Hold Round
+================================
+
+``signoff run signoff/rockjumper.toml --record -j 8`` on the final top
+after the hold round, started 07:06:
+
+===========  ===============================================================
+Check        Result
+===========  ===============================================================
+slack        setup -12.0 ps at SS in func mode (2 endpoints, the collector's
+             pair registers behind ``slot_valid_q[2]``); every other mode
+             and corner met; hold met everywhere
+electrical   one pin over the slew limit at SS
+             (``u_readout_collector/wire15473/A``, 367.8 ps)
+clocks       clock slew 87.9 ps at TT on 22 pins, port skew 59.6 ps at SS
+             (480 of 1,600 port registers)
+ir           VDD 1.98%, VSS 1.93% (limit 2%)
+lvs, grid    pass
+===========  ===============================================================
+
+Lock, size, structure, design, equiv, bench, coverage, rtl, crossings,
+gatesim, placement, mutants, power, parasitics, corners, constrained,
+exceptions and sdc pass as well.

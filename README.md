@@ -22,14 +22,16 @@ layout ends with SIGNOFF PASS (27 checks, `runs/slice_signoff.rst`). The
 top has been through two full passes to GDS. The second
 (`runs/top_second_pass.rst`) took its fixes from the first pass's
 reports: the stream FIFO's read issue no longer sees `axis_*_tready`, the
-collector's pair select has a copy for every 48 bits, every port pin is
+collector's pair select was given a copy for every 48 bits (synthesis
+merged them again, so that path is unchanged), every port pin is
 24 nm wide, the grid reaches the rails beside the slices and has an M7
 strap every 5.4 um, and a hold round follows the ECO's reroute. Sign-off
-of its final top before the hold round passed setup, IR (VDD 1.98%, VSS
-1.93%), LVS and the grid; hold, one slew pin, clock slew and port skew,
-two DRC markers at S1's clock pin and the routing check remain open, as
-do the block's skew and insertion in the project's clock report. Every
-open item is in `signoff/pending`.
+of its final top passes hold in every mode and corner, setup in every
+case but one (-12.0 ps at SS on two collector registers), IR (VDD 1.98%,
+VSS 1.93%), LVS and the grid. One slew pin, clock
+slew and port skew, two DRC markers at S1's clock pin and the routing
+check remain open, as do the block's skew and insertion in the project's
+clock report. Every open item is in `signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
@@ -50,10 +52,11 @@ commit `559a796`), by the run named.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +24.2 ps, every mode and corner | `runs/slice_signoff.rst` |
-| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -12.0 ps (2 endpoints, the collector's pair registers), flow's extracted timing after the hold round (miss); sign-off before the round met setup in every mode and corner | `runs/top_second_pass.rst` |
+| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -12.0 ps at SS in func mode (2 endpoints, the collector's pair registers), sign-off of the final top (miss); every other mode and corner met | `runs/top_second_pass.rst` |
 | Hold at SS and FF, slice | >= 0 | +4.9 ps (FF) | `runs/slice_signoff.rst` |
-| Hold at SS and FF, top | >= 0 | +15.1 ps at SS, +3.4 ps at FF, flow's extracted timing after the hold round; sign-off before the round -41.5 ps at SS, -17.8 ps at FF (miss) | `runs/top_second_pass.rst` |
+| Hold at SS and FF, top | >= 0 | met in every mode and corner, sign-off of the final top (flow: +15.1 ps at SS, +3.4 ps at FF); flat timing reads -1.14 ps at FF (miss) | `runs/top_second_pass.rst` |
 | Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/slice_signoff.rst` |
+| Slew, capacitance, fanout, top | Liberty and SDC limits | one pin at 367.8 ps against 320 ps at SS (miss) | `runs/top_second_pass.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_second_pass.rst` |
@@ -69,7 +72,7 @@ commit `559a796`), by the run named.
 | Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat, SS: block 221.4 ps (miss), each slice 45.5 ps, slice pins 31.6 ps (miss) | `runs/top_second_pass.rst` |
 | Top registers against slice flops | aligned | every group's mean within 21 ps at SS, 23 ps at FF (tree stage) | `runs/top_second_pass.rst` |
 | Idle standard-cell power | <= 15% of full load | 6.5% (4.179 of 64.776 mW, final netlists of both levels) | `runs/top_second_pass.rst` |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off before the hold round) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off of the final top) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
 | DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: LVS passes, DRC 2 M5.AUX.3 markers at S1's clock pin, 0 router and antenna violations in the flow, sign-off's routing check not ended (miss) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
 | Flat timing, SS and FF, both modes | >= 0 | final top: func setup -12.01 ps (SS), hold -1.14 ps (FF); shift setup +44.96 ps (SS) (miss) | `runs/top_second_pass.rst` |
 | Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,685 flops) | `runs/scan_shift.rst`, `runs/top_second_pass.rst` |
