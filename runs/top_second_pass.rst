@@ -277,8 +277,14 @@ electrical   one pin over the slew limit at SS
 clocks       clock slew 87.9 ps at TT on 22 pins, port skew 59.6 ps at SS
              (480 of 1,600 port registers)
 ir           VDD 1.98%, VSS 1.93% (limit 2%)
+drc          M5.AUX.3, 2 markers at 291.41, 214.65 um (553 of 2,765
+             windows); no other judged rule
 lvs, grid    pass
 ===========  ===============================================================
+
+The routing, levels and record checks had not ended when this record was
+written (the run had reached 5,008 s), so the top still has no row in
+``runs/signoff.csv``.
 
 Lock, size, structure, design, equiv, bench, coverage, rtl, crossings,
 gatesim, placement, mutants, power, parasitics, corners, constrained,
