@@ -282,9 +282,14 @@ drc          M5.AUX.3, 2 markers at 291.41, 214.65 um (553 of 2,765
 lvs, grid    pass
 ===========  ===============================================================
 
-The routing, levels and record checks had not ended when this record was
-written (the run had reached 5,008 s), so the top still has no row in
-``runs/signoff.csv``.
+The routing check passed (4,743 s): the markers of the stopped run in
+section 3 do not stand on the final database. The run ended with SIGNOFF
+FAIL: besides the open items above, levels failed because the slice's
+sign-off report predates the two RTL changes, which the slice's bench
+reads, and the pending rows for routing and the record had nothing left
+under them. The run wrote the top's figures to ``runs/signoff.csv``
+(setup slack -12.0 ps, hold slack +3.4 ps, 28,308 synthesized cells,
+237.0 mW).
 
 Lock, size, structure, design, equiv, bench, coverage, rtl, crossings,
 gatesim, placement, mutants, power, parasitics, corners, constrained,

@@ -29,8 +29,9 @@ strap every 5.4 um, and a hold round follows the ECO's reroute. Sign-off
 of its final top passes hold in every mode and corner, setup in every
 case but one (-12.0 ps at SS on two collector registers), IR (VDD 1.98%,
 VSS 1.93%), LVS and the grid. One slew pin, clock
-slew and port skew, two DRC markers at S1's clock pin and the routing
-check remain open, as do the block's skew and insertion in the project's
+slew and port skew and two DRC markers at S1's clock pin remain open,
+the routing check passes, and the slice's sign-off must run again on the
+new top RTL that its bench reads, as do the block's skew and insertion in the project's
 clock report. Every open item is in `signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
@@ -73,7 +74,7 @@ commit `559a796`), by the run named.
 | Top registers against slice flops | aligned | every group's mean within 21 ps at SS, 23 ps at FF (tree stage) | `runs/top_second_pass.rst` |
 | Idle standard-cell power | <= 15% of full load | 6.5% (4.179 of 64.776 mW, final netlists of both levels) | `runs/top_second_pass.rst` |
 | Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off of the final top) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: LVS passes, DRC 2 M5.AUX.3 markers at S1's clock pin, 0 router and antenna violations in the flow, sign-off's routing check not ended (miss) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
+| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: LVS passes, DRC 2 M5.AUX.3 markers at S1's clock pin, 0 router and antenna violations, sign-off's routing check passes (miss on DRC) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
 | Flat timing, SS and FF, both modes | >= 0 | final top: func setup -12.01 ps (SS), hold -1.14 ps (FF); shift setup +44.96 ps (SS) (miss) | `runs/top_second_pass.rst` |
 | Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,685 flops) | `runs/scan_shift.rst`, `runs/top_second_pass.rst` |
 | Four-state reset, control outputs | no X | pass at both levels (RTL) | `runs/fourstate.rst` |
