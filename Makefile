@@ -354,7 +354,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
 # Slew, setup and hold ECO on extracted parasitics, then a hold and slew
 # round on the rerouted parasitics
 $(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_route.tcl \
-    flow/rockjumper/supply.tcl flow/rockjumper/eco_hold.tcl FORCE
+    flow/rockjumper/supply.tcl flow/rockjumper/eco_hold.tcl flow/rockjumper/eco_common.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
 	$(call stage,rockjumper,rockjumper/eco_route.tcl,5_3_eco)

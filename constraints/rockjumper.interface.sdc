@@ -111,9 +111,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # final top of the first full pass, shift mode, SS: -104 ps into S3's
 # accumulator). The slice's timing view checks its core_rst_n pin against
 # the path to its own reset synchronizer (326 ps at SS), so 700 ps to the
-# pin leaves the top about 370 ps at SS.
-set_max_delay 700 -ignore_clock_latency -from [get_ports core_rst_n] \
-    -to [get_pins u_slice*/core_rst_n]
+# pin leaves the top about 370 ps at SS. The budget holds where the slice is
+# its timing view; flat timing reads the slices' netlists, where the pin is
+# hierarchical and no endpoint, and times the whole path against 1000 ps.
+if {[llength [get_lib_cells -quiet */rockjumper_slice]] > 0} {
+    set_max_delay 700 -ignore_clock_latency -from [get_ports core_rst_n] \
+        -to [get_pins u_slice*/core_rst_n]
+}
 # The core reset is released through synchronizers, so no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 

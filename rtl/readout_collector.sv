@@ -105,7 +105,7 @@ module readout_collector #(
   logic [1:0]        pair_valid_q;
   logic [1:0]        pair_odd_q;
   logic [1:0][383:0] pair_data_q;
-  (* keep *) logic [1:0][7:0] pair_select_q;
+  logic [1:0][7:0]   pair_select_q;
 
   // Tag line and output
   tag_t             tag_new;
@@ -288,14 +288,18 @@ module readout_collector #(
   // Copies of slot_valid_q of each pair's even slot steer the merge, one for
   // every 48 bits, so that each stands beside its lanes: the single register
   // reached all 384 through a buffer chain across the die and missed setup
-  // by 37 ps at SS on the final top of the first full pass.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pair_select_q <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        pair_select_q[p] <= {8{bus_valid_q[2*p]}};
-      end
+  // by 37 ps at SS on the final top of the first full pass. Each copy is a
+  // register module of its own, which synthesis keeps as a level of
+  // hierarchy: copies in this module, even marked keep, were merged with
+  // slot_valid_q (second pass, -12 ps on the same path).
+  for (genvar p = 0; p < 2; p++) begin : g_copy
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      collector_select_copy u_copy (
+        .clk (clk),
+        .rst (rst),
+        .d   (bus_valid_q[2*p]),
+        .q   (pair_select_q[p][lane])
+      );
     end
   end
 
@@ -422,6 +426,29 @@ module readout_collector #(
             | image_done
             | (level_low != 10'd0)
             | (level_high != 10'd0);
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// collector_select_copy
+// One copy of a pair's select register. A module of its own, so that
+// synthesis keeps each copy and does not merge it with its equals.
+// ============================================================================
+
+module collector_select_copy (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q <= 1'b0;
+    end else begin
+      q <= d;
     end
   end
 

@@ -168,6 +168,88 @@ foreach net [$block getNets] {
 }
 puts "Registers moved from branch nets to leaf buffers: $moved"
 
+# ----------------------------------------------------------------------------
+# Registers on wide nets
+# ----------------------------------------------------------------------------
+# A small tree can drive registers that lie far apart straight from one net:
+# clknet_1_1_0_trunk_bnw_4_out_regs spanned 174 um with nine registers and
+# clknet_1_0_0_trunk_bnw_4_out_regs 84 um with fourteen, and their registers
+# saw up to 88 ps of clock slew at TT on the final top of the second pass
+# (limit 60 ps). The registers of a net whose span (half perimeter with its
+# driver) exceeds wide_span get a buffer for each 25 um square of the die
+# that holds some of them, at their centre, fed from the net.
+set wide_span 60.0
+set square 25.0
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match trunk_* [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set xs [list $x]
+    set ys [list $y]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]
+            || [[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend registers $iterm
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span <= $wide_span} {
+        continue
+    }
+    set groups [dict create]
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups "[expr {int($x / 1000.0 / $square)}] [expr {int($y / 1000.0 / $square)}]" $iterm
+    }
+    set index 0
+    dict for {key iterms} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name [string map {/ _ \\ {} [ _ ] _ . _} [$net getName]]_split_$index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_$name]
+        $buffer setLocation [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clknet_$name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr index
+    }
+    puts [format "%s: %d registers over %.1f um, split into %d groups" [$net getName] \
+        [llength $registers] $span $index]
+    incr split_nets
+}
+puts "Wide register nets split: $split_nets"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -187,14 +269,51 @@ foreach corner {slow fast} {
     source $::env(PROJECT_DIR)/build/rockjumper_slice/views/clock_latency_$corner.tcl
 }
 
-# Registers by region and by whether a clock gate lies ahead of them
+# Registers by clock gate, and the ungated ones by region. Each gated tree
+# is matched on its own: with one pad chain ahead of all of a region's gates,
+# the FIFOs' shallow trees arrived at 400 to 480 ps and the north-west
+# readout tree up to 636 ps at SS on the final top of the second pass, while
+# the region means matched the slice flops.
+proc gate_of {net_name} {
+    global gate_cache
+    if {[info exists gate_cache($net_name)]} {
+        return $gate_cache($net_name)
+    }
+    set net [[ord::get_db_block] findNet $net_name]
+    set gate ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$inst getName]
+            break
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    set gate_cache($net_name) $gate
+    return $gate
+}
+
 proc group_means {corner} {
+    global gate_cache
+    array unset gate_cache
     set sums [dict create]
     set counts [dict create]
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
         set clock_net [get_full_name [get_nets -of_objects $pin]]
-        set kind [expr {[string match *trunk_b* $clock_net] ? "direct" : "gated"}]
-        set group "[region_of [sta::sta_to_db_inst [$pin instance]]] $kind"
+        set gate [gate_of $clock_net]
+        if {$gate eq ""} {
+            set group "[region_of [sta::sta_to_db_inst [$pin instance]]] direct"
+        } else {
+            set group "gate $gate"
+        }
         dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) \
             + [dict get $corners $corner] * 1e12}]
         dict incr counts $group
@@ -214,8 +333,9 @@ proc slice_flop_mean {corner} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Pads go between a region's tap and either its clock gates or its direct
-# tree, each chain placed beside the tap. The tree builder hangs the gates
+# Pads go between a region's tap and its direct tree, the chain placed
+# beside the tap, and between each clock gate and the net that feeds it,
+# beside the gate. The tree builder hangs the gates
 # behind buffers of their own, so a load leads to a gate when one lies
 # downstream of it through buffers.
 proc leads_to_gate {iterm} {
@@ -275,24 +395,52 @@ proc add_pad {region kind} {
     dict set pads "$region $kind" [expr {$count + 1}]
 }
 
+proc add_gate_pad {gate_name} {
+    global pads clock_buffer
+    set block [ord::get_db_block]
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set count [dict get $pads "gate $gate_name"]
+    set name [string map {/ _ \\ {} [ _ ] _ . _} $gate_name]
+    lassign [$gate getLocation] x y
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] \
+        trunk_gate_pad_${name}_$count]
+    $pad setLocation $x [expr {$y + 270 * ($count % 8 + 1)}]
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block trunk_gate_pad_${name}_${count}_out]
+    $pad_net setSigType CLOCK
+    $clock_pin disconnect
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $clock_pin connect $pad_net
+    dict set pads "gate $gate_name" [expr {$count + 1}]
+}
+
 set clock_buffer_delay 20.0
 set pad_limit 16
 set pads [dict create]
 foreach region {nw se sw} {
     dict set pads "$region direct" 0
-    dict set pads "$region gated" 0
 }
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set target [slice_flop_mean slow]
     set added 0
     dict for {group mean} [group_means slow] {
+        if {![dict exists $pads $group]} {
+            dict set pads $group 0
+        }
         set shortfall [expr {$target - $mean}]
-        puts [format "Round %d: %-10s registers %6.1f ps ahead of the slice flops at SS, %d pad buffers" \
+        puts [format "Round %d: %-36s registers %6.1f ps ahead of the slice flops at SS, %d pad buffers" \
             $round $group $shortfall [dict get $pads $group]]
         set add [expr {min(int(round($shortfall / $clock_buffer_delay)), $pad_limit - [dict get $pads $group])}]
         for {set i 0} {$i < $add} {incr i} {
-            add_pad {*}$group
+            if {[lindex $group 0] eq "gate"} {
+                add_gate_pad [lindex $group 1]
+            } else {
+                add_pad {*}$group
+            }
             incr added
         }
     }

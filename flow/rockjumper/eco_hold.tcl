@@ -10,6 +10,7 @@
 # routed again on the kept guides, so that unchanged nets keep their paths
 # (an incremental detailed route stopped on DRT-1231 in the first pass).
 source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/rockjumper/eco_common.tcl
 read_stage 5_3_eco
 apply_dont_use
 foreach corner {slow fast} {
@@ -74,30 +75,5 @@ if {$touched} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
-set violations 0
-if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    foreach line [split [read $report] \n] {
-        if {[string match "*violation type*" $line]} {
-            incr violations
-        }
-    }
-    close $report
-}
-puts "Hold round detailed route DRC violations: $violations"
-check_antennas -report_file $build_dir/5_3_hold_antenna.rpt
-
-global_connect
-write_stage 5_3_eco
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_3_eco.spef
-}
-slack_summary "After the hold round, extracted"
-report_check_types -max_slew -max_capacitance -violators
+widen_slot_pin_wires
+finish_eco_round "Hold round" $drc_report "After the hold round, extracted"

@@ -12,6 +12,7 @@
 # is routed again from a fresh global route whenever a cell was added or
 # resized.
 source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/rockjumper/eco_common.tcl
 read_stage 5_2_route
 apply_dont_use
 foreach corner {slow fast} {
@@ -105,30 +106,4 @@ if {[llength $touched]} {
 } else {
     global_route -end_incremental
 }
-set violations 0
-if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    foreach line [split [read $report] \n] {
-        if {[string match "*violation type*" $line]} {
-            incr violations
-        }
-    }
-    close $report
-}
-puts "ECO detailed route DRC violations: $violations"
-check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
-
-global_connect
-write_stage 5_3_eco
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_3_eco.spef
-}
-slack_summary "After the ECO, extracted"
-report_check_types -max_slew -max_capacitance -violators
+finish_eco_round "ECO" $drc_report "After the ECO, extracted"

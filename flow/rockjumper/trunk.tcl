@@ -329,6 +329,28 @@ foreach region {nw se sw} {
 
 set top_taps [lmap region {nw se sw} {dict get $branch_ends $region}]
 
+# ----------------------------------------------------------------------------
+# Slot pin approach
+# ----------------------------------------------------------------------------
+# The slice's core_clk pin is drawn 48 nm wide on M5, and the wire that meets
+# it 24 nm: the step where they join is a bend that the deck forbids
+# (M5.AUX.3, two markers at S1's pin on the final top of the second pass).
+# The M5 tracks on either side of each pin's track are kept free for 4.5 um
+# south of the pin, so that the ECO stage can widen the last wire to the
+# pin's width (flow/rockjumper/eco_common.tcl).
+set approach_length 4.5
+set m5 [[ord::get_db_tech] findLayer M5]
+for {set slot 0} {$slot < 4} {incr slot} {
+    set box [[[$block findInst u_slice$slot] findITerm core_clk] getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [$box yMin]
+    set y0 [expr {$y1 - [dbu $approach_length]}]
+    foreach {x0 x1} [list [expr {$centre - 60}] [expr {$centre - 36}] \
+                         [expr {$centre + 36}] [expr {$centre + 60}]] {
+        odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1
+    }
+}
+
 # Legalize the planned cells where they stand, then fix them. A slot gate
 # placed over a tap cell was moved by later legalization without its
 # orientation, which cut its rails off the grid.
