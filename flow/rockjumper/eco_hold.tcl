@@ -40,7 +40,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 10
+# A 10 ps margin left +3.4 ps at FF in the flow after the reroute and
+# -1.1 ps in flat timing (the collector's bus registers behind the slices'
+# readout data; second pass), so the round keeps 15 ps, as the tree stage.
+repair_timing -hold -hold_margin 15
+# Hold buffers on long nets can break the slew limit again: one pin stayed
+# at 368 ps at SS after the second pass's round (limit 320 ps).
+repair_design -slew_margin 20 -cap_margin 10
 foreach inst $locked {
     if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
