@@ -352,14 +352,16 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
 	$(call stage,rockjumper,detail_route.tcl,5_2_route)
 
 # Slew, setup and hold ECO on extracted parasitics, then a hold and slew
-# round on the rerouted parasitics
+# round and a setup round, each on the parasitics of the reroute before it
 $(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_route.tcl \
-    flow/rockjumper/supply.tcl flow/rockjumper/eco_hold.tcl flow/rockjumper/eco_common.tcl FORCE
+    flow/rockjumper/supply.tcl flow/rockjumper/eco_hold.tcl flow/rockjumper/eco_setup.tcl \
+    flow/rockjumper/eco_common.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
 	$(call stage,rockjumper,rockjumper/eco_route.tcl,5_3_eco)
 	$(call stage,rockjumper,rockjumper/supply.tcl,5_3_supply)
 	$(call stage,rockjumper,rockjumper/eco_hold.tcl,5_3_hold)
+	$(call stage,rockjumper,rockjumper/eco_setup.tcl,5_3_setup)
 
 # Fill, final database, netlist and parasitics
 $(TOP)/6_final.sha: $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE

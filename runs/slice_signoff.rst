@@ -51,3 +51,11 @@ The slice's bench reads the top's RTL around the slice, so the run was
 repeated on the same layout after the stream FIFO change (commit
 ``c25c4f6``). It passed all 27 checks again, with the same figures, which
 the top's ``levels`` check needs.
+
+It was repeated once more, on the same layout, after the two RTL changes
+of the top's second and third passes (the stream FIFO's output registers
+and the collector's select copies, commit ``fb9552a``): ``signoff run
+signoff/rockjumper_slice.toml --record -j 6``, 08:49 to 09:02 on
+26 December, ended with SIGNOFF PASS (27 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record), with the same figures
+(setup +24.2 ps, hold +4.9 ps, 45.5 mW).

@@ -27,16 +27,7 @@ report_check_types -max_slew -max_capacitance -violators
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
-set masters [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+lock_placed_cells
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
@@ -47,39 +38,14 @@ repair_timing -hold -hold_margin 15
 # Hold buffers on long nets can break the slew limit again: one pin stayed
 # at 368 ps at SS after the second pass's round (limit 320 ps).
 repair_design -slew_margin 20 -cap_margin 10
-foreach inst $locked {
-    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr touched
-    }
-}
+set touched [legalize_changed_cells]
 puts "Cells added or resized in the hold round: $touched"
 
 # ----------------------------------------------------------------------------
 # Detailed route on the kept guides
 # ----------------------------------------------------------------------------
-global_route -end_incremental
 set drc_report $build_dir/5_3_hold_drc.rpt
-file delete -force $drc_report
-if {$touched} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
+reroute_on_kept_guides $drc_report $touched
 
 widen_slot_pin_wires
 finish_eco_round "Hold round" $drc_report "After the hold round, extracted"
