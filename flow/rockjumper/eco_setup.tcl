@@ -1,18 +1,22 @@
 # ============================================================================
 # eco_setup.tcl
-# Setup round on the database of the hold round
+# Setup and slew round on the database of the hold round, by threshold
+# voltage alone
 # ============================================================================
 
 # The ECO's full reroute from a fresh global route moves wire delays by up
 # to 25 ps: on the third pass it left axis_low_tdata[21] at -22.7 ps at SS
 # (the low FIFO's lane select, through its output mux to the port), where
 # the repair before the reroute had reached +0.6 ps, and the hold round
-# repairs hold and slew only. This round repairs setup with a 10 ps margin,
-# hold again with the hold round's margin, and slew, then routes every
-# signal wire again on the kept guides as the hold round does, which moved
-# wire delays far less than a fresh global route.
+# ended at -9.3 ps there, with two pins over the slew limit. A repair with
+# new cells needs the nets' global routes, and those that the hold round
+# changed are not in the saved database (repair_timing stopped with
+# RSZ-0074 on the third pass). So this round changes only threshold
+# voltages: a cell of the same size and footprint with a lower threshold
+# has the same pins, and the routing stays as it is. Cells on every path
+# within the setup margin, and the drivers of pins over the slew limit,
+# move one threshold down (RVT to LVT, LVT to SLVT).
 source $::env(PROJECT_DIR)/flow/common.tcl
-source $::env(PROJECT_DIR)/flow/rockjumper/eco_common.tcl
 read_stage 5_3_eco
 apply_dont_use
 foreach corner {slow fast} {
@@ -21,30 +25,109 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 slack_summary "After the hold round, before the setup round"
-report_checks -path_delay max -corner slow -path_group core_clk -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-lock_placed_cells
+set setup_margin 10.0
+set swapped {}
 
-global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
-repair_design -slew_margin 20 -cap_margin 10
-set touched [legalize_changed_cells]
-puts "Cells added or resized in the setup round: $touched"
-
-# ----------------------------------------------------------------------------
-# Detailed route on the kept guides
-# ----------------------------------------------------------------------------
-set drc_report $build_dir/5_3_setup_drc.rpt
-reroute_on_kept_guides $drc_report $touched
-# The reroute removed the widened runs at the slot pins with the wires
-if {$touched} {
-    widen_slot_pin_wires
+# The next faster flavour of a combinational cell, or nothing
+proc faster_cell {inst} {
+    set name [get_property $inst ref_name]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $name]} {
+        return ""
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+        return ""
+    }
+    set faster [expr {$flavour eq "R" ? "L" : "SL"}]
+    set cell [get_lib_cells -quiet */$stem$faster]
+    if {![llength $cell] || [get_property [lindex $cell 0] dont_use]} {
+        return ""
+    }
+    return [get_name [lindex $cell 0]]
 }
-finish_eco_round "Setup round" $drc_report "After the setup round, extracted"
+
+proc swap_faster {inst} {
+    global swapped
+    set name [get_full_name $inst]
+    if {[string match trunk_* $name] || [string match clk* $name]} {
+        return 0
+    }
+    set cell [faster_cell $inst]
+    if {$cell eq ""} {
+        return 0
+    }
+    puts [format "%s: %s -> %s" $name [get_property $inst ref_name] $cell]
+    replace_cell $inst $cell
+    lappend swapped $name
+    return 1
+}
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+for {set round 0} {$round < 8} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                       -endpoint_path_count 1 -slack_max $setup_margin]
+    if {![llength $path_ends]} {
+        break
+    }
+    set changed 0
+    foreach path_end $path_ends {
+        # The data path only: from the endpoint back to the launching
+        # register, macro or slice
+        set seen {}
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            set name [get_full_name $inst]
+            if {$name eq "" || $name in $seen} {
+                continue
+            }
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|rockjumper_slice|fakeram)} [get_property $inst ref_name]]} {
+                break
+            }
+            lappend seen $name
+            incr changed [swap_faster $inst]
+        }
+    }
+    puts "Setup round $round: [llength $path_ends] endpoints within $setup_margin ps, $changed cells swapped"
+    if {!$changed} {
+        break
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# Up to two steps for each driver, as long as a pin stays over the limit
+for {set round 0} {$round < 2} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set changed 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {![llength $net]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            incr changed [swap_faster [$driver instance]]
+        }
+    }
+    puts "Slew round $round: $changed cells swapped"
+    if {!$changed} {
+        break
+    }
+}
+
+puts "Cells swapped to a lower threshold: [llength $swapped]"
+slack_summary "After the setup round"
+report_check_types -max_slew -max_capacitance -violators
+
+global_connect
+write_stage 5_3_eco
