@@ -34,3 +34,11 @@ top2_detailed_route,rockjumper,detailed route,29.6,0.0,-32.6,0,0,
 top2_eco,rockjumper,eco,0.9,0.0,-41.5,0,0,
 top2_eco_hold_round,rockjumper,eco,-12.0,-12.8,3.4,0,0,
 top2_final,rockjumper,final,-12.0,-12.8,3.4,0,0,110122
+top3_place,rockjumper,placement,2.4,0.0,,,,109161
+top3_cts,rockjumper,clock tree,0.5,0.0,12.0,,,109809
+top3_global_route,rockjumper,global route,-44.5,-116.6,-33.2,0,,
+top3_detailed_route,rockjumper,detailed route,-20.6,-23.8,-26.6,,0,
+top3_eco,rockjumper,eco,-24.7,-24.7,-53.1,,0,
+top3_eco_hold_round,rockjumper,eco,-9.5,-9.5,2.8,,0,
+top3_eco_setup_round,rockjumper,eco,6.0,0.0,2.8,,0,
+top3_final,rockjumper,final,6.0,0.0,2.8,0,0,110180
