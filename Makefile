@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 OPENROAD    ?= openroad
 NUM_CORES   := 8
 
