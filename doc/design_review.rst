@@ -51,20 +51,21 @@ No  Failing case                           Severity  Fix                        
     window end misaligned later frames               every slice at one target window        at random times)
                                                      (specification 4.4)
 9   Idle power 25 to 50% of full load      high      Slot gates open on activity; the rx     ``scripts/idle_power.py``: idle at
-                                                     domain gates the FIFO storage; the      0.065 of the workload on the
+                                                     domain gates the FIFO storage; the      0.067 of the workload on the
                                                      top gates its readout path              final netlists of both levels
-                                                                                             (``runs/top_second_pass.rst``)
-10  Top registers about 250 ps early       high      Top registers fed from trunk taps,      tree stage: every top group
-    against slice flip-flops                         with pads to the slice flops' arrival   within 21 ps of the slice flops
-                                                                                             at SS; flat on the final top the
-                                                                                             block skew is 222 ps, a listed
-                                                                                             miss (``runs/top_second_pass.rst``)
+                                                                                             (``runs/top_third_pass.rst``)
+10  Top registers about 250 ps early       high      Top registers fed from trunk taps,      tree stage: each gated tree and
+    against slice flip-flops                         with pads to the slice flops' arrival   ungated region within -12 and
+                                                                                             +39 ps of the slice flops at SS;
+                                                                                             flat on the final top the block
+                                                                                             skew is 165 ps, a listed miss
+                                                                                             (``runs/top_third_pass.rst``)
 11  IR split left the top too little       medium    1.0% for the slice, 2.0% for the top,   ``signoff`` ir: slice 0.554%
                                                      fed at the chip's M8 crossings          (``runs/slice_signoff.rst``), top
                                                                                              VDD 1.98% and VSS 1.93% at the
                                                                                              1,821 feed points of
                                                                                              ``signoff/rockjumper.power.toml``
-                                                                                             (``runs/top_second_pass.rst``)
+                                                                                             (``runs/top_third_pass.rst``)
 12  Outline sized before scan and repair;  medium    Outline sized from the routed cell      floorplan check in CI;
     FIFO stack too tall                              area; FIFO banks in one row             ``scripts/utilization.py``: final
                                                                                              slice 52.10% against 53%, a

@@ -2,19 +2,19 @@ name,figure,value
 rockjumper,bench_cycles,69473
 rockjumper,bench_readout_beats_per_kcycle,1000
 rockjumper,bench_rx_words_lost,0
-rockjumper,cell_area_um2,6020.55
+rockjumper,cell_area_um2,6077.75
 rockjumper,core_area_um2,272424
 rockjumper,die_area_um2,275327
-rockjumper,excepted_endpoints,2954
+rockjumper,excepted_endpoints,2986
 rockjumper,exceptions,16
-rockjumper,hold_slack_ns,0.00342
+rockjumper,hold_slack_ns,0.002834
 rockjumper,max_delays_ns,1.7
 rockjumper,period_ns,1
-rockjumper,power_mw,237.005
-rockjumper,setup_slack_ns,-0.012014
-rockjumper,synth_cells,28308
-rockjumper,timed_endpoints,35524
-rockjumper,wire_length_um,818355
+rockjumper,power_mw,237.321
+rockjumper,setup_slack_ns,0.004514
+rockjumper,synth_cells,29158
+rockjumper,timed_endpoints,35588
+rockjumper,wire_length_um,822962
 rockjumper_slice,bench_cycles,69473
 rockjumper_slice,bench_readout_beats_per_kcycle,1000
 rockjumper_slice,bench_rx_words_lost,0

@@ -74,8 +74,9 @@ which ABC maps now that the select no longer comes from ``slot_valid_q``.
 3. Flow
 =======
 
-The top ran from synthesis to GDS under make on 8 threads, 08:49 to 11:28,
-with the ECO stage's setup round run separately afterwards (below). The
+The top ran from synthesis to GDS under make on 8 threads, 08:49 to 11:37,
+with the ECO stage's setup round run separately afterwards (below) and the
+final stage and GDS under make again (11:44 to 11:55). The
 flow's own figures (extracted from detailed route on):
 
 =====================  ==========  ==========  ==========  =========  =====
@@ -107,16 +108,146 @@ route to -24.7 ps. The hold round (margin 15 ps, 1,572 hold buffers, then
 slew repair) ended at -9.5 ps, hold +13.6 ps at SS and +2.8 ps at FF.
 
 A setup round with new cells (``repair_timing -setup``) stopped with
-RSZ-0074 on a net that the hold round had changed: the saved database
-holds no global route for those nets. The round was rewritten to change
+RSZ-0074 ("found route to 2 pins, expected 3") on a net that the hold
+round had changed: the global route that the saved database gives that
+net predates the change. The round was rewritten to change
 threshold voltages only (``flow/rockjumper/eco_setup.tcl``): 21 cells on
 the six paths within 10 ps and 3 drivers of slew pins moved one threshold
 down, which keeps every pin and wire. Setup went from -9.3 to +6.0 ps at
 SS, and hold did not change. This round ran on the hold round's database
 outside make, as the fourth step of the ECO stage; the stage stamp was then
 made anew from the committed scripts, and the final stage and GDS ran
-under make.
+under make. The hold round's script was restructured after its run, into
+procedures that the setup round shares (``flow/rockjumper/eco_common.tcl``),
+with its commands in the same order; it was not run again in that form.
 
 The four slot pins' last M5 runs were drawn 48 nm wide from their via to
 the pin, and the merged M5 of each pin and run in the final GDS is one
 rectangle (checked with KLayout on ``build/rockjumper/6_final.gds``).
+
+4. Own Checks on the Third-Pass Final Top
+=========================================
+
+``make checks`` on the final netlists, databases and parasitics of both
+levels (12:04 to 12:40):
+
+======================  ====================================================
+Check                   Result
+======================  ====================================================
+Scan shift              PASS at both levels (top: 22 chains, 28,701 flops,
+                        longest 7,876)
+Four-state reset        PASS at both levels
+Flat timing, func, SS   FAIL: setup -16.27 ps (6 endpoints,
+                        ``axis_low_tready`` through its two hold buffers to
+                        the low FIFO's lane selects), hold +22.31 ps
+Flat timing, func, FF   PASS: setup +162.41 ps, hold +2.83 ps (-1.14 ps in
+                        the second pass)
+Flat timing, shift, SS  PASS: setup +69.05 ps, hold +22.31 ps; no warning
+                        from the ``core_rst_n`` budget
+Flat timing, shift, FF  PASS: setup +377.77 ps, hold +2.83 ps
+Clock report            FAIL: insertion 661.2 ps at SS (limit 595), block
+                        skew 165.0 ps at SS and 124.6 ps at FF (limit 100;
+                        221.4 and 146.5 ps in the second pass), slice pins
+                        spread 23.1 ps at SS (pass) and 25.6 ps at FF
+                        (limit 25), each slice 45.5 ps (pass)
+SLVT share              PASS: 11.96% of 177,193 cells
+Utilization             FAIL: slice 52.10% (target 53%), widest pair channel
+                        11.988 um (limit 12)
+Idle power              PASS: 6.7% (4.390 of 65.154 mW)
+======================  ====================================================
+
+The flat ``tready`` paths are timed in the flow too, where they met (the
+final's worst setup slack in the flow is +6.0 ps). The difference is the
+port budget's reference: flat timing hangs the 550 ps input delay on a
+slice flop's clock arrival (``u_slice3/u_accumulator/s1_counters[168]``,
+599.2 ps at SS, in flat timing's setup report), the flow
+on a top register's (``u_low_fifo/buffer_word[225]``, 575.6 ps), 23.6 ps
+earlier.
+
+The FIFOs' output registers arrive at 496 to 547 ps at SS in flat timing,
+against a mean of 535 ps over every core register (470 ps against 529 ps
+in the second pass). The late end of the block's spread is a handful of
+the collector's registers: ``pair_data_q[646]`` arrives at 609 ps early
+and 714 ps late (661 ps as the report's mean of the two). Its tree net,
+``clknet_leaf_58_readout_clk_se``, held five registers over 179 um; the
+tree stage's split gave the far group a buffer of its own, but that
+buffer still hangs on the leaf's long wire (102.7 ps from the leaf
+buffer's output to the split buffer's output at SS). Moving such a group
+to the nearest leaf of the same gated tree, as the stage already does for
+registers on branch nets, is the fix that the next pass should take.
+
+5. Sign-off of the Third-Pass Final Top
+========================================
+
+``signoff run signoff/rockjumper.toml --record -j 8`` ran on the final top
+of section 3 from 12:11 to 13:38. It ended with SIGNOFF FAIL: 28 checks
+passed and routing failed, which had no pending row when the run began
+(it has one now). Its figures are in ``runs/signoff.csv``.
+
+===========  ===============================  ===============================
+Check        Second pass                      Third pass
+===========  ===============================  ===============================
+slack        setup -12.0 ps at SS in func     met in every mode and corner:
+             mode (2 endpoints); hold met     setup +4.5 ps, hold +2.8 ps
+electrical   1 slew pin at SS (367.8 ps)      0 pins over; worst slew
+                                              318.5 ps at SS (limit 320)
+clocks       clock slew 87.9 ps at TT (22     pass: clock slew 55.5 ps at TT
+             pins), port skew 59.6 ps at SS   (0 of 7,965 pins over 60), port
+                                              skew 36.0 ps at SS, 33.8 ps at
+                                              TT, 32.3 ps at FF (0 of 1,600
+                                              port registers over 50)
+drc          M5.AUX.3 2 at S1's clock pin     pass (258 rules; the 216,370
+                                              markers of 17 rules that stock
+                                              blocks break too are not
+                                              judged)
+ir           VDD 1.98%, VSS 1.93%             VDD 1.98%, VSS 1.93%
+levels       slice report older than the RTL  pass
+routing      pass                             FAIL: 36 markers on M5 at the
+                                              four slot clock pins (below)
+===========  ===============================  ===============================
+
+Every other check passed: lock, size, structure, design, equiv, rtl,
+bench, coverage, crossings, gatesim, placement, mutants (27 of 30, control
+19 of 20), parasitics, corners, lvs, grid, macros, constrained,
+exceptions, sdc, power (237.3 mW) and goals.
+
+The routing check reads the database with the slice's abstract, where
+``core_clk`` is the 24 nm centre strip of the drawn 48 nm pin (the
+abstract is narrowed so that the router finds an access point,
+``runs/top_route.rst``). The run that the ECO draws at 48 nm to make run
+and pin one rectangle in the GDS therefore meets the abstract with a
+step, enters the slice's obstruction by 22 nm (8 Short, 12 Rect_Only),
+and stands 12 nm from the routing obstructions that kept the tracks beside
+it free (8 Metal_Spacing, 8 end-of-line keep-out). The GDS deck passes at
+the same places. The trade between the two views cannot be settled at the
+top: the slice's ``core_clk`` pin must be drawn at the wire's 24 nm, so
+that abstract and layout agree and no run needs widening.
+
+6. Open Items and Next Steps
+============================
+
+Open, each in ``signoff/pending``: the routing check at the four slot
+pins (section 5); flat setup -16.27 ps at SS (section 4); insertion
+661.2 ps, block skew 165.0 ps at SS and 124.6 ps at FF, and slice pins
+25.6 ps at FF (section 4); the slice's routed utilization 52.10% against
+53% (``runs/utilization.rst``).
+
+Next steps, in the order that the reports give them:
+
+- Slice: draw ``core_clk`` at 24 nm, rebuild the slice and its views, and
+  take the widening and its obstructions out of the top's flow; the
+  slice's outline can then be tightened to 53% in the same rebuild.
+- Tree stage: move a far group of a wide register net to the nearest
+  leaf of its own gated tree instead of a buffer on the long wire, and
+  add the pads of each round in smaller steps (the small ungated groups
+  overshot by 33 and 39 ps).
+- Port budgets: the low FIFO's ``tready`` path to its lane selects takes
+  two hold buffers from the port's zero minimum delay; flat timing puts
+  its budget on a slice flop 23.6 ps later than the flow does. The flow
+  should time the port budgets against the same reference as flat timing,
+  or keep that much margin on these paths.
+- The ECO stage's first round reroutes from a fresh global route and
+  moves wire delays by up to 25 ps; the later rounds reroute on kept
+  guides, but their database keeps no global route for the nets that
+  they change, which rules out a repair with new cells after them
+  (RSZ-0074).

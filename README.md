@@ -17,22 +17,27 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. The slice is: `signoff run` on its final
-layout ends with SIGNOFF PASS (27 checks, `runs/slice_signoff.rst`). The
-top has been through two full passes to GDS. The second
-(`runs/top_second_pass.rst`) took its fixes from the first pass's
-reports: the stream FIFO's read issue no longer sees `axis_*_tready`, the
-collector's pair select was given a copy for every 48 bits (synthesis
-merged them again, so that path is unchanged), every port pin is
-24 nm wide, the grid reaches the rails beside the slices and has an M7
-strap every 5.4 um, and a hold round follows the ECO's reroute. Sign-off
-of its final top passes hold in every mode and corner, setup in every
-case but one (-12.0 ps at SS on two collector registers), IR (VDD 1.98%,
-VSS 1.93%), LVS and the grid. One slew pin, clock
-slew and port skew and two DRC markers at S1's clock pin remain open,
-the routing check passes, and the slice's sign-off must run again on the
-new top RTL that its bench reads, as do the block's skew and insertion in the project's
-clock report. Every open item is in `signoff/pending`.
+The design is **not signed off**: the slice passes `signoff`, the top
+fails its routing check, and three targets of the requirements that the
+project's own checks measure are missed (below). The slice's `signoff run` ends with
+SIGNOFF PASS (27 checks, `runs/slice_signoff.rst`, repeated on the third
+pass's RTL). The top has been through three full passes to GDS. The
+third (`runs/top_third_pass.rst`) took its fixes from the second pass's
+sign-off and clock report: the collector's pair-select copies are
+registers of a module of their own, which synthesis keeps; the tree
+stage pads each clock gate to the slice flops' mean and splits register
+clock nets that span over 60 um; the last M5 run to each slot's clock pin
+is drawn at the pin's 48 nm; the ECO stage keeps a 15 ps hold margin and
+ends with a setup round by threshold voltage. `signoff run` on the
+third-pass final top passes 28 checks, setup, hold, slew, clocks, DRC,
+LVS and IR among them, and fails only the routing check, on 36 markers
+at the four slot clock pins where the slice's abstract and its layout
+disagree on the pin's width (a slice rebuild mends it).
+The project's own checks still miss flat setup at SS (-16.27 ps, a port
+budget that flat timing hangs on a slice flop), the clock targets
+(insertion 661.2 ps, block skew 165.0 ps, slice pins 25.6 ps at FF) and
+the slice's routed utilization (52.10% against 53%). Each is a row of
+`signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
@@ -42,41 +47,43 @@ all (`runs/utilization.rst`). Later RTL changes need a reason from a
 report, a review or a failing test. Two have been made since, each on the
 first pass's sign-off reports (`runs/top_second_pass.rst`, section 1): the
 stream FIFO's third output register and the collector's pair-select
-copies. The slice's RTL is unchanged.
+copies. The copies were merged by synthesis, so the third pass made each
+a register module of its own (`runs/top_third_pass.rst`, section 1). The
+slice's RTL is unchanged.
 
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
 come from the final slice of commit `4cf0147`, judged again on the RTL of
-commit `c25c4f6`; top figures from the second pass's final top (flow of
-commit `559a796`), by the run named.
+commit `fb9552a`; top figures from the third pass's final top (flow of
+commit `92f2560`), by the run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +24.2 ps, every mode and corner | `runs/slice_signoff.rst` |
-| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -12.0 ps at SS in func mode (2 endpoints, the collector's pair registers), sign-off of the final top (miss); every other mode and corner met | `runs/top_second_pass.rst` |
+| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | met in every mode and corner, +4.5 ps, sign-off of the final top (flow: +6.0 ps at SS) | `runs/top_third_pass.rst` |
 | Hold at SS and FF, slice | >= 0 | +4.9 ps (FF) | `runs/slice_signoff.rst` |
-| Hold at SS and FF, top | >= 0 | met in every mode and corner, sign-off of the final top (flow: +15.1 ps at SS, +3.4 ps at FF); flat timing reads -1.14 ps at FF (miss) | `runs/top_second_pass.rst` |
+| Hold at SS and FF, top | >= 0 | met in every mode and corner, sign-off of the final top (flow: +13.6 ps at SS, +2.8 ps at FF); flat timing +2.83 ps at FF | `runs/top_third_pass.rst` |
 | Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/slice_signoff.rst` |
-| Slew, capacitance, fanout, top | Liberty and SDC limits | one pin at 367.8 ps against 320 ps at SS (miss) | `runs/top_second_pass.rst` |
+| Slew, capacitance, fanout, top | Liberty and SDC limits | pass, sign-off of the final top | `runs/top_third_pass.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
-| Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_second_pass.rst` |
+| Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_third_pass.rst` |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | `runs/top_signoff.rst`, `runs/slice_signoff.rst` |
-| Mutants (all / control) | 85% / 70% | top 90% / 95% (108 survives; 20, 21, 24 argued equivalent), slice 90% / 95% | `runs/top_second_pass.rst`, `runs/slice_signoff.rst` |
+| Mutants (all / control) | 85% / 70% | top 90% / 95% (108 survives; 20, 21, 24 argued equivalent), slice 90% / 95% | `runs/top_third_pass.rst`, `runs/top_second_pass.rst`, `runs/slice_signoff.rst` |
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
-| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 28,316 | `runs/top_second_pass.rst`, `runs/slice_signoff.rst` |
+| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,166 | `runs/top_third_pass.rst`, `runs/slice_signoff.rst` |
 | Slice utilization | 53% routed | 52.10% (miss) | `runs/utilization.rst` |
 | Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/utilization.rst` |
 | Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch, 206,495 um2 | `runs/utilization.rst` |
-| SLVT share | <= 25% of cells | 11.99% of 177,348 cells (final slice and final top) | `runs/top_second_pass.rst` |
-| Insertion delay, pin to flop | <= 595 ps | 635.9 ps at SS, flat on the final top (miss) | `runs/top_second_pass.rst` |
-| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat, SS: block 221.4 ps (miss), each slice 45.5 ps, slice pins 31.6 ps (miss) | `runs/top_second_pass.rst` |
-| Top registers against slice flops | aligned | every group's mean within 21 ps at SS, 23 ps at FF (tree stage) | `runs/top_second_pass.rst` |
-| Idle standard-cell power | <= 15% of full load | 6.5% (4.179 of 64.776 mW, final netlists of both levels) | `runs/top_second_pass.rst` |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off of the final top) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: LVS passes, DRC 2 M5.AUX.3 markers at S1's clock pin, 0 router and antenna violations, sign-off's routing check passes (miss on DRC) | `runs/slice_signoff.rst`, `runs/top_second_pass.rst` |
-| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -12.01 ps (SS), hold -1.14 ps (FF); shift setup +44.96 ps (SS) (miss) | `runs/top_second_pass.rst` |
-| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,685 flops) | `runs/scan_shift.rst`, `runs/top_second_pass.rst` |
+| SLVT share | <= 25% of cells | 11.96% of 177,193 cells (final slice and final top) | `runs/top_third_pass.rst` |
+| Insertion delay, pin to flop | <= 595 ps | 661.2 ps at SS, flat on the final top (miss; a few collector registers behind a long leaf wire) | `runs/top_third_pass.rst` |
+| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat: block 165.0 ps at SS, 124.6 ps at FF (miss), each slice 45.5 ps, slice pins 23.1 ps at SS and 25.6 ps at FF (miss) | `runs/top_third_pass.rst` |
+| Top registers against slice flops | aligned | each gated tree and ungated region within -12 and +39 ps of the slice flops' mean at SS (tree stage) | `runs/top_third_pass.rst` |
+| Idle standard-cell power | <= 15% of full load | 6.7% (4.390 of 65.154 mW, final netlists of both levels) | `runs/top_third_pass.rst` |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off of the final top) | `runs/slice_signoff.rst`, `runs/top_third_pass.rst` |
+| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: DRC and LVS pass, 0 router and antenna violations; the routing check fails on 36 M5 markers at the slot clock pins (miss) (sign-off of the final top) | `runs/slice_signoff.rst`, `runs/top_third_pass.rst` |
+| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -16.27 ps at SS (miss); func hold +2.83 ps (FF); shift met | `runs/top_third_pass.rst` |
+| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,701 flops) | `runs/scan_shift.rst`, `runs/top_third_pass.rst` |
 | Four-state reset, control outputs | no X | pass at both levels (RTL) | `runs/fourstate.rst` |
 
 The project's own checks stand in for the targets that `signoff` does not
