@@ -78,7 +78,7 @@ FORCE:
 # ============================================================================
 .PHONY: slice slice_synth slice_floorplan slice_macros slice_pins slice_pdn \
         slice_scan slice_global_place slice_place slice_timing slice_check \
-        slice_picture slice_cts slice_grt slice_route slice_eco slice_final slice_gds \
+        slice_picture slice_cts slice_grt slice_route slice_eco slice_pin_shapes slice_final slice_gds \
         slice_views
 
 slice:              slice_timing slice_check
@@ -95,6 +95,7 @@ slice_cts:          $(SLICE)/4_cts.odb
 slice_grt:          $(SLICE)/5_1_grt.odb
 slice_route:        $(SLICE)/5_2_route.odb
 slice_eco:          $(SLICE)/5_3_eco.odb
+slice_pin_shapes:   $(SLICE)/5_4_pins.odb
 slice_final:        $(SLICE)/6_final.odb
 slice_gds:          $(SLICE)/6_final.gds
 slice_views:        $(SLICE_VIEWS)
@@ -188,11 +189,18 @@ $(SLICE)/5_3_eco.sha: $(SLICE)/5_2_route.odb $(SLICE_SDC) $(SLICE_FLOW) flow/eco
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_3_eco.sha
 	$(call stage,rockjumper_slice,eco_route.tcl,5_3_eco)
 
+# Pins narrowed to their layer's wire width, as in the abstract
+$(SLICE)/5_4_pins.sha: $(SLICE)/5_3_eco.odb $(SLICE_FLOW) flow/rockjumper_slice/pin_shapes.tcl \
+    flow/rockjumper_slice/narrow_pins.tcl FORCE
+	$(call hash,$@,$^)
+$(SLICE)/5_4_pins.odb: $(SLICE)/5_4_pins.sha
+	$(call stage,rockjumper_slice,rockjumper_slice/pin_shapes.tcl,5_4_pins)
+
 # Fill, final database, netlist and parasitics
-$(SLICE)/6_final.sha: $(SLICE)/5_3_eco.odb $(SLICE_SDC) $(SLICE_FLOW) flow/final.tcl FORCE
+$(SLICE)/6_final.sha: $(SLICE)/5_4_pins.odb $(SLICE_SDC) $(SLICE_FLOW) flow/final.tcl FORCE
 	$(call hash,$@,$^)
 $(SLICE)/6_final.odb: $(SLICE)/6_final.sha
-	$(call stage,rockjumper_slice,final.tcl,6_final)
+	export FINAL_INPUT=5_4_pins; $(call stage,rockjumper_slice,final.tcl,6_final)
 
 # GDS, streamed by the flow's own merge from the final DEF
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
@@ -261,7 +269,7 @@ top_gds:            $(TOP)/6_final.gds
 VIEW_STAGE ?= 6_final
 export VIEW_STAGE
 $(SLICE)/views.sha: $(SLICE)/$(VIEW_STAGE).odb $(SLICE_SDC) $(SLICE_FLOW) \
-    flow/rockjumper_slice/write_views.tcl FORCE
+    flow/rockjumper_slice/write_views.tcl flow/rockjumper_slice/narrow_pins.tcl FORCE
 	$(call hash,$@,$^)
 $(SLICE_VIEWS) &: $(SLICE)/views.sha
 	$(call stage,rockjumper_slice,rockjumper_slice/write_views.tcl,views_lef)

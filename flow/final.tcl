@@ -4,7 +4,12 @@
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/common.tcl
-read_stage 5_3_eco
+# The ECO's database, or the stage that a level adds after it (FINAL_INPUT)
+set final_input 5_3_eco
+if {[info exists ::env(FINAL_INPUT)]} {
+    set final_input $::env(FINAL_INPUT)
+}
+read_stage $final_input
 
 # ----------------------------------------------------------------------------
 # Fill

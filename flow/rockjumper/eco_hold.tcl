@@ -46,6 +46,4 @@ puts "Cells added or resized in the hold round: $touched"
 # ----------------------------------------------------------------------------
 set drc_report $build_dir/5_3_hold_drc.rpt
 reroute_on_kept_guides $drc_report $touched
-
-widen_slot_pin_wires
 finish_eco_round "Hold round" $drc_report "After the hold round, extracted"

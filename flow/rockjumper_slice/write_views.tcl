@@ -22,51 +22,10 @@ file mkdir $views_dir
 
 # The abstract covers each occupied layer with one obstruction, which
 # leaves a pin reachable only along its own track from outside the block.
-# The detailed router finds no access point on a pin drawn wider than its
-# layer's wire there (DRT-0073 on core_clk, 48 nm wide on M5; runs/top_route.rst).
-# The abstract therefore presents each signal pin as the wire-wide strip on
-# its centre line, which lies inside the drawn shape; the layout keeps the
-# full pin.
-proc narrow_wide_pins {} {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach bpin [$bterm getBPins] {
-            set shapes {}
-            set narrowed 0
-            foreach box [$bpin getBoxes] {
-                set layer [$box getTechLayer]
-                set x0 [$box xMin]; set y0 [$box yMin]
-                set x1 [$box xMax]; set y1 [$box yMax]
-                set width [$layer getWidth]
-                if {[$layer getDirection] eq "VERTICAL" && $x1 - $x0 > $width} {
-                    set centre [expr {($x0 + $x1) / 2}]
-                    set x0 [expr {$centre - $width / 2}]
-                    set x1 [expr {$x0 + $width}]
-                    set narrowed 1
-                } elseif {[$layer getDirection] eq "HORIZONTAL" && $y1 - $y0 > $width} {
-                    set centre [expr {($y0 + $y1) / 2}]
-                    set y0 [expr {$centre - $width / 2}]
-                    set y1 [expr {$y0 + $width}]
-                    set narrowed 1
-                }
-                lappend shapes [list $layer $x0 $y0 $x1 $y1]
-            }
-            if {!$narrowed} {
-                continue
-            }
-            set status [$bpin getPlacementStatus]
-            odb::dbBPin_destroy $bpin
-            set bpin [odb::dbBPin_create $bterm]
-            foreach shape $shapes {
-                odb::dbBox_create $bpin {*}$shape
-            }
-            $bpin setPlacementStatus $status
-            puts "narrowed pin [$bterm getName] to its layer's wire width"
-        }
-    }
-}
+# The final slice draws every signal pin at its layer's wire width (the
+# pin shape stage); the placed slice, whose views CI reads, still has the
+# 48 nm core_clk pin, which the abstract narrows the same way.
+source $::env(PROJECT_DIR)/flow/rockjumper_slice/narrow_pins.tcl
 
 if {![info exists ::env(VIEW_CORNER)]} {
     read_db $build_dir/$view_stage.odb
