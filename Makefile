@@ -453,16 +453,29 @@ checks: $(TOP)/6_final.odb $(SLICE)/6_final.odb
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-SIGNOFF_STEPS := \
-    "signoff run signoff/rockjumper_slice.toml" \
-    "signoff run signoff/rockjumper.toml" \
-    "$(MAKE) checks"
+# The slice's sign-off runs beside the top's flow, and the own checks beside
+# the top's sign-off, each with its log under build/logs. Every step runs,
+# and the last line counts them.
+SIGNOFF_STEPS := signoff_slice signoff_top checks
 
-signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds signoff/rockjumper.power.toml
-	@passed=0; failed=0; \
+build/logs/signoff_slice.ok: $(SLICE)/6_final.gds $(SLICE_VIEWS) FORCE
+	@mkdir -p build/logs; rm -f $@
+	signoff run signoff/rockjumper_slice.toml > build/logs/signoff_slice.log 2>&1 && touch $@
+
+build/logs/signoff_top.ok: $(TOP)/6_final.gds $(SLICE)/6_final.gds signoff/rockjumper.power.toml FORCE
+	@mkdir -p build/logs; rm -f $@
+	signoff run signoff/rockjumper.toml > build/logs/signoff_top.log 2>&1 && touch $@
+
+build/logs/checks.ok: $(TOP)/6_final.odb $(SLICE)/6_final.odb FORCE
+	@mkdir -p build/logs; rm -f $@
+	$(MAKE) --no-print-directory checks > build/logs/checks.log 2>&1 && touch $@
+
+signoff:
+	@$(MAKE) --no-print-directory -k -j3 $(addprefix build/logs/,$(addsuffix .ok,$(SIGNOFF_STEPS))); \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "==== $$step"; \
-	    if eval $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "STEP FAILED: $$step"; fi; \
+	    if [ -f build/logs/$$step.ok ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "STEP FAILED: $$step (build/logs/$$step.log)"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
