@@ -59,3 +59,11 @@ signoff/rockjumper_slice.toml --record -j 6``, 08:49 to 09:02 on
 26 December, ended with SIGNOFF PASS (27 passed; not applicable: frozen,
 antenna, rebuilt, levels, goals, faults, record), with the same figures
 (setup +24.2 ps, hold +4.9 ps, 45.5 mW).
+
+The slice's pins were then narrowed to their wire width in the layout, in
+a stage after its ECO (``runs/top_fourth_pass.rst``, section 1), which
+moved no wire or cell. ``make signoff`` ran the slice's sign-off on that
+layout, 16:50 to 17:00 on 26 December (``build/logs/signoff_slice.log``):
+SIGNOFF PASS (28 passed, record among them; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults), with the same figures (setup
++24.2 ps, hold +4.9 ps, 45.5 mW).

@@ -119,7 +119,7 @@ PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and `make checks`; the slice's sign-off runs beside the top's flow and the checks beside the top's sign-off, each logged under `build/logs` |
 | `make checks` | the project's own checks on the final databases: scan shift, four-state reset, flat timing in both modes at SS and FF, the clock report, SLVT share, utilization and channels, idle power |
 | `make slice_gds slice_views` | the slice to GDS and its views for the top (LEF, Liberty per corner in a session each, register latency) |
 | `make top_gds` | the top to GDS on the slice's views |
