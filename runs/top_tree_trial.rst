@@ -98,10 +98,26 @@ these paths met. The hold round's repair runs without wire parasitics
 called for the buffers was not traced.
 
 The setup round then stopped with an abort (signal 6, a failed bounds
-check in a timing table lookup) after six cell swaps. The round is the
-only step that asks for a pin's hold slack between swaps, but the cause
-was not isolated, and the round did not finish. The third pass's form of
-the round, without that query, ran to its end.
+check in a vertex table lookup) after six cell swaps. It was run again
+outside make on a copy of the hold round's database, and aborted at the
+same swap. The round had read each path's pins after the swaps on the
+paths before it, and the hold slack query between swaps updates timing.
+With every path read before the first swap (commit ``8fc1cfc`` on the
+branch), the round ran to its end on the same copy: 160 cells swapped,
+145 of them in two rounds within 10 ps and 12 on the ready inputs' paths
+(hold slack kept at least 20 ps on each). Its figures:
+
+=====================  ==========  ==========  ==========
+Database copy          Setup SS    Hold SS     Hold FF
+=====================  ==========  ==========  ==========
+After the hold round   -139.8 ps   -38.9 ps    +2.7 ps
+After the setup round  -2.9 ps     -38.9 ps    +2.7 ps
+=====================  ==========  ==========  ==========
+
+Three of the high FIFO's ``out_valid`` registers stay within 3 ps of
+setup, and ``u_slice1/rx_word[63]`` misses hold by 38.9 ps at SS after the
+hold round's reroute. Neither the final stage nor sign-off ran on this
+copy.
 
 4. Next Steps
 =============
@@ -109,8 +125,8 @@ the round, without that query, ran to its end.
 - Trace the hold endpoints behind the ready inputs, and keep the FIFO's
   output control registers near the port reference (a tree group of
   their own), or the hold buffers off the shared stem.
-- The setup round's hold guard needs a form that does not abort, or a
-  check of hold slack after each round instead of before each swap.
+- Find why ``u_slice1/rx_word[63]`` loses hold in the hold round's
+  reroute, and why that round's repair reports no parasitics (EST-0027).
 - The trial's tree changes reached global route with less setup and hold
   violation than the third pass and no overflow, and they stay the
   starting point for the clock targets (block skew, insertion).
