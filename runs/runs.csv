@@ -42,3 +42,13 @@ top3_eco,rockjumper,eco,-24.7,-24.7,-53.1,,0,
 top3_eco_hold_round,rockjumper,eco,-9.5,-9.5,2.8,,0,
 top3_eco_setup_round,rockjumper,eco,6.0,0.0,2.8,,0,
 top3_final,rockjumper,final,6.0,0.0,2.8,0,0,110180
+tree_trial_cts,rockjumper,clock tree,-0.4,,13.6,,,109881
+tree_trial_global_route,rockjumper,global route,-18.9,-93.5,-13.8,0,,
+tree_trial_detailed_route,rockjumper,detailed route,-33.0,-59.1,-24.9,,0,
+tree_trial_eco,rockjumper,eco,-26.0,-324.3,-39.1,,0,
+tree_trial_eco_hold_round,rockjumper,eco,-139.8,-1040.5,-38.9,,0,
+top4_eco,rockjumper,eco,-24.7,-24.7,-53.1,,0,
+top4_eco_hold_round,rockjumper,eco,-9.5,-9.5,2.8,,0,
+top4_eco_setup_round,rockjumper,eco,6.0,0.0,2.8,,0,
+top4_final,rockjumper,final,6.0,0.0,2.8,0,0,110180
+top4_signoff,rockjumper,sign-off,4.5,0.0,2.8,,0,

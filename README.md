@@ -17,27 +17,24 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**: the slice passes `signoff`, the top
-fails its routing check, and three targets of the requirements that the
-project's own checks measure are missed (below). The slice's `signoff run` ends with
-SIGNOFF PASS (27 checks, `runs/slice_signoff.rst`, repeated on the third
-pass's RTL). The top has been through three full passes to GDS. The
-third (`runs/top_third_pass.rst`) took its fixes from the second pass's
-sign-off and clock report: the collector's pair-select copies are
-registers of a module of their own, which synthesis keeps; the tree
-stage pads each clock gate to the slice flops' mean and splits register
-clock nets that span over 60 um; the last M5 run to each slot's clock pin
-is drawn at the pin's 48 nm; the ECO stage keeps a 15 ps hold margin and
-ends with a setup round by threshold voltage. `signoff run` on the
-third-pass final top passes 28 checks, setup, hold, slew, clocks, DRC,
-LVS and IR among them, and fails only the routing check, on 36 markers
-at the four slot clock pins where the slice's abstract and its layout
-disagree on the pin's width (a slice rebuild mends it).
+The design is **not signed off**. The slice passes `signoff` (SIGNOFF
+PASS, 28 checks, `runs/slice_signoff.rst`, last run by `make signoff` on
+the slice with its pins at wire width). The top's fourth pass
+(`runs/top_fourth_pass.rst`) was rebuilt by `make signoff` from its ECO,
+after the slice's layout took the 24 nm `core_clk` pin that its abstract
+already showed. Its `signoff run` passed 29 checks, setup (+4.5 ps), hold
+(+2.8 ps), slew, clocks, DRC, LVS and IR among them, and every measured
+item of the routing check. It still ended with SIGNOFF FAIL, because the
+routing check failed the pending row left for the third pass's pin
+markers, which had nothing left under it. The row is removed; the full
+run has not been repeated since, so the top has no SIGNOFF PASS yet.
 The project's own checks still miss flat setup at SS (-16.27 ps, a port
 budget that flat timing hangs on a slice flop), the clock targets
 (insertion 661.2 ps, block skew 165.0 ps, slice pins 25.6 ps at FF) and
 the slice's routed utilization (52.10% against 53%). Each is a row of
-`signoff/pending`.
+`signoff/pending`. A trial of a new tree stage aimed at the clock targets
+reached global route with less violation than the third pass but failed
+in its ECO (`runs/top_tree_trial.rst`).
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
@@ -54,17 +51,19 @@ slice's RTL is unchanged.
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
 come from the final slice of commit `4cf0147`, judged again on the RTL of
-commit `fb9552a`; top figures from the third pass's final top (flow of
-commit `92f2560`), by the run named.
+commit `fb9552a`, and from the same slice with its pins at wire width
+(commit `fe0b0c2`); top figures from the fourth pass's final top
+(`make signoff` at commit `893cff9`), which repeats the third pass's flow
+figures, by the run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +24.2 ps, every mode and corner | `runs/slice_signoff.rst` |
-| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | met in every mode and corner, +4.5 ps, sign-off of the final top (flow: +6.0 ps at SS) | `runs/top_third_pass.rst` |
+| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | met in every mode and corner, +4.5 ps, sign-off of the final top (flow: +6.0 ps at SS) | `runs/top_fourth_pass.rst` |
 | Hold at SS and FF, slice | >= 0 | +4.9 ps (FF) | `runs/slice_signoff.rst` |
-| Hold at SS and FF, top | >= 0 | met in every mode and corner, sign-off of the final top (flow: +13.6 ps at SS, +2.8 ps at FF); flat timing +2.83 ps at FF | `runs/top_third_pass.rst` |
+| Hold at SS and FF, top | >= 0 | met in every mode and corner, +2.8 ps, sign-off of the final top (flow: +13.6 ps at SS, +2.8 ps at FF); flat timing +2.83 ps at FF | `runs/top_fourth_pass.rst` |
 | Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/slice_signoff.rst` |
-| Slew, capacitance, fanout, top | Liberty and SDC limits | pass, sign-off of the final top | `runs/top_third_pass.rst` |
+| Slew, capacitance, fanout, top | Liberty and SDC limits | pass, sign-off of the final top | `runs/top_fourth_pass.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_third_pass.rst` |
@@ -75,15 +74,15 @@ commit `92f2560`), by the run named.
 | Slice utilization | 53% routed | 52.10% (miss) | `runs/utilization.rst` |
 | Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/utilization.rst` |
 | Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch, 206,495 um2 | `runs/utilization.rst` |
-| SLVT share | <= 25% of cells | 11.96% of 177,193 cells (final slice and final top) | `runs/top_third_pass.rst` |
-| Insertion delay, pin to flop | <= 595 ps | 661.2 ps at SS, flat on the final top (miss; a few collector registers behind a long leaf wire) | `runs/top_third_pass.rst` |
-| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat: block 165.0 ps at SS, 124.6 ps at FF (miss), each slice 45.5 ps, slice pins 23.1 ps at SS and 25.6 ps at FF (miss) | `runs/top_third_pass.rst` |
+| SLVT share | <= 25% of cells | 11.96% of 177,193 cells (final slice and final top) | `runs/top_fourth_pass.rst` |
+| Insertion delay, pin to flop | <= 595 ps | 661.2 ps at SS, flat on the final top (miss; a few collector registers behind a long leaf wire) | `runs/top_fourth_pass.rst`, `runs/top_third_pass.rst` |
+| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat: block 165.0 ps at SS, 124.6 ps at FF (miss), each slice 45.5 ps, slice pins 23.1 ps at SS and 25.6 ps at FF (miss) | `runs/top_fourth_pass.rst` |
 | Top registers against slice flops | aligned | each gated tree and ungated region within -12 and +39 ps of the slice flops' mean at SS (tree stage) | `runs/top_third_pass.rst` |
-| Idle standard-cell power | <= 15% of full load | 6.7% (4.390 of 65.154 mW, final netlists of both levels) | `runs/top_third_pass.rst` |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off of the final top) | `runs/slice_signoff.rst`, `runs/top_third_pass.rst` |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: DRC and LVS pass, 0 router and antenna violations; the routing check fails on 36 M5 markers at the slot clock pins (miss) (sign-off of the final top) | `runs/slice_signoff.rst`, `runs/top_third_pass.rst` |
-| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -16.27 ps at SS (miss); func hold +2.83 ps (FF); shift met | `runs/top_third_pass.rst` |
-| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,701 flops) | `runs/scan_shift.rst`, `runs/top_third_pass.rst` |
+| Idle standard-cell power | <= 15% of full load | 6.7% (4.390 of 65.154 mW, final netlists of both levels) | `runs/top_fourth_pass.rst` |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off of the third pass's final top; the fourth's ir check passed) | `runs/slice_signoff.rst`, `runs/top_third_pass.rst`, `runs/top_fourth_pass.rst` |
+| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: DRC and LVS pass, 0 router and antenna violations, and every measured item of the routing check passes (the check still failed on the pending row that it then asked to remove) | `runs/slice_signoff.rst`, `runs/top_fourth_pass.rst` |
+| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -16.27 ps at SS (miss); func hold +2.83 ps (FF); shift met | `runs/top_fourth_pass.rst` |
+| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,701 flops) | `runs/scan_shift.rst`, `runs/top_fourth_pass.rst` |
 | Four-state reset, control outputs | no X | pass at both levels (RTL) | `runs/fourstate.rst` |
 
 The project's own checks stand in for the targets that `signoff` does not
