@@ -11,9 +11,11 @@ Top: Tree Stage Trial
 ==========
 
 The trial took the third pass's placement (``runs/top_third_pass.rst``)
-through a changed tree stage and ECO. Its scripts are commit ``5e5edc5``
-on the branch ``tree-groups``, and its database stays in a build folder of
-its own. They were not merged, because the ECO stage failed (section 3).
+through a changed tree stage and ECO. Its scripts are commits ``5e5edc5``
+and ``8fc1cfc`` on the branch ``tree-groups``, and its database stays in a
+build folder of its own. They were not merged, because the ECO stage
+failed (section 3). ``runs/top_tree_trial.patch`` holds the change, made
+by ``git diff fe0b0c2 8fc1cfc -- flow``.
 
 =====================================  =====================================
 Cause in the third pass                Change in the trial
