@@ -90,3 +90,10 @@ max = 0
 [[goal]]
 figure = "bench_readout_beats_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: the L box that the slice at 53% gives
+# (slice 185.49 x 123.66 um, two slices and their channels per half width,
+# a slice and its bands per half height: about 786.0 x 347.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 273400

@@ -42,3 +42,9 @@ name = "rx_clk*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline at RTL freeze: the 3:2 slice at 53% of its routed cell, tap and
+# macro area (11,639 um2), on whole row pairs: 185.49 x 123.66 um or less
+[[goal]]
+figure = "die_area_um2"
+max = 22940
