@@ -7,6 +7,8 @@
 # Port drive and load
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# core_clk comes from the top's slot gate, an ICGx4 beside the pin.
+set_driving_cell -lib_cell ICGx4_ASAP7_75t_L -from_pin CLK -pin GCLK [get_ports core_clk]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

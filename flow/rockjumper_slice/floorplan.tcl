@@ -11,12 +11,14 @@ apply_dont_use
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The outline is sized for the routed slice at 53% utilization. The routed
-# cell area is the synthesized netlist's, as it comes from synthesis, plus
-# about 10% for scan and about 20% for the clock tree, repair and hold
-# buffers. Macros count at full area.
-set macro_area  7022.0
+# The outline is sized for the routed slice at 53% utilization, from the
+# routed area that the slice measured (standard cells, taps and macros of the
+# final slice of the fourth pass, 11,639 um2; the routed utilization check
+# counts the same), not from the synthesized netlist, whose growth through
+# scan, the tree, repair and hold buffers left the fourth pass at 52.10%.
+set routed_area 11639.0
 set utilization 0.53
+set core_area   [expr {$routed_area / $utilization}]
 
 set synth_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -27,15 +29,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Synthesized standard-cell area: %.1f um2" $synth_area]
 
-set routed_area [expr {1.30 * $synth_area}]
-set core_area   [expr {($routed_area + $macro_area) / $utilization}]
-
 # The die is a 3:2 rectangle, with a margin of 4 rows north and south and 1.5
-# times that east and west, so that the core is 3:2 as well. The height is a
-# multiple of 0.54 um (two rows), which puts the width on the site grid.
+# times that east and west, so that the core is 3:2 as well. The height is
+# the nearest multiple of 0.54 um (two rows), which puts the width on the
+# site grid: 123.12 x 184.68 um, a core of 21,947 um2, 53.03% at the measured
+# area.
 set margin_y 1.08
 set margin_x 1.62
-set die_height [expr {0.54 * ceil((sqrt($core_area / 1.5) + 2 * $margin_y) / 0.54)}]
+set die_height [expr {0.54 * round((sqrt($core_area / 1.5) + 2 * $margin_y) / 0.54)}]
 set die_width  [expr {1.5 * $die_height}]
 
 initialize_floorplan \
