@@ -133,8 +133,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # In shift mode the synchronizers pass the resets straight on, which opens
-# combinational paths to the stream and APB outputs. The tester holds the
-# resets still while it shifts, so these paths carry no transition.
+# combinational paths to apb_pready, apb_pslverr and axis_*_tvalid. The
+# tester holds the resets still while it shifts, so these paths carry no
+# transition. With scan_en at 0 no path from these ports reaches an output,
+# so the exception is empty in functional mode. It stays here because the
+# flow reads this mode with scan_en free and would otherwise repair the
+# bypass.
 set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [all_outputs]
 
 # ----------------------------------------------------------------------------

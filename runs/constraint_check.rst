@@ -40,3 +40,25 @@ Constraints as committed                       PASS in ``func`` and ``shift``
 
 Not checked here: whether the budgets are right, which ``signoff run
 --early`` judges at each level.
+
+Reset False Path to the Outputs
+-------------------------------
+The top's interface constraints set ``core_rst_n`` and ``apb_rst_n`` false
+to every output, for a reason that concerns shift mode only. Both modes
+were timed on the placed top of the fourth pass (``build/rockjumper/
+3_place.odb``, placement parasitics) with that one line removed from a
+scratch copy of the constraints, and with ``report_checks -from`` the two
+ports ``-to [all_outputs]``:
+
+=======  ======================================================================
+Mode     Paths from ``core_rst_n`` and ``apb_rst_n`` to an output
+=======  ======================================================================
+func     none (``No paths found``, 0 output endpoints from each port)
+shift    2 from each: ``apb_pready``, ``apb_pslverr`` (-3153 ps against the
+         1000 ps reset budget and the 4000 ps output delay), ``axis_*_tvalid``
+=======  ======================================================================
+
+The functional mode has no such path, so the exception is empty there. It
+stays in the shared constraints, because the flow reads the functional
+mode with ``scan_en`` free and would otherwise repair the reset bypass.
+The comment in ``constraints/rockjumper.interface.sdc`` now says so.
