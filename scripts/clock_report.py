@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # clock_report.py
-# Planned and measured core clock arrivals
+# Planned and measured clock arrivals
 # ============================================================================
 
 import argparse
@@ -10,9 +10,12 @@ import glob
 import os
 import re
 import sys
+import textwrap
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ("SS", "FF")
+KINDS = ("register", "macro_clock", "gate_clock", "gate_output", "block_clock", "clock_port_load")
+GATE_PINS = (("gate_clock", "CLK"), ("gate_output", "GCLK"))
 
 
 def parse_arguments():
@@ -23,25 +26,33 @@ def parse_arguments():
     parser.add_argument("--ff", required=True, help="results.tsv of flat_timing.py, func mode, FF")
     parser.add_argument("--plan", required=True, help="CSV with point,planned_ss_ps,planned_ff_ps")
     parser.add_argument("--out", required=True, help="text report to write")
+    parser.add_argument("--rst", help="reStructuredText report to write as well")
+    parser.add_argument("--run", help="name of the run that the results come from, for --rst")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--slices", nargs="*", default=["u_slice%d" % i for i in range(4)],
                         help="slice instances; none for a slice timed alone")
     parser.add_argument("--slot-gates", nargs="*", default=["u_slot_gate%d" % i for i in range(4)])
+    parser.add_argument("--rx-clocks", nargs="*", default=["rx_clk%d" % i for i in range(4)])
+    parser.add_argument("--apb-clocks", nargs="*", default=["apb_clk"])
     parser.add_argument("--sdc", nargs="*",
                         default=sorted(glob.glob(os.path.join(PROJECT_DIR, "constraints", "*.sdc"))))
     parser.add_argument("--insertion-limit", type=float, default=595.0)
     parser.add_argument("--block-skew-limit", type=float, default=100.0)
     parser.add_argument("--slice-skew-limit", type=float, default=80.0)
     parser.add_argument("--pin-spread-limit", type=float, default=25.0)
-    return parser.parse_args()
+    arguments = parser.parse_args()
+    if arguments.rst and not arguments.run:
+        parser.error("--rst needs --run with the name of the run")
+    return arguments
 
 
 # ----------------------------------------------------------------------------
 # Measured arrivals
 # ----------------------------------------------------------------------------
-def read_arrivals(path, clock, failures):
-    arrivals = {"register": {}, "macro_clock": {}, "gate_clock": {}, "gate_output": {}, "block_clock": {},
-                "clock_port_load": {}}
+# Every arrival row of every clock is kept with its clock list; the core
+# clock's figures take their own clock's rows only.
+def read_arrivals(path, failures):
+    arrivals = {kind: {} for kind in KINDS}
     missing = set()
     if not os.path.isfile(path):
         failures.append("missing input %s" % path)
@@ -60,22 +71,34 @@ def read_arrivals(path, clock, failures):
             continue
         pin, clocks, early, late = row[1:5]
         label = row[5] if len(row) > 5 else ""
-        if clock not in clocks.split(","):
-            if kind == "block_clock":
-                missing.add(label)
-            continue
         try:
             mean = (float(early) + float(late)) / 2
         except ValueError:
             if kind == "block_clock":
                 missing.add(label)
             continue
-        arrivals[kind][pin] = (mean, label)
+        arrivals[kind][pin] = (mean, label, clocks.split(","))
     return arrivals, missing
+
+
+def of_clock(arrivals, missing, clock):
+    selected = {kind: {} for kind in KINDS}
+    missing = set(missing)
+    for kind, pins in arrivals.items():
+        for pin, (mean, label, clocks) in pins.items():
+            if clock in clocks:
+                selected[kind][pin] = (mean, label)
+            elif kind == "block_clock":
+                missing.add(label)
+    return selected, missing
 
 
 def spread(values):
     return max(values) - min(values) if values else None
+
+
+def inside(pin, slices):
+    return any(pin.startswith(path + "/") for path in slices)
 
 
 def measure(arrivals, missing, clock, slices, slot_gates):
@@ -84,16 +107,15 @@ def measure(arrivals, missing, clock, slices, slot_gates):
     all_flops = [mean for mean, _ in registers.values()]
     figures["all"] = all_flops
 
-    top_flops = [mean for pin, (mean, _) in registers.items()
-                 if not any(pin.startswith(path + "/") for path in slices)]
+    top_flops = [mean for pin, (mean, _) in registers.items() if not inside(pin, slices)]
     if slices:
         figures["groups"]["top_flops"] = top_flops
-        inside = []
+        slice_flops = []
         for index, path in enumerate(slices):
             flops = [mean for pin, (mean, _) in registers.items() if pin.startswith(path + "/")]
             figures["groups"]["slice_flops%d" % index] = flops
-            inside += flops
-        figures["groups"]["slice_flops"] = inside
+            slice_flops += flops
+        figures["groups"]["slice_flops"] = slice_flops
     else:
         figures["groups"]["slice_flops"] = all_flops
 
@@ -107,28 +129,43 @@ def measure(arrivals, missing, clock, slices, slot_gates):
         if loads and label not in missing:
             figures["points"]["slot_pin%d" % index] = sum(loads) / len(loads)
 
-    # A clock_gate wrapper holds its ICG as u_icg, which is dropped from the
-    # name; a wrapper with several ICGs keeps each one's own name.
-    for kind, side in (("gate_clock", "clock"), ("gate_output", "output")):
+    # Slot gates by their wrapper, every other top gate by its pins
+    for kind, side in GATE_PINS:
         for pin, (mean, _) in sorted(arrivals[kind].items()):
-            instance = re.sub(r"/u_icg$", "", pin.rsplit("/", 1)[0])
-            figures["gates"].setdefault(instance, {})[side] = mean
-    for index, gate in enumerate(slot_gates):
-        if "clock" in figures["gates"].get(gate, {}):
-            figures["points"]["slot_gate%d" % index] = figures["gates"][gate]["clock"]
-        if "output" in figures["gates"].get(gate, {}):
-            figures["points"]["slot_gate_out%d" % index] = figures["gates"][gate]["output"]
-    for gate, pins in figures["gates"].items():
-        if gate in slot_gates or any(gate.startswith(path + "/") for path in slices):
-            continue
-        for side, mean in pins.items():
-            figures["points"]["%s %s" % (gate, side)] = mean
+            instance = pin.rsplit("/", 1)[0]
+            wrapper = re.sub(r"/u_icg$", "", instance)
+            if wrapper in slot_gates:
+                index = slot_gates.index(wrapper)
+                figures["points"][("slot_gate%d" if side == "CLK" else "slot_gate_out%d") % index] = mean
+            elif not inside(pin, slices):
+                figures["gates"]["%s/%s" % (instance, side)] = mean
+    figures["points"].update(figures["gates"])
 
     figures["macros"] = [mean for mean, _ in arrivals["macro_clock"].values()]
     loads = [mean for mean, _ in arrivals["clock_port_load"].values()]
     if loads:
         figures["port_loads"] = sum(loads) / len(loads)
     return figures
+
+
+# The slices' gates are summarized by kind: the path inside the slice with
+# indices and the wrapper's u_icg dropped.
+def slice_gates(arrivals, slices):
+    groups = {}
+    for kind, side in GATE_PINS:
+        for pin, (mean, _, clocks) in arrivals[kind].items():
+            for index, path in enumerate(slices):
+                if not pin.startswith(path + "/"):
+                    continue
+                instance = pin[len(path) + 1:].rsplit("/", 1)[0]
+                gate = re.sub(r"\[\d+\]", "[*]", re.sub(r"/u_icg$", "", instance))
+                key = (index, gate, side, ",".join(clocks))
+                groups.setdefault(key, []).append(mean)
+    return groups
+
+
+def clock_registers(arrivals, clock):
+    return [mean for mean, _, clocks in arrivals["register"].values() if clock in clocks]
 
 
 # ----------------------------------------------------------------------------
@@ -147,7 +184,7 @@ def read_plan(path, failures):
         for row in reader:
             try:
                 plan[row["point"].strip()] = {"SS": float(row["planned_ss_ps"]), "FF": float(row["planned_ff_ps"])}
-            except (TypeError, ValueError):
+            except (TypeError, ValueError, AttributeError):
                 failures.append("%s: unreadable row %s" % (path, row))
     return plan
 
@@ -165,7 +202,7 @@ def clock_slew_limited(sdc_files, failures):
 
 
 # ----------------------------------------------------------------------------
-# Report
+# Formatting
 # ----------------------------------------------------------------------------
 def cell(value):
     return "%.1f" % value if value is not None else "-"
@@ -175,6 +212,37 @@ def count(failures):
     return "%d problem%s" % (len(failures), "" if len(failures) == 1 else "s")
 
 
+def text_table(headers, rows, first_width=34):
+    widths = [max([first_width] + [len(row[0]) for row in rows])] + [
+        max([8, len(header)] + [len(row[column]) for row in rows]) for column, header in enumerate(headers) if column]
+    line = lambda fields: " ".join(("%-*s" if column == 0 else "%*s") % (widths[column], field)
+                                   for column, field in enumerate(fields)).rstrip()
+    header = line(headers)
+    return [header, "-" * len(header)] + [line(row) for row in rows]
+
+
+# A blank first column continues the row above in a simple table, so it
+# always holds a name. A lone "-" would start a bullet list, so a missing
+# figure is left blank instead.
+def rst_table(headers, rows):
+    rows = [[row[0]] + ["" if field == "-" else field for field in row[1:]] for row in rows]
+    widths = [max([len(header)] + [len(row[column]) for row in rows]) for column, header in enumerate(headers)]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda fields: "  ".join(field.ljust(width) for field, width in zip(fields, widths)).rstrip()
+    return [rule, line(headers), rule] + [line(row) for row in rows] + [rule]
+
+
+def rst_name(name):
+    return "``%s``" % name if " " not in name and re.search(r"[/_\[\]*]", name) else name
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 78) + [""]
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
 def main():
     arguments = parse_arguments()
     failures = []
@@ -182,11 +250,19 @@ def main():
     slot_gates = arguments.slot_gates if slices else []
 
     figures = {}
+    gates = {}
+    others = {}
+    other_clocks = [(clock, arguments.slice_skew_limit, "within a slice") for clock in arguments.rx_clocks]
+    other_clocks += [(clock, arguments.block_skew_limit, "across the block") for clock in arguments.apb_clocks]
     for corner, path in zip(CORNERS, (arguments.ss, arguments.ff)):
-        arrivals, missing = read_arrivals(path, arguments.clock, failures)
-        figures[corner] = measure(arrivals, missing, arguments.clock, slices, slot_gates)
+        arrivals, missing = read_arrivals(path, failures)
+        selected, missing = of_clock(arrivals, missing, arguments.clock)
+        figures[corner] = measure(selected, missing, arguments.clock, slices, slot_gates)
+        gates[corner] = slice_gates(arrivals, slices)
+        others[corner] = {clock: clock_registers(arrivals, clock) for clock, _, _ in other_clocks}
     plan = read_plan(arguments.plan, failures)
 
+    # Points that must be measured and planned
     if slices:
         expected = []
         for index in range(len(slices)):
@@ -199,23 +275,18 @@ def main():
     else:
         expected = ["slice_flops"]
         planned_needed = ["slice_flops"]
-
-    lines = ["Clock report of %s, func mode" % arguments.clock, ""]
-    lines.append("Arrivals are the mean of the early and late arrival of the rising edge (5% OCV derates),")
-    lines.append("in ps from the clock edge at the %s port, and include the SDC's driving cell at the port." %
-                 arguments.clock)
-    lines.append("Planned arrivals from %s." % os.path.relpath(os.path.abspath(arguments.plan), PROJECT_DIR))
-    lines.append("")
+    top_gates = sorted(set(figures["SS"]["gates"]) | set(figures["FF"]["gates"]))
+    expected += top_gates
+    planned_needed += [name for name in top_gates if name.endswith("/CLK")]
 
     # Planned against measured
-    header = "%-34s %10s %10s %8s %10s %10s %8s" % ("Point", "Plan SS", "SS", "Delta", "Plan FF", "FF", "Delta")
-    lines += [header, "-" * len(header)]
-    rows = list(expected)
+    point_rows = []
+    names = list(expected)
     for corner in CORNERS:
-        rows += [name for name in sorted(figures[corner]["points"]) if name not in rows]
-    rows += [name for name in plan if name not in rows]
-    for name in rows:
-        fields = []
+        names += [name for name in sorted(figures[corner]["points"]) if name not in names]
+    names += [name for name in plan if name not in names]
+    for name in names:
+        fields = [name]
         for corner in CORNERS:
             planned = plan.get(name, {}).get(corner)
             measured = figures[corner]["points"].get(name)
@@ -223,35 +294,46 @@ def main():
             fields += [cell(planned), cell(measured), cell(delta)]
             if measured is None and (name in expected or name in plan):
                 failures.append("%s: no measured arrival of %s" % (corner, name))
-        lines.append("%-34s %10s %10s %8s %10s %10s %8s" % tuple([name] + fields))
+        point_rows.append(fields)
     for name in planned_needed:
         if name not in plan:
             failures.append("plan has no row %s" % name)
-    lines.append("")
-    if slices:
-        lines.append("Slot gate points are the gate's clock input (slot_gateN) and output (slot_gate_outN).")
-        lines.append("A slot pin stands for the leaf clock inputs right behind the slice's %s pin." % arguments.clock)
-        lines.append("")
+
+    # Gates inside the slices
+    gate_rows = []
+    for index, path in enumerate(slices):
+        for corner in CORNERS:
+            if not [key for key in gates[corner] if key[0] == index and arguments.clock in key[3].split(",")]:
+                failures.append("%s: no %s clock gates in %s" % (corner, arguments.clock, path))
+        keys = sorted(set(key for corner in CORNERS for key in gates[corner] if key[0] == index))
+        for key in keys:
+            _, gate, side, clocks = key
+            fields = ["%s/%s/%s" % (path, gate, side), clocks]
+            counts = set()
+            for corner in CORNERS:
+                values = gates[corner].get(key, [])
+                counts.add(len(values))
+                fields += ([cell(min(values)), cell(sum(values) / len(values)), cell(max(values))] if values
+                           else ["-", "-", "-"])
+            fields.insert(2, "%d" % max(counts))
+            gate_rows.append(fields)
 
     # Flop groups
-    header = "%-34s %8s %10s %10s %10s %10s" % ("Flops", "Corner", "Count", "Min", "Mean", "Max")
-    lines += [header, "-" * len(header)]
+    flop_rows = []
     for corner in CORNERS:
         for name, values in sorted(figures[corner]["groups"].items()):
             if not values:
                 failures.append("%s: no %s flops in %s" % (corner, arguments.clock, name))
-                lines.append("%-34s %8s %10d %10s %10s %10s" % (name, corner, 0, "-", "-", "-"))
+                flop_rows.append([name, corner, "0", "-", "-", "-"])
                 continue
-            lines.append("%-34s %8s %10d %10.1f %10.1f %10.1f" % (name, corner, len(values), min(values),
-                                                                  sum(values) / len(values), max(values)))
+            flop_rows.append([name, corner, "%d" % len(values), cell(min(values)),
+                              cell(sum(values) / len(values)), cell(max(values))])
         macros = figures[corner]["macros"]
         if macros:
-            lines.append("%-34s %8s %10d %10.1f %10.1f %10.1f" % ("SRAM clock pins (no limit)", corner, len(macros),
-                                                                  min(macros), sum(macros) / len(macros), max(macros)))
+            flop_rows.append(["SRAM clock pins (no limit)", corner, "%d" % len(macros), cell(min(macros)),
+                              cell(sum(macros) / len(macros)), cell(max(macros))])
         if "port_loads" in figures[corner]:
-            lines.append("%-34s %8s %10s %10s %10.1f %10s" % ("port to first buffers", corner, "", "",
-                                                              figures[corner]["port_loads"], ""))
-    lines.append("")
+            flop_rows.append(["port to first buffers", corner, "", "", cell(figures[corner]["port_loads"]), ""])
 
     # Targets
     targets = [("Insertion delay, pin to flop", arguments.insertion_limit,
@@ -269,41 +351,181 @@ def main():
                                     if re.match(r"slot_pin\d+$", p)])
                          if all("slot_pin%d" % i in figures[c]["points"] for i in range(len(slices))) else None
                          for c in CORNERS}))
-    header = "%-34s %10s %10s %10s %8s" % ("Target", "Limit", "SS", "FF", "Result")
-    lines += [header, "-" * len(header)]
+    target_rows = []
     worst = {}
     for title, limit, values in targets:
         over = [c for c in CORNERS if values[c] is None or values[c] > limit]
-        result = "fail" if over else "pass"
         for corner in over:
             failures.append("%s: %s %s ps, limit %.0f ps" % (corner, title.lower(), cell(values[corner]), limit))
         known = [v for v in values.values() if v is not None]
         worst[title] = max(known) if known else None
-        lines.append("%-34s %10.0f %10s %10s %8s" % (title, limit, cell(values["SS"]), cell(values["FF"]), result))
-    lines.append("")
+        target_rows.append([title, "%.0f" % limit, cell(values["SS"]), cell(values["FF"]),
+                            "fail" if over else "pass"])
+
+    # Other clocks, read against the skew figures as information only. A
+    # clock without registers still fails, because its tree went unmeasured.
+    other_rows = []
+    for clock, limit, scope in other_clocks:
+        for corner in CORNERS:
+            values = others[corner][clock]
+            if not values:
+                failures.append("%s: no %s registers" % (corner, clock))
+                other_rows.append([clock, corner, "0", "-", "-", "-", "-", "%.0f" % limit, "-"])
+                continue
+            skew = spread(values)
+            other_rows.append([clock, corner, "%d" % len(values), cell(min(values)), cell(sum(values) / len(values)),
+                               cell(max(values)), cell(skew), "%.0f" % limit, "over" if skew > limit else "within"])
 
     limited = clock_slew_limited(arguments.sdc, failures)
     if limited:
         failures.append("the SDC limits clock-path slew (%s), which this report does not measure"
                         % ", ".join(limited))
-    else:
-        lines.append("No SDC limits the slew on clock paths, so clock-pin slew is not reported.")
-        lines.append("")
 
-    for failure in failures:
-        lines.append("  " + failure)
     figure = "insertion %s ps, block skew %s ps" % (cell(worst["Insertion delay, pin to flop"]),
                                                    cell(worst["Skew across the block"]))
     if slices:
         figure += ", pin spread %s ps" % cell(worst["Spread of the slice clock pins"])
     verdict = ("FAIL clock_report: %s, %s" % (figure, count(failures)) if failures
                else "PASS clock_report: %s" % figure)
-    lines.append(verdict)
+
+    plan_name = os.path.relpath(os.path.abspath(arguments.plan), PROJECT_DIR)
+    tables = {"points": point_rows, "gates": gate_rows, "flops": flop_rows, "targets": target_rows,
+              "others": other_rows}
+    lines = text_report(arguments, plan_name, tables, slices, limited, failures, verdict)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if arguments.rst:
+        document = rst_report(arguments, plan_name, tables, slices, limited, failures, verdict)
+        os.makedirs(os.path.dirname(os.path.abspath(arguments.rst)), exist_ok=True)
+        with open(arguments.rst, "w") as handle:
+            handle.write("\n".join(document) + "\n")
     return 1 if failures else 0
+
+
+# ----------------------------------------------------------------------------
+# Text
+# ----------------------------------------------------------------------------
+def text_report(arguments, plan_name, tables, slices, limited, failures, verdict):
+    clock = arguments.clock
+    lines = ["Clock report of %s, func mode" % clock, ""]
+    lines.append("Arrivals are the mean of the early and late arrival of the rising edge (5% OCV derates),")
+    lines.append("in ps from the clock edge at each clock's port, and include the SDC's driving cell at the port.")
+    lines.append("Planned arrivals from %s." % plan_name)
+    lines.append("")
+
+    lines += text_table(["Point", "Plan SS", "SS", "Delta", "Plan FF", "FF", "Delta"], tables["points"], 40)
+    lines.append("")
+    if slices:
+        lines.append("Slot gate points are the gate's clock input (slot_gateN) and output (slot_gate_outN).")
+        lines.append("A slot pin stands for the leaf clock inputs right behind the slice's %s pin." % clock)
+        lines.append("A top gate is planned at its region's tap; pads ahead of its CLK pin are not planned.")
+        lines.append("")
+        lines += text_table(["Gates inside the slices", "Clock", "Count", "Min SS", "Mean SS", "Max SS",
+                             "Min FF", "Mean FF", "Max FF"], tables["gates"], 40)
+        lines.append("")
+
+    lines += text_table(["Flops", "Corner", "Count", "Min", "Mean", "Max"], tables["flops"])
+    lines.append("")
+    lines += text_table(["Target", "Limit", "SS", "FF", "Result"], tables["targets"])
+    lines.append("")
+
+    lines.append("Other clocks, information only (not counted in the result):")
+    lines += text_table(["Clock", "Corner", "Count", "Earliest", "Mean", "Latest", "Skew", "Limit", "Reading"],
+                        tables["others"], 10)
+    lines.append("")
+
+    if not limited:
+        lines.append("No SDC limits the slew on clock paths, so clock-pin slew is not reported.")
+        lines.append("")
+    for failure in failures:
+        lines.append("  " + failure)
+    lines.append(verdict)
+    return lines
+
+
+# ----------------------------------------------------------------------------
+# reStructuredText
+# ----------------------------------------------------------------------------
+def rst_report(arguments, plan_name, tables, slices, limited, failures, verdict):
+    clock = arguments.clock
+    named = lambda rows: [[rst_name(row[0])] + row[1:] for row in rows]
+    lines = [".. Generated by scripts/clock_report.py from the run %s" % arguments.run,
+             ".. " + "=" * 74,
+             ".. " + os.path.basename(arguments.rst),
+             ".. Planned and measured clock arrivals",
+             ".. " + "=" * 74,
+             "",
+             "============",
+             "Clock Report",
+             "============",
+             ""]
+    lines += paragraph(
+        "``%s`` enters at the south edge and runs over the planned trunk to a slot clock gate just south "
+        "of each slice's clock pin, and to three regional taps for the top's own registers. The figures "
+        "below come from the flat timing of the routed design in ``func`` mode at SS and FF, with every "
+        "slice linked in, from the run %s." % (clock, arguments.run))
+    lines += paragraph(
+        "Every arrival is the mean of the early and late arrival of the rising edge (5%% OCV derates), "
+        "counted from the edge at the clock's own port. It includes the SDC's driving cell at the port. "
+        "Planned arrivals are those of ``%s``." % plan_name)
+
+    lines += ["1. Core Clock Arrivals", "======================", ""]
+    lines += paragraph(
+        "The planned and measured arrivals of ``%s`` at the slot gates, the slice clock pins, the top's "
+        "clock gates and the mean of each register group are listed below, in ps." % clock)
+    lines += rst_table(["Point", "Plan SS", "SS", "Delta", "Plan FF", "FF", "Delta"], named(tables["points"]))
+    lines.append("")
+    lines += paragraph(
+        "A slot gate is given at its clock input (``slot_gateN``) and output (``slot_gate_outN``). The "
+        "slice clock pin is a hierarchical pin without a timing node, so the leaf clock inputs right "
+        "behind it stand for it (``slot_pinN``). A top gate is planned at the arrival of its region's "
+        "tap. The pads that the tree stage adds ahead of its ``CLK`` pin, to align its registers with "
+        "the slice flops, are not planned and show as a later arrival.")
+
+    if slices:
+        lines += ["2. Clock Gates inside the Slices", "================================", ""]
+        lines += paragraph(
+            "The clock gates inside each slice are summarized below by kind and pin, with their clock, "
+            "in ps. An index in the name is written as ``[*]``.")
+        lines += rst_table(["Gate", "Clock", "Count", "Earliest SS", "Mean SS", "Latest SS",
+                            "Earliest FF", "Mean FF", "Latest FF"], named(tables["gates"]))
+        lines.append("")
+
+    lines += ["3. Registers", "============", ""]
+    lines += paragraph(
+        "The arrival of ``%s`` at each register group is listed below, in ps. SRAM clock pins are held "
+        "to no limit." % clock)
+    lines += rst_table(["Group", "Corner", "Count", "Earliest", "Mean", "Latest"], named(tables["flops"]))
+    lines.append("")
+
+    lines += ["4. Targets", "==========", ""]
+    lines += paragraph(
+        "The clock targets of the specification (section Clock Structure) are checked below at SS and "
+        "FF, in ps.")
+    lines += rst_table(["Target", "Limit", "SS", "FF", "Result"], named(tables["targets"]))
+    lines.append("")
+    if not limited:
+        lines += paragraph("No SDC limits the slew on clock paths, so clock-pin slew is not reported.")
+
+    lines += ["5. Other Clocks", "===============", ""]
+    lines += paragraph(
+        "The skew limits of the requirements name no clock. The register arrivals of the rx clocks and "
+        "of ``apb_clk`` are listed below in ps. Each rx clock is read against the 80 ps within a slice "
+        "and ``apb_clk`` against the 100 ps across the block. These readings are information and are "
+        "not counted in the result.")
+    lines += rst_table(["Clock", "Corner", "Count", "Earliest", "Mean", "Latest", "Skew", "Limit", "Reading"],
+                       named(tables["others"]))
+    lines.append("")
+
+    lines += ["6. Result", "=========", ""]
+    if failures:
+        lines += paragraph("The report found the problems listed below.")
+        lines += ["* %s" % failure for failure in failures]
+        lines.append("")
+    lines += ["The result line reads::", "", "    " + verdict]
+    return lines
 
 
 if __name__ == "__main__":
