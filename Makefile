@@ -453,6 +453,20 @@ checks: $(TOP)/6_final.odb $(SLICE)/6_final.odb
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Hand-off clock report
+# ----------------------------------------------------------------------------
+# RUN names the run that build/flatsta came from. The document is written
+# even when the report fails, so that its problems are handed over with it.
+.PHONY: clock_report
+clock_report:
+	@test -n "$(RUN)" || { echo "clock_report: name the run, e.g. make clock_report RUN=top_final"; exit 1; }
+	python3 scripts/clock_report.py \
+	    --ss build/flatsta/rockjumper_func_SS/results.tsv \
+	    --ff build/flatsta/rockjumper_func_FF/results.tsv \
+	    --plan flow/rockjumper/clock_plan.csv --out build/flatsta/clock_report.txt \
+	    --rst doc/clock_report.rst --run "$(RUN)"
+
 # The slice's sign-off runs beside the top's flow, and the own checks beside
 # the top's sign-off, each with its log under build/logs. Every step runs,
 # and the last line counts them.
