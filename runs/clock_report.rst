@@ -170,7 +170,43 @@ slice's flops::
     SS: no core_clk flops in slice_flops2
     SS: spread of the slice clock pins - ps, limit 25 ps
 
-7. Not Checked
+7. Hand-off Report
+==================
+
+The report now covers every clock gate and the other clocks, and can be
+written as the hand-off document (``make clock_report RUN=NAME`` writes
+``doc/clock_report.rst`` with ``--rst`` and ``--run``). Each top gate is
+listed at its ``CLK`` and ``GCLK`` pins, and the plan holds a row for
+every top gate's ``CLK`` pin at its region's tap (280 ps at SS, 195 ps at
+FF), so a later arrival shows the pads that the tree stage added. The
+gates inside the slices are summarized per slice and kind. The rx and APB
+trees are given as register insertion and skew, read against 80 ps and
+100 ps respectively, and are not counted in the result, because the
+requirements name no clock for their skew limits.
+
+On the fourth pass's flat results the core clock figures and the verdict
+are unchanged (4 problems). The other clocks read as listed below.
+
+=========  ==============  ==============  ==========
+Clock      Skew SS (ps)    Skew FF (ps)    Read at
+=========  ==============  ==============  ==========
+rx_clk0    13.8            11.0            80 ps
+rx_clk1    14.0            10.8            80 ps
+rx_clk2    13.9            10.7            80 ps
+rx_clk3    13.8            10.7            80 ps
+apb_clk    2.8             2.4             100 ps
+=========  ==============  ==============  ==========
+
+Each new part failed once on a bad input in a scratch copy: flat results
+with the ``rx_clk2`` registers removed (``SS: no rx_clk2 registers``), with
+the ``apb_clk`` registers removed, with the gates of ``u_slice1`` removed
+(``FF: no core_clk clock gates in u_slice1``), with the low FIFO's gate
+removed (``SS: no measured arrival of u_low_fifo/u_gate/u_icg/CLK``), and
+a plan without the row of ``u_readout_gate/u_icg_nw/CLK`` (``plan has no
+row u_readout_gate/u_icg_nw/CLK``). ``--rst`` without ``--run`` is
+refused.
+
+8. Not Checked
 ==============
 
 The plan used so far is provisional (``build/flatsta/clock_plan.csv``:
