@@ -48,10 +48,14 @@ module stream_fifo (
   logic [2:0]   out_read;
   (* keep *) logic [23:0] out_select;
   logic [2:0]   out_write;
+  logic         popped;
+  (* keep *) logic [7:0] popped_lane;
+  logic [2:0]   current_valid;
+  logic [2:0]   current_read;
+  logic [23:0]  current_select;
   logic         pop;
   logic         head_valid;
   logic [255:0] head_data;
-  logic         popped;
   logic [9:0]   level_up;
   logic [9:0]   level_down;
   logic [9:0]   level_next;
@@ -69,12 +73,12 @@ module stream_fifo (
 
   // Read issue
   // The output holds three beats, counting a read in flight, and a read is
-  // issued while fewer than three are held. The rule reads registers only:
-  // the late tready port reaches no bank input and no register of the issue.
-  // Two held beats and one in flight still sustain a beat every cycle,
-  // since the read issued beside a transfer lands in the register that the
-  // transfer frees.
-  assign occupancy = {1'b0, out_valid[0]} + {1'b0, out_valid[1]} + {1'b0, out_valid[2]}
+  // issued while fewer than three are held. The count is taken after the
+  // previous cycle's transfer, from registers only, so tready reaches no
+  // bank input. Two held beats and one in flight still sustain a beat every
+  // cycle, since the read issued beside a transfer lands in the register
+  // that the transfer frees.
+  assign occupancy = {1'b0, current_valid[0]} + {1'b0, current_valid[1]} + {1'b0, current_valid[2]}
                    + {1'b0, inflight};
   assign available = accepted != read_pointer;
   assign issue = available & (occupancy != 2'd3);
@@ -153,23 +157,24 @@ module stream_fifo (
   assign arrival = inflight_bank ? bank_rdata[1] : bank_rdata[0];
 
   // Output registers
-  // Beats take the three output registers in turn, each pointer one-hot. A
-  // register loads only on registered state, so the late tready drives no
-  // 256-bit enable. The issue rule leaves the next register free when its
-  // beat arrives.
-  assign head_valid = |(out_valid & out_read);
+  // Beats take the three output registers in turn, each pointer one-hot.
+  // tready ends in the pop registers alone. The read pointer, the valid
+  // bits and the lane selects apply a transfer one cycle late, and until
+  // then the head is read through the pop register, which rotates the
+  // pointer and clears the valid bit of the beat that left.
+  assign current_read = popped ? {out_read[1:0], out_read[2]} : out_read;
+  assign current_valid = out_valid & ~(out_read & {3{popped}});
+  assign head_valid = |(current_valid & current_read);
   assign pop = head_valid & tready;
 
-  // Copies of out_read steer the data lanes. They are kept apart, one for
-  // every 32 bits, to keep the select's fan-out short on the way to the
-  // stream pins.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_select
-    always_ff @(posedge fifo_clk) begin
-      if (rst) begin
-        out_select[3*lane +: 3] <= 3'b001;
-      end else if (pop) begin
-        out_select[3*lane +: 3] <= {out_select[3*lane +: 2], out_select[3*lane + 2]};
-      end
+  // The pop registers share one D input, so each one is kept to stop
+  // synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge fifo_clk) begin
+    if (rst) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= pop;
     end
   end
 
@@ -179,12 +184,37 @@ module stream_fifo (
       out_read <= 3'b001;
       out_write <= 3'b001;
     end else begin
-      out_valid <= (out_valid & ~(out_read & {3{pop}})) | (out_write & {3{inflight}});
-      if (pop) begin
-        out_read <= {out_read[1:0], out_read[2]};
-      end
+      out_valid <= current_valid | (out_write & {3{inflight}});
+      out_read <= current_read;
       if (inflight) begin
         out_write <= {out_write[1:0], out_write[2]};
+      end
+    end
+  end
+
+  // Lane selects
+  // Each 32-bit lane has its own copy of out_read and of the pop register,
+  // so that a select register drives one lane and a pop register three
+  // multiplexers on the way to the stream pins.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_select
+    (* keep *)
+    always_ff @(posedge fifo_clk) begin
+      if (rst) begin
+        popped_lane[lane] <= 1'b0;
+      end else begin
+        popped_lane[lane] <= pop;
+      end
+    end
+
+    assign current_select[3*lane +: 3] = popped_lane[lane]
+                                       ? {out_select[3*lane +: 2], out_select[3*lane + 2]}
+                                       : out_select[3*lane +: 3];
+
+    always_ff @(posedge fifo_clk) begin
+      if (rst) begin
+        out_select[3*lane +: 3] <= 3'b001;
+      end else begin
+        out_select[3*lane +: 3] <= current_select[3*lane +: 3];
       end
     end
   end
@@ -198,9 +228,9 @@ module stream_fifo (
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign head_data[32*lane +: 32] = ({32{out_select[3*lane]}} & out_word[0][32*lane +: 32])
-                                    | ({32{out_select[3*lane + 1]}} & out_word[1][32*lane +: 32])
-                                    | ({32{out_select[3*lane + 2]}} & out_word[2][32*lane +: 32]);
+    assign head_data[32*lane +: 32] = ({32{current_select[3*lane]}} & out_word[0][32*lane +: 32])
+                                    | ({32{current_select[3*lane + 1]}} & out_word[1][32*lane +: 32])
+                                    | ({32{current_select[3*lane + 2]}} & out_word[2][32*lane +: 32]);
   end
   assign tvalid = head_valid & ~rst;
   assign tdata = {head_data[255:64], 1'b0, head_data[62:32], 1'b0, head_data[30:0]};
@@ -208,17 +238,9 @@ module stream_fifo (
   assign tuser = head_valid & head_data[63];
 
   // Level
-  // A beat leaves the count one cycle after its transfer, which keeps tready
-  // out of the counter. The credit seen by the writer is one beat short for
-  // that cycle only.
-  always_ff @(posedge fifo_clk) begin
-    if (rst) begin
-      popped <= 1'b0;
-    end else begin
-      popped <= pop;
-    end
-  end
-
+  // A beat leaves the count one cycle after its transfer, like the output
+  // state. The credit seen by the writer is one beat short for that cycle
+  // only.
   assign level_up = level + {9'd0, in_valid};
   assign level_down = level_up - 10'd1;
   assign level_next = popped ? level_down : level_up;
