@@ -485,11 +485,16 @@ signoff:
 # ============================================================================
 # The accumulator proof at 16 and 8 adders, and the same proof with the
 # forwarding compare cut, which must find a counterexample.
-.PHONY: formal cases
+.PHONY: formal formal_fifo cases
 formal:
 	mkdir -p build/formal
 	cd formal && sby -f --prefix ../build/formal/accumulator --sequential \
 	    accumulator.sby prove16 prove8 noforward16 noforward8
+
+# The stream FIFO against its reference from before the registered pop
+formal_fifo:
+	mkdir -p build/formal
+	cd formal && sby -f --prefix ../build/formal/stream_fifo stream_fifo.sby prove
 
 # Expected images of every bench run, from the reference model
 cases:
