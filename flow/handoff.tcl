@@ -1,0 +1,160 @@
+# ============================================================================
+# handoff.tcl
+# Hand-off abstract, timing views and constraints
+# ============================================================================
+
+# One session writes one view: the LEF abstract by default, the Liberty of
+# one corner with HANDOFF_CORNER, or the SDC of one mode with HANDOFF_MODE.
+# With several corners loaded, every Liberty view would get the slow
+# corner's clock-to-output.
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+
+set handoff_dir [file dirname $build_dir]/handoff/$level
+file mkdir $handoff_dir
+
+# ----------------------------------------------------------------------------
+# LEF abstract
+# ----------------------------------------------------------------------------
+# outline_rects: the die as rectangles. The floorplan of an L outline blocks
+# every layer outside it, so the die is its box less the blockages on the
+# highest layer, cut into vertical slabs.
+proc outline_rects {block} {
+    set die [$block getDieArea]
+    set highest [[lindex [[ord::get_db_tech] getLayers] end] getName]
+    set cuts {}
+    set edges [list [$die xMin] [$die xMax]]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $highest} {
+            lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend edges [$box xMin] [$box xMax]
+        }
+    }
+    set edges [lsort -integer -unique $edges]
+
+    set rects {}
+    foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+        set y [$die yMin]
+        foreach cut [lsort -integer -index 1 $cuts] {
+            lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+            if {$cut_x0 > $x0 || $cut_x1 < $x1} {
+                continue
+            }
+            if {$cut_y0 > $y} {
+                lappend rects [list $x0 $y $x1 $cut_y0]
+            }
+            set y [expr {max($y, $cut_y1)}]
+        }
+        if {$y < [$die yMax]} {
+            lappend rects [list $x0 $y $x1 [$die yMax]]
+        }
+    }
+    return $rects
+}
+
+# write_abstract_lef covers every occupied layer with the die's box. On the
+# L that hides the notch, and the notch's blockages make M8, M9 and Pad count
+# as occupied, although the chip's M8 straps must cross the block to reach
+# its M7 supply pins. The obstructions are rewritten as the outline's
+# rectangles on the layers up to the level's top routing layer. The kit has
+# no OVERLAP layer, so these obstructions alone carry the notch.
+proc write_outline_lef {path} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set top_layer  [lindex [split $::signal_layers -] end]
+    set top_number [[$tech findLayer $top_layer] getNumber]
+    set rects [outline_rects $block]
+
+    set scratch $path.abstract
+    write_abstract_lef -bloat_occupied_layers $scratch
+    set handle [open $scratch]
+    set text [read $handle]
+    close $handle
+    file delete $scratch
+
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs_range]} {
+        error "write_abstract_lef gave no obstructions in $path"
+    }
+    set obs [string range $text {*}$obs_range]
+    set lines [list "" "  OBS"]
+    foreach {- name} [regexp -all -inline {LAYER (\S+) ;} $obs] {
+        if {[[$tech findLayer $name] getNumber] > $top_number} {
+            puts "dropped the obstruction on $name"
+            continue
+        }
+        lappend lines "    LAYER $name ;"
+        foreach rect $rects {
+            lappend lines [format "     RECT  %s ;" [lmap value $rect {expr {$value / 1000.0}}]]
+        }
+    }
+    lappend lines "  END" ""
+    set text [string replace $text {*}$obs_range [join $lines \n]]
+
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "outline of $path: $rects"
+}
+
+if {![info exists ::env(HANDOFF_CORNER)] && ![info exists ::env(HANDOFF_MODE)]} {
+    read_db $build_dir/6_final.odb
+    write_outline_lef $handoff_dir/$level.lef
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Liberty of one corner
+# ----------------------------------------------------------------------------
+if {[info exists ::env(HANDOFF_CORNER)]} {
+    set corner $::env(HANDOFF_CORNER)
+    set corner_libs [dict create \
+        slow    $::env(WC_NLDM_LIB_FILES) \
+        fast    $::env(BC_NLDM_LIB_FILES) \
+        typical $::env(TC_NLDM_LIB_FILES)]
+
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    foreach lib [concat [dict get $corner_libs $corner] $::env(ADDITIONAL_LIBS)] {
+        if {![string match */views/* $lib]} {
+            read_liberty $lib
+        }
+    }
+    foreach block_name $block_views {
+        read_liberty $::env(PROJECT_DIR)/build/$block_name/views/${block_name}_$corner.lib
+    }
+    read_db $build_dir/6_final.odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_spef $build_dir/6_final.spef
+
+    # As for the slice's views: scan_en stays free, so that the view times
+    # both modes, and the ports have no driver, because write_timing_model
+    # would count the driver's delay into every arc.
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+    set ::clock_tree_built 1
+    read_flow_constraints
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+    set_propagated_clock [all_clocks]
+
+    write_timing_model -library_name ${level}_$corner -cell_name $level \
+        $handoff_dir/${level}_$corner.lib
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# SDC of one mode
+# ----------------------------------------------------------------------------
+# Read as the final stage reads it, with both corners, the extracted
+# parasitics and propagated clocks, on which the budgets' reference pins
+# are chosen.
+set mode $::env(HANDOFF_MODE)
+read_stage 6_final
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+set ::clock_tree_built 1
+read_mode_constraints $mode
+set_propagated_clock [all_clocks]
+
+write_sdc -no_timestamp $handoff_dir/$level.$mode.sdc
