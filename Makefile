@@ -392,6 +392,63 @@ top_check: $(TOP)/3_place.odb
 	    scripts/check_floorplan.py rockjumper $(TOP)/3_place.odb
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+# Views of each level's final database for chip integration. The kit's
+# extraction rules hold one RC set, so one SPEF serves every corner. The
+# slice's LEF and Liberty are the views that the top was built on.
+HANDOFF       := build/handoff
+handoff_files  = $(addprefix $(HANDOFF)/$(1)/$(1), .gds .v .spef .lef _slow.lib _typical.lib \
+                 _fast.lib .func.sdc .shift.sdc)
+HANDOFF_SLICE := $(call handoff_files,rockjumper_slice)
+HANDOFF_TOP   := $(call handoff_files,rockjumper)
+
+# handoff_copies LEVEL: layout, netlist and parasitics as the final stage wrote them
+handoff_copies = mkdir -p $(HANDOFF)/$(1) && \
+                 cp build/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+                 cp build/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+                 cp build/$(1)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+
+# handoff_sdc LEVEL: the SDC of each mode, each in a session of its own
+handoff_sdc = for mode in func shift; do \
+                  export HANDOFF_MODE=$$mode; \
+                  $(call stage,$(1),handoff.tcl,handoff_$$mode) || exit 1; \
+              done
+
+# Slice
+$(SLICE)/handoff.sha: $(SLICE)/6_final.odb $(SLICE)/6_final.gds $(SLICE_VIEWS) $(SLICE_SDC) \
+    $(SLICE_FLOW) flow/handoff.tcl FORCE
+	$(call hash,$@,$^)
+$(HANDOFF_SLICE) &: $(SLICE)/handoff.sha
+	$(call handoff_copies,rockjumper_slice)
+	cp $(filter %.lef %.lib,$(SLICE_VIEWS)) $(HANDOFF)/rockjumper_slice/
+	$(call handoff_sdc,rockjumper_slice)
+
+# Top: LEF, then the Liberty of each corner in a session of its own
+$(TOP)/handoff.sha: $(TOP)/6_final.odb $(TOP)/6_final.gds $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW) \
+    flow/handoff.tcl FORCE
+	$(call hash,$@,$^)
+$(HANDOFF_TOP) &: $(TOP)/handoff.sha
+	$(call handoff_copies,rockjumper)
+	$(call stage,rockjumper,handoff.tcl,handoff_lef)
+	for corner in slow typical fast; do \
+	    export HANDOFF_CORNER=$$corner; \
+	    $(call stage,rockjumper,handoff.tcl,handoff_$$corner) || exit 1; \
+	done
+	$(call handoff_sdc,rockjumper)
+
+# Every view read back: LEF against the layout, Liberty in OpenSTA, SDC onto
+# the netlist
+.PHONY: handoff
+handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP)
+	for level in rockjumper_slice rockjumper; do \
+	    PROJECT_DIR=$(CURDIR) LEVEL=$$level BUILD_DIR=$(CURDIR)/build/$$level \
+	    ORFS_VARS=$(CURDIR)/build/$$level/orfs_vars.tcl \
+	    $(OPENROAD) -python -no_init -no_splash -exit scripts/check_handoff.py \
+	    2>&1 | tee build/$$level/logs/handoff_check.log || exit 1; \
+	done
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # The sources and the bench, the slice through placement with its floorplan

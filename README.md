@@ -122,6 +122,7 @@ PASS counts as signed off.
 | `make checks` | the project's own checks on the final databases: scan shift, four-state reset, flat timing in both modes at SS and FF, the clock report, SLVT share, utilization and channels, idle power |
 | `make slice_gds slice_views` | the slice to GDS and its views for the top (LEF, Liberty per corner in a session each, register latency) |
 | `make top_gds` | the top to GDS on the slice's views |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back and checked |
 | `make formal` | the accumulator proof, and the run that must fail with forwarding cut |
 | `make cases` | regenerates `tests/cases/` from the model |
 
