@@ -16,12 +16,22 @@ file mkdir $handoff_dir
 # ----------------------------------------------------------------------------
 # LEF abstract
 # ----------------------------------------------------------------------------
-# outline_rects: the die as rectangles. The floorplan of an L outline blocks
-# every layer outside it, so the die is its box less the blockages on the
-# highest layer, cut into vertical slabs.
-proc outline_rects {block} {
+# write_abstract_lef covers every occupied layer with the die's box. On the
+# L that hides the notch, and the notch's blockages make M8, M9 and Pad count
+# as occupied, although the chip's M8 straps must cross the block to reach
+# its M7 supply pins. The obstructions are rewritten as the outline's
+# rectangles on the layers up to the level's top routing layer. The kit has
+# no OVERLAP layer, so these obstructions alone carry the notch.
+if {![info exists ::env(HANDOFF_CORNER)] && ![info exists ::env(HANDOFF_MODE)]} {
+    read_db $build_dir/6_final.odb
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set lef   $handoff_dir/$level.lef
+
+    # Outline: the die's box less the blockages that the floorplan of an L
+    # puts on the highest layer, cut into vertical slabs
     set die [$block getDieArea]
-    set highest [[lindex [[ord::get_db_tech] getLayers] end] getName]
+    set highest [[lindex [$tech getLayers] end] getName]
     set cuts {}
     set edges [list [$die xMin] [$die xMax]]
     foreach obstruction [$block getObstructions] {
@@ -32,8 +42,7 @@ proc outline_rects {block} {
         }
     }
     set edges [lsort -integer -unique $edges]
-
-    set rects {}
+    set outline {}
     foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
         set y [$die yMin]
         foreach cut [lsort -integer -index 1 $cuts] {
@@ -42,64 +51,43 @@ proc outline_rects {block} {
                 continue
             }
             if {$cut_y0 > $y} {
-                lappend rects [list $x0 $y $x1 $cut_y0]
+                lappend outline [list $x0 $y $x1 $cut_y0]
             }
             set y [expr {max($y, $cut_y1)}]
         }
         if {$y < [$die yMax]} {
-            lappend rects [list $x0 $y $x1 [$die yMax]]
+            lappend outline [list $x0 $y $x1 [$die yMax]]
         }
     }
-    return $rects
-}
+    puts "outline of $lef: $outline"
 
-# write_abstract_lef covers every occupied layer with the die's box. On the
-# L that hides the notch, and the notch's blockages make M8, M9 and Pad count
-# as occupied, although the chip's M8 straps must cross the block to reach
-# its M7 supply pins. The obstructions are rewritten as the outline's
-# rectangles on the layers up to the level's top routing layer. The kit has
-# no OVERLAP layer, so these obstructions alone carry the notch.
-proc write_outline_lef {path} {
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
-    set top_layer  [lindex [split $::signal_layers -] end]
-    set top_number [[$tech findLayer $top_layer] getNumber]
-    set rects [outline_rects $block]
-
-    set scratch $path.abstract
-    write_abstract_lef -bloat_occupied_layers $scratch
-    set handle [open $scratch]
+    write_abstract_lef -bloat_occupied_layers $lef.abstract
+    set handle [open $lef.abstract]
     set text [read $handle]
     close $handle
-    file delete $scratch
+    file delete $lef.abstract
 
+    # Obstructions
     if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text obs_range]} {
-        error "write_abstract_lef gave no obstructions in $path"
+        error "write_abstract_lef gave no obstructions"
     }
-    set obs [string range $text {*}$obs_range]
+    set top_number [[$tech findLayer [lindex [split $signal_layers -] end]] getNumber]
     set lines [list "" "  OBS"]
-    foreach {- name} [regexp -all -inline {LAYER (\S+) ;} $obs] {
+    foreach {- name} [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$obs_range]] {
         if {[[$tech findLayer $name] getNumber] > $top_number} {
             puts "dropped the obstruction on $name"
             continue
         }
         lappend lines "    LAYER $name ;"
-        foreach rect $rects {
+        foreach rect $outline {
             lappend lines [format "     RECT  %s ;" [lmap value $rect {expr {$value / 1000.0}}]]
         }
     }
     lappend lines "  END" ""
-    set text [string replace $text {*}$obs_range [join $lines \n]]
 
-    set handle [open $path w]
-    puts -nonewline $handle $text
+    set handle [open $lef w]
+    puts -nonewline $handle [string replace $text {*}$obs_range [join $lines \n]]
     close $handle
-    puts "outline of $path: $rects"
-}
-
-if {![info exists ::env(HANDOFF_CORNER)] && ![info exists ::env(HANDOFF_MODE)]} {
-    read_db $build_dir/6_final.odb
-    write_outline_lef $handoff_dir/$level.lef
     exit
 }
 
@@ -139,6 +127,13 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
 
     write_timing_model -library_name ${level}_$corner -cell_name $level \
         $handoff_dir/${level}_$corner.lib
+
+    # Mean register latency behind each clock pin, against which the chip's
+    # tree balances the registers on the other side of each interface
+    foreach clock [all_clocks] {
+        puts [format "mean register latency at %s: %s %.1f ps" $corner [get_name $clock] \
+                  [mean_clock_arrival [get_name $clock]]]
+    }
     exit
 }
 
