@@ -153,3 +153,71 @@ so the layers explain part of the spread, not all of it. The router
 chooses each trunk net's layers among the clock layers (M5 to M7).
 Holding the trunk to M6 and M7 needs a rule that the tree stage does not
 have yet; it was not tried.
+
+6. Hand-off Views
+=================
+
+``make handoff`` wrote the hand-off views of both levels from copies of
+the fourth pass's final top and of the final slice, in a build folder of
+their own. The final databases, GDS and slice views were taken as made
+(``make -o`` on each), so that no earlier stage ran. The run took 9.5
+minutes on 4 threads, one OpenROAD session at a time. Run directly, each
+session on the top used 2.5 GB (LEF) to 3.6 GB (SDC with both corners).
+
+The top's plain ``write_abstract_lef`` covered the whole 789.264 x 348.840
+um box, notch included, with one obstruction on every layer from the
+implants to Pad. The notch's blockages made M8, M9 and Pad count as
+occupied. The hand-off LEF keeps the obstructions up to M7, each as the
+two rectangles of the L, and drops the three layers above. The slice's
+Liberty at FF, written once by the hand-off script run directly, came out
+byte for byte as its view, so the slice's LEF and Liberty are copied from
+its views.
+
+The outline is a 789.264 x 348.840 um box with a 394.632 x 174.420 um
+notch, 206,495 um2 in all. The read-back check
+(``scripts/check_handoff.py``) passed at both levels. Its lines for the
+top's LEF:
+
+.. code-block:: text
+
+   LEF rockjumper: 789.264 x 348.840 um, 920 pins
+   outline [(0, 0), (0, 348840), (394632, 348840), (394632, 174420), (789264, 174420), (789264, 0), (0, 0)], obstructions on Active Gate LVTN LVTP M1 M2 M3 M4 M5 M6 M7 RVTN RVTP SLVTN SLVTP nwell pwell
+   VDD: POWER, 145 shapes on M7
+   VSS: GROUND, 146 shapes on M7
+   HANDOFF PASS rockjumper
+
+The top's Liberty models and the mean latency of its own registers (slice
+flip-flops and macros left out) are listed below. The models' figures
+rest on the slices' views and the macros' typical-only views, so they are
+estimates.
+
+=========  ===================  =========================  ===========================
+Corner     Worst clock-to-      ``core_clk`` clock tree    Mean register latency,
+           output               path, min to max           ``core_clk`` / ``apb_clk``
+=========  ===================  =========================  ===========================
+SS         1329.5 ps            256.1 to 719.3 ps          522.2 / 80.6 ps
+TT         986.8 ps             195.7 to 552.6 ps          401.3 / 61.0 ps
+FF         802.9 ps             162.6 to 460.3 ps          333.4 / 50.0 ps
+=========  ===================  =========================  ===========================
+
+Every output's clock-to-output is lower at TT than at SS and lower at FF
+than at TT. The ``rx_clk`` pins' clock tree paths (0.7 to 94.4 ps) reach
+only the slices' pins and the top's wires, and keep no order between
+corners. Both SDC files of each level read back onto the level's netlist
+in OpenSTA without a warning. In the top's GDS, KLayout found no shape
+inside the notch; the outline is drawn as an L polygon on DIEAREA (235/0).
+
+The check failed, as it must, on three bad inputs: the top's plain
+abstract (obstructions on M8, M9 and Pad, and 3,215 grid cells outside
+the outline on each of M1 to M7), the slice's SS model renamed and put in
+place of FF (``clock-to-output of readout_data[0] is 576.7 ps at fast,
+not below 405.1 ps at typical``), and the slice's ``func`` SDC with one
+port misspelled (``Warning 366 ... port 'cfg_aply' not found``).
+
+Not checked: the Liberty models against flat timing, and the GDS beyond
+its being the sign-off file. The SDC files are written from the checkout's
+constraints, whose slice SDC now names an ICGx4 as ``core_clk``'s driver;
+the fourth pass's slice was built and signed off with the BUFx4 of every
+input. ``VDD`` and ``VSS`` stand in the Liberty models as input pins
+without timing, as ``write_timing_model`` writes them, not as ``pg_pin``
+groups.

@@ -13,7 +13,8 @@ placed four times in an L-shaped top, with 48 SRAM macros.
 ![Final top](runs/rockjumper_top_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review record is `doc/design_review.rst`.
+`doc/interface.rst`, the review record is `doc/design_review.rst`, and the
+notes for chip integration are in `doc/integration.rst`.
 
 ## Status
 
