@@ -13,7 +13,8 @@ placed four times in an L-shaped top, with 48 SRAM macros.
 ![Final top](runs/rockjumper_top_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and the review record is `doc/design_review.rst`.
+`doc/interface.rst`, the review record is `doc/design_review.rst`, and the
+notes for chip integration are in `doc/integration.rst`.
 
 ## Status
 
@@ -123,6 +124,7 @@ PASS counts as signed off.
 | `make checks` | the project's own checks on the final databases: scan shift, four-state reset, flat timing in both modes at SS and FF, the clock report, SLVT share, utilization and channels, idle power |
 | `make slice_gds slice_views` | the slice to GDS and its views for the top (LEF, Liberty per corner in a session each, register latency) |
 | `make top_gds` | the top to GDS on the slice's views |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back and checked |
 | `make formal` | the accumulator proof, and the run that must fail with forwarding cut |
 | `make formal_fifo` | the stream FIFO against its module from before the registered pop |
 | `make cases` | regenerates `tests/cases/` from the model |
