@@ -18,22 +18,12 @@ slack_summary "Routed, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
-# Netlist before
+# Cells before
 # ----------------------------------------------------------------------------
-# Each net's pins are recorded, so that afterwards only the nets whose pins
-# changed lose their wires. Placed cells are locked, so that detailed
-# placement moves only the new ones.
+# Each cell's master is recorded, so that new and resized cells are known
+# afterwards. Placed cells are locked, so that detailed placement moves only
+# the new ones.
 set block [ord::get_db_block]
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {
-        format "%s/%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-            [[[$iterm getInst] getMaster] getName]
-    }]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
-}
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -57,9 +47,11 @@ foreach inst $unlocked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed lose their wires, and so do the nets of every
-# cell beside a new or resized one, because the new cell can take the
-# access points that their wires use (DRT-1231 on an untouched flop).
+# When a cell changed, every signal wire is routed again on the kept
+# guides. Rerouting only the changed nets and the nets beside new cells
+# still stopped on DRT-1231 at an untouched flop's pin (u_readout's
+# tag_valid[5] SE, slice at the 53% outline), so unchanged nets keep their
+# global paths but not their wires.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -68,39 +60,12 @@ foreach inst [$block getInsts] {
     }
 }
 set reroute [dict create]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-        dict set reroute $name $net
-    }
-}
-set boxes {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
-}
-foreach inst $touched {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - 3000}]
-    set y0 [expr {[$box yMin] - 540}]
-    set x1 [expr {[$box xMax] + 3000}]
-    set y1 [expr {[$box yMax] + 540}]
-    foreach entry $boxes {
-        lassign $entry bx0 by0 bx1 by1 neighbour
-        if {$bx1 < $x0 || $bx0 > $x1 || $by1 < $y0 || $by0 > $y1} {
-            continue
+if {[llength $touched]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set reroute [$net getName] $net
+            odb::dbWire_destroy [$net getWire]
         }
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set reroute [$net getName] $net
-            }
-        }
-    }
-}
-dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
     }
 }
 puts "Cells added or resized by the ECO: [llength $touched]"
