@@ -124,6 +124,10 @@ def runs():
         config(ACCUMULATE, 128, 1, [1, 1, 3, 3, 0, 0, 2, 2]),
     ], [Epoch([0], 5), Epoch([0], 2)])
 
+    table["apb_first_cycle"] = Run(13, [
+        config(ACCUMULATE, 16, 1, [0, 2, 2, 0, 2, 0, 0, 2]),
+    ], [Epoch([0], 64, subsets=False)])
+
     table["resets_together"] = Run(9, [
         config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 2, 0, 0, 2]),
         config(CONCATENATE, 32, 1, [2, 0, 0, 2, 0, 2, 2, 0]),

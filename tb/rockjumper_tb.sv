@@ -340,7 +340,10 @@ module rockjumper_tb;
   end
 
   real apb_edge_ns = -1.0;
+  real apb_stretch_ns = 0.0;
+  real core_edge_ns = -1.0;
 
+  // A stretch lengthens one low phase, which moves apb_clk against core_clk.
   initial begin
     #2.0;
     forever begin
@@ -348,9 +351,13 @@ module rockjumper_tb;
       apb_clk = 1'b1;
       #5.0;
       apb_clk = 1'b0;
-      #5.0;
+      #(5.0 + apb_stretch_ns);
+      apb_stretch_ns = 0.0;
     end
   end
+
+  always @(posedge core_clk)
+    core_edge_ns = $realtime;
 
   // ==========================================================================
   // Link drivers
@@ -1830,6 +1837,125 @@ module rockjumper_tb;
     check_registers_at_end(1'b1);
   endtask
 
+  // ==========================================================================
+  // First transfer after apb reset
+  // ==========================================================================
+
+  logic [31:0] angle_staged;
+
+  // The bus is taken from the poller before the reset, so that the write can start in the first
+  // apb_clk cycle after the release. A write to ANGLE is attempted under the reset and must not land.
+  task automatic first_cycle_after_apb_reset(input int n);
+    logic [31:0] value;
+    logic [31:0] config_value;
+    logic [31:0] marker;
+    bit          error;
+    bit          aborted;
+    real         phase_ns;
+    real         assert_ns;
+    real         release_ns;
+    longint      release_cycle;
+    longint      ready_cycle;
+
+    apb_main_wants = 1'b1;
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    apb_main_wants = 1'b0;
+
+    // Reset with a write attempted under it
+    @(posedge apb_clk);
+    phase_ns = apb_edge_ns - core_edge_ns;
+    #(1.0 + real'(next_random() % 8));
+    assert_ns = $realtime;
+    apb_rst_n = 1'b0;
+    apb_transfers = 0;
+    fork
+      begin
+        #0.1;
+        while (!apb_rst_n) begin
+          if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+            fail($sformatf("apb reset %0d: apb_pready %b apb_pslverr %b while apb_rst_n is low", n, apb_pready,
+                           apb_pslverr));
+            break;
+          end
+          @(apb_clk or apb_pready or apb_pslverr or apb_rst_n);
+        end
+      end
+    join_none
+    marker = 32'h0000_5A00 | 32'(n);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_ANGLE;
+    apb_pwdata = marker;
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(assert_ns + 50.0 - $realtime);
+    apb_rst_n = 1'b1;
+    release_ns = $realtime;
+    release_cycle = cycle;
+
+    // Write and read-back from the first cycle
+    config_value = 32'h0000_0001 | (32'(n + 3) << 8) | (32'(100 + n) << 16);
+    apb_transfer(1'b1, REG_CONFIG, config_value, value, error, aborted);
+    ready_cycle = cycle;
+    if (aborted || error)
+      fail($sformatf("apb reset %0d: first transfer (write of 0x%08h to CONFIG) ended with apb_pslverr %0d, aborted %0d, core cycle %0d (release at %0d), apb_clk edge %0.2f ns after a core_clk edge",
+                     n, config_value, error, aborted, ready_cycle, release_cycle, phase_ns));
+    apb_transfer(1'b0, REG_CONFIG, 0, value, error, aborted);
+    if (aborted || error || value !== config_value)
+      fail($sformatf("apb reset %0d: CONFIG reads 0x%08h with apb_pslverr %0d after the first write of 0x%08h", n,
+                     value, error, config_value));
+    note($sformatf("apb reset %0d: apb_clk edge %0.2f ns after a core_clk edge, first write done at core cycle %0d, %0.0f ns after the release",
+                   n, phase_ns, ready_cycle, $realtime - 1.0 - release_ns));
+
+    // Further accesses
+    apb_transfer(1'b0, REG_ANGLE, 0, value, error, aborted);
+    if (aborted || error || value[15:0] !== angle_staged[15:0])
+      fail($sformatf("apb reset %0d: ANGLE reads 0x%08h with apb_pslverr %0d, expected 0x%04h (0x%04h written under reset)",
+                     n, value, error, angle_staged[15:0], marker[15:0]));
+    angle_staged = 32'h0000_A5C3 ^ (32'(n) << 4);
+    apb_transfer(1'b1, REG_ANGLE, angle_staged, value, error, aborted);
+    if (aborted || error)
+      fail($sformatf("apb reset %0d: write of ANGLE ended with apb_pslverr %0d aborted %0d", n, error, aborted));
+    apb_transfer(1'b0, REG_ID, 0, value, error, aborted);
+    if (aborted || error || value !== ID_VALUE)
+      fail($sformatf("apb reset %0d: ID reads 0x%08h with apb_pslverr %0d", n, value, error));
+    apb_transfer(1'b0, REG_ENABLE, 0, value, error, aborted);
+    if (aborted || error || value[3:0] !== 4'hF)
+      fail($sformatf("apb reset %0d: ENABLE reads 0x%08h with apb_pslverr %0d", n, value, error));
+    apb_busy = 1'b0;
+  endtask
+
+  // Eight resets step the apb_clk edge by 0.3 ns against core_clk, from 0.05 to 0.95 ns after a core
+  // edge, and never onto one.
+  task automatic run_apb_first_cycle();
+    set_offsets(0.0, 30.0, 60.0, 90.0);
+    power_up();
+    poll_enable = 1'b1;
+    enable_with(0, 4'hF);
+    angle_staged = angle_word[0];
+    start_links(64, 100.0);
+    wait (link_done[3] >= 1);
+    for (int n = 0; n < 8; n++) begin
+      first_cycle_after_apb_reset(n);
+      apb_stretch_ns = 0.3;
+      #(100.0 + real'(next_random() % 100));
+    end
+    reg_expect(REG_ANGLE, angle_staged, 32'hFFFF);
+    reg_write(REG_CONFIG, config_word[0]);
+    reg_write(REG_ANGLE, angle_word[0]);
+    link_frames = leading_started();
+    wait_links();
+    wait_drain(20000.0);
+    check_registers_at_end(1'b1);
+  endtask
+
   task automatic run_resets_together();
     real delay_ns;
     set_offsets(0.0, 30.0, 60.0, 90.0);
@@ -2092,6 +2218,7 @@ module rockjumper_tb;
         "rx_reset":        run_rx_reset();
         "core_reset":      run_core_reset();
         "apb_reset":       run_apb_reset();
+        "apb_first_cycle": run_apb_first_cycle();
         "resets_together": run_resets_together();
         "disable":         run_disable();
         "apply":           run_apply();
