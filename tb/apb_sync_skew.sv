@@ -5,11 +5,12 @@
 
 `timescale 1ns/1ps
 
-module apb_sync_skew;
+module apb_sync_skew (
+  input logic clk,
+  input logic request_capture,
+  input logic reset_capture
+);
 
-  logic        clk;
-  logic        request_capture;
-  logic        reset_capture;
   logic        request_settled = 1'b0;
   logic        reset_settled = 1'b1;
   logic        request_shown = 1'b0;
@@ -26,10 +27,6 @@ module apb_sync_skew;
   int          reset_late = 0;
   int          early_requests = 0;
   int          mismatches = 0;
-
-  assign clk = rockjumper_tb.dut.u_apb_bridge.clk;
-  assign request_capture = rockjumper_tb.dut.u_apb_bridge.u_request_seen.capture;
-  assign reset_capture = rockjumper_tb.dut.u_apb_bridge.u_apb_reset_seen.capture;
 
   function automatic bit late(ref int unsigned state);
     state ^= state << 13;
@@ -52,17 +49,17 @@ module apb_sync_skew;
   always @(request_shown)
     if (enabled) begin
       if (request_shown)
-        force rockjumper_tb.dut.u_apb_bridge.request_seen = 1'b1;
+        force apb_bridge.request_seen = 1'b1;
       else
-        force rockjumper_tb.dut.u_apb_bridge.request_seen = 1'b0;
+        force apb_bridge.request_seen = 1'b0;
     end
 
   always @(reset_shown)
     if (enabled) begin
       if (reset_shown)
-        force rockjumper_tb.dut.u_apb_bridge.apb_reset_seen = 1'b1;
+        force apb_bridge.apb_reset_seen = 1'b1;
       else
-        force rockjumper_tb.dut.u_apb_bridge.apb_reset_seen = 1'b0;
+        force apb_bridge.apb_reset_seen = 1'b0;
     end
 
   // Second stages, each change shown at once or one core cycle late
@@ -91,8 +88,7 @@ module apb_sync_skew;
                  $realtime, rockjumper_tb.cycle + 1, request_next);
       end
 
-      if (rockjumper_tb.dut.u_apb_bridge.request_seen !== request_shown ||
-          rockjumper_tb.dut.u_apb_bridge.apb_reset_seen !== reset_shown) begin
+      if (apb_bridge.request_seen !== request_shown || apb_bridge.apb_reset_seen !== reset_shown) begin
         mismatches++;
         if (mismatches == 1)
           rockjumper_tb.fail("sync skew: the bridge does not see the forced synchronizer outputs");
@@ -113,4 +109,9 @@ module apb_sync_skew;
 
 endmodule
 
-bind rockjumper_tb apb_sync_skew u_apb_sync_skew ();
+// The bind finds no instance in a flattened netlist, where the option then has no effect.
+bind apb_bridge apb_sync_skew u_sync_skew (
+  .clk             (clk),
+  .request_capture (u_request_seen.capture),
+  .reset_capture   (u_apb_reset_seen.capture)
+);
