@@ -677,3 +677,18 @@ Demopoulos, *An example on how to use Reactive Modules and
 Assume-Guarantee Reasoning* (section "Verification of three-stage
 pipeline"): the one-at-a-time memory is the witness module, and each
 forwarding path is checked against an abstraction that reads the witness.
+
+10.4 Synchronizer skew
+----------------------
+
+RTL simulation resolves every two-stage synchronizer in the same
+destination cycle, so two crossings launched from one edge always arrive
+together. In silicon either one can arrive a cycle later. The testbench
+option ``+sync_skew=SEED`` shows each change of the APB bridge's request
+and APB reset synchronizers into ``core_clk`` at once or one core cycle
+late, chosen at random per change and per synchronizer. The option forces
+signals inside the design, so it runs on the RTL alone, as an extra bench
+of the top's sign-off configuration with ``test=apb_first_cycle``. That run
+resets the APB side eight times in mid-traffic and starts a write in the
+first ``apb_clk`` cycle after each release, with the ``apb_clk`` edge
+stepped by 0.3 ns against ``core_clk`` from one reset to the next.

@@ -69,6 +69,22 @@ output_ns = [0.0, 0.55]
 optional  = true
 
 # ----------------------------------------------------------------------------
+# Synchronizer skew
+# ----------------------------------------------------------------------------
+# The first transfer after an apb reset, with the APB bridge's two core-side
+# synchronizers resolving each change at once or one core cycle late, by
+# seed. The option forces signals inside the design, so these runs stay out
+# of the main bench and of gate-level simulation. Its bind finds no bridge in
+# the flattened netlist that mutants simulates, where the runs are plain.
+[[extra_bench]]
+top      = "rockjumper_tb"
+files    = ["tb/rockjumper_tb.sv", "tb/apb_sync_skew.sv"]
+plusargs = ["+test=apb_first_cycle",
+            "+test=apb_first_cycle +sync_skew=1",
+            "+test=apb_first_cycle +sync_skew=2",
+            "+test=apb_first_cycle +sync_skew=6"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
