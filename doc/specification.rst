@@ -482,6 +482,10 @@ enable into each rx domain, the rx reset state into the core domain, the
 link activity level ``rx_active`` into the top's slot-gate enable, the APB
 request and acknowledge toggles with held address and data, each APB
 side's reset state into the other, and the reset inputs.
+The APB side starts no transfer in the cycle in which its reset state
+falls, so the request toggle and the reset state never change on the same
+``apb_clk`` edge. Through their separate synchronizers they could otherwise
+arrive a core cycle apart (section 10.4).
 
 6. Rates and Limits
 ===================
@@ -692,3 +696,9 @@ of the top's sign-off configuration with ``test=apb_first_cycle``. That run
 resets the APB side eight times in mid-traffic and starts a write in the
 first ``apb_clk`` cycle after each release, with the ``apb_clk`` edge
 stepped by 0.3 ns against ``core_clk`` from one reset to the next.
+
+Before the bridge held back that cycle, the option showed the fault: when
+the request arrived a core cycle before the reset release, the core side
+took it during its hold, and the first transfer ended with
+``apb_pslverr`` and lost its write (82 of 320 resets over seeds 1 to 40).
+The extra bench's seeded runs (seeds 1, 2 and 6) pass since the change.

@@ -88,9 +88,15 @@ module apb_bridge (
   assign toggle_clear = apb_rst & apb_reset_state;
 
   // Transfer start
+  // A transfer starts no earlier than the cycle after apb_reset_state falls,
+  // so that the request toggle and the reset state never change on the same
+  // edge. Through their separate synchronizers they could resolve a core
+  // cycle apart, and the core side would then take the request during its
+  // hold and end it with an error.
   assign access = apb_psel & apb_penable;
   assign settled = request_toggle == acknowledge_seen;
-  assign start = (apb_state == APB_IDLE) & access & ~apb_rst & ~core_reset_seen & settled;
+  assign start = (apb_state == APB_IDLE) & access & ~apb_rst & ~apb_reset_state
+               & ~core_reset_seen & settled;
 
   always_ff @(posedge apb_clk) begin
     if (toggle_clear) begin
@@ -120,7 +126,7 @@ module apb_bridge (
         APB_IDLE: begin
           if (start) begin
             apb_state <= APB_WAIT;
-          end else if (access) begin
+          end else if (access && !apb_reset_state) begin
             apb_state <= APB_ERROR;
           end
         end
