@@ -52,3 +52,8 @@ top4_eco_hold_round,rockjumper,eco,-9.5,-9.5,2.8,,0,
 top4_eco_setup_round,rockjumper,eco,6.0,0.0,2.8,,0,
 top4_final,rockjumper,final,6.0,0.0,2.8,0,0,110180
 top4_signoff,rockjumper,sign-off,4.5,0.0,2.8,,0,
+slice5_cts,rockjumper_slice,cts,116.3,0.0,7.8,,,
+slice5_global_route,rockjumper_slice,global route,73.5,0.0,-3.4,0,,
+slice5_route,rockjumper_slice,detailed route,71.6,0.0,-10.6,0,0,
+slice5_eco,rockjumper_slice,eco,79.7,0.0,1.9,0,0,11639.7
+slice5_signoff,rockjumper_slice,sign-off,79.7,0.0,1.9,0,0,11639.7

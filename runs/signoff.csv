@@ -23,11 +23,11 @@ rockjumper_slice,core_area_um2,22340.6
 rockjumper_slice,die_area_um2,23138.5
 rockjumper_slice,excepted_endpoints,1618
 rockjumper_slice,exceptions,12
-rockjumper_slice,hold_slack_ns,0.004929
+rockjumper_slice,hold_slack_ns,0.001945
 rockjumper_slice,max_delays_ns,1.5
 rockjumper_slice,period_ns,1
 rockjumper_slice,power_mw,45.5194
-rockjumper_slice,setup_slack_ns,0.024186
+rockjumper_slice,setup_slack_ns,0.079668
 rockjumper_slice,synth_cells,29053
 rockjumper_slice,timed_endpoints,23040
 rockjumper_slice,wire_length_um,220520

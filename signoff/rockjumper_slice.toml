@@ -95,10 +95,18 @@ input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 optional  = true
 
+# core_clk comes from the top's slot gate. The first entry that matches a
+# port binds, so this one stands ahead of the others.
+[[timing.port]]
+name     = "core_clk"
+driver   = "ICGx4_ASAP7_75t_L"
+load_ff  = 5
+
 [[timing.port]]
 name     = "*"
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 5
+
 
 # ----------------------------------------------------------------------------
 # Scan
