@@ -556,7 +556,7 @@ signoff:
 # ============================================================================
 # The accumulator proof at 16 and 8 adders, and the same proof with the
 # forwarding compare cut, which must find a counterexample.
-.PHONY: formal formal_fifo cases
+.PHONY: formal formal_fifo formal_mutants cases
 formal:
 	mkdir -p build/formal
 	cd formal && sby -f --prefix ../build/formal/accumulator --sequential \
@@ -566,6 +566,29 @@ formal:
 formal_fifo:
 	mkdir -p build/formal
 	cd formal && sby -f --prefix ../build/formal/stream_fifo stream_fifo.sby prove
+
+# Surviving mutants of the top's draw, each against the real RTL. The mutated
+# copies are made here from rtl/, and every substitution must take. The runs
+# ending in bit0 put the change where it is observable and must fail.
+MUTANTS := build/formal/mutants
+
+formal_mutants:
+	mkdir -p $(MUTANTS)/run_angle_bit1 $(MUTANTS)/run_angle_bit0
+	sed -e 's/^module slice_control (/module slice_control_mutant (/' \
+	    -e "s/run_length, run_angle_a, run_angle_b, OP_LOAD/run_length, {1'b0, run_angle_a[0]}, run_angle_b, OP_LOAD/" \
+	    rtl/slice_control.sv > $(MUTANTS)/run_angle_bit1/slice_control_mutant.sv
+	sed -e 's/^module slice_control (/module slice_control_mutant (/' \
+	    -e "s/run_length, run_angle_a, run_angle_b, OP_LOAD/run_length, {run_angle_a[1], 1'b0}, run_angle_b, OP_LOAD/" \
+	    rtl/slice_control.sv > $(MUTANTS)/run_angle_bit0/slice_control_mutant.sv
+	grep -q "{1'b0, run_angle_a\[0\]}" $(MUTANTS)/run_angle_bit1/slice_control_mutant.sv
+	grep -q "{run_angle_a\[1\], 1'b0}" $(MUTANTS)/run_angle_bit0/slice_control_mutant.sv
+	cd formal && sby -f --prefix ../build/formal/close_angle --sequential \
+	    close_angle_control.sby control control_bit0
+	cd formal && eqy -f -j 4 -d ../build/formal/close_angle_reader close_angle_reader.eqy
+	cd formal && sed 's/-G ALTER=1 /-G ALTER=1 -G FREE_BIT=0 /' close_angle_reader.eqy \
+	    | eqy -f -j 4 -d ../build/formal/close_angle_reader_bit0 - \
+	    > ../build/formal/close_angle_reader_bit0.log; test $$? -ne 0
+	grep -q "DONE (FAIL" build/formal/close_angle_reader_bit0.log
 
 # Expected images of every bench run, from the reference model
 cases:
