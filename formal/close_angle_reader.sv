@@ -1,6 +1,6 @@
 // ============================================================================
 // close_angle_reader.sv
-// Rotation reader with a free angle bit on close descriptors
+// Rotation reader with a free close-descriptor angle bit
 // ============================================================================
 
 // With ALTER set, the reader sees other_angle in place of bit FREE_BIT of the

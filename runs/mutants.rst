@@ -1,0 +1,209 @@
+.. ==========================================================================
+.. mutants.rst
+.. Surviving mutants of the top's draw
+.. ==========================================================================
+
+===========================
+Mutant Survivors of the Top
+===========================
+
+1. Starting Point
+=================
+
+The top's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and simulates each in the flattened RTL under every run of
+the main bench and the extra bench. On the RTL of this record,
+``signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,mutants
+--out build/signoff_mut_before -v`` passed all five checks with the
+figures and survivors listed below::
+
+    pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+=======  =======  =============================================================
+Mutant   Draw     Change
+=======  =======  =============================================================
+21       all      ``link_input`` of S2: the reset value of ``idle_timer`` is
+                  32 instead of 0
+22       all      ``u_apb_bridge.apb_rst`` stuck at 0 where the netlist keeps
+                  that name, which is the input of ``apb_reset_state`` and
+                  the request toggle clear
+25       all      ``slice_control`` of S3: ``run_angle_a[1]`` stuck at 0
+107      control  ``rotation_reader`` of S3: the band release compare
+                  ``step[4:0] == 5'd31`` inverted
+=======  =======  =============================================================
+
+A survivor is answered by a test written from the specification or by a
+proof that the ports cannot see it. The outcome of each is listed below.
+
+=======  ==============================================  =====================
+Mutant   Outcome                                         Evidence
+=======  ==============================================  =====================
+25       equivalent at the ports, proved                 ``make formal_mutants``
+22       observable, but only in a latency that the      scratch simulation
+         interface document leaves open; stays a
+         survivor
+21       not settled: neither killed nor proved          scratch simulation
+107      stays a survivor                                see section 5
+=======  ==============================================  =====================
+
+2. Mutant 25
+============
+
+``run_angle_a`` is written only when a window closes with no accepted frame,
+and it reaches nothing but the close-only descriptor that such a window
+pushes. The descriptor head goes to the rotation reader alone. The proof is
+split at that port, and both parts run under ``make formal_mutants``, which
+makes the mutated copy of ``rtl/slice_control.sv`` with ``sed`` and stops if
+the substitution does not take.
+
+=============================  ===============================================
+Check                          Contents
+=============================  ===============================================
+``close_angle_control.sby``    The real ``slice_control`` and the mutated copy
+                               on the same free inputs, reset included, from
+                               a start of zeros. Every output matches, except
+                               ``desc_angle_a[1]`` while ``desc_close`` is
+                               set. The state correspondence (every register
+                               equal, descriptor entries equal but for that
+                               bit of a close entry) makes it 1-inductive on
+                               smtbmc with z3.
+``close_angle_reader.eqy``     The rotation reader against itself with
+                               ``desc_angle_a[1]`` replaced by a free input
+                               whenever ``desc_close`` is set. Every register
+                               matches by name, and the pop strobe is kept
+                               inside its partitions, so that each register
+                               loaded on a pop sees a descriptor that is not
+                               a close. smtbmc with z3, depth 2.
+=============================  ===============================================
+
+No environment assumption is made: every input of both modules is free in
+every cycle. Together the two checks give equal slice ports, because the
+reader's outputs do not depend on the only bit in which the two controls
+differ. The same checks were run with the change moved to bit 0, which a
+close-only descriptor passes on as its ``bad_config`` flag, and both fail.
+
+=====================================  ======  ================================
+Run                                    Time    Result
+=====================================  ======  ================================
+control, bit 1                         5 s     PASS, basecase and induction
+control, bit 0 (ports only, BMC 12)    1 s     FAIL at step 6:
+                                               ``desc_angle_a[0]`` differs
+reader, bit 1                          197 s   PASS, 991 partitions
+reader, bit 0                          142 s   FAIL on the partition of
+                                               ``desc_bad_config``
+=====================================  ======  ================================
+
+With the state correspondence switched on, the bit 0 copy also fails at
+step 5, on the first descriptor entry that differs.
+
+3. Mutant 22
+============
+
+In the netlist that the check simulates, the name ``u_apb_bridge.apb_rst``
+remains only on the input of ``apb_reset_state`` and on the request toggle
+clear. The port outputs, the state reset and the transfer start take the
+inverted synchronizer output directly. The mutant therefore never raises
+the APB reset state. The core side is not held during an APB reset and the
+request toggle is not cleared, which no transfer can reach, because the
+core side starts a request within three core cycles and the hold would
+arrive at least one ``apb_clk`` cycle after the reset. But the transfer start
+is no longer held back in the cycle in which the reset state falls, so the
+first transfer after each APB reset completes one ``apb_clk`` cycle early.
+
+A scratch copy of the RTL with ``apb_reset_state <= 1'b0`` and the toggle
+clear tied low was simulated outside the repository under
+``+test=apb_first_cycle``. Both copies pass the bench, and the first write
+after each of the eight resets ends as listed below.
+
+=======  ==================  ==================
+Reset    Real RTL            Mutant
+=======  ==================  ==================
+0        137 ns              127 ns
+1        138 ns              128 ns
+2        136 ns              126 ns
+3        138 ns              128 ns
+4        139 ns              129 ns
+5        139 ns              129 ns
+6        135 ns              125 ns
+7        133 ns              123 ns
+=======  ==================  ==================
+
+The mutant is therefore not equivalent, and no proof was attempted.
+*Rockjumper-FPP Interfaces* (section 5) states only that a transfer takes
+at least three ``apb_clk`` cycles in the access phase, and that a transfer
+in the first cycle after the release waits until the core side has seen it
+and then completes normally. The mutant meets both, so no check written
+from the documents can catch it. It stays a survivor until the interface
+states the length of the first transfer after an APB reset.
+
+4. Mutant 21
+============
+
+The mutant keeps ``rx_active`` of S2 high for up to 33 more ``rx_clk`` cycles
+after an rx reset while the link is idle, which holds slot 2's clock gate
+open for about 66 more core cycles. No port shows ``rx_active``, and the
+specification gives no observable behaviour that depends on the gate, so no
+test from the documents applies.
+
+An equivalence proof would have to show that the slice's core state is
+unchanged by every clock edge that the real gate withholds after an rx
+reset, across the link FIFO's crossings, the rotation and accumulator gates
+and the banks. No such proof was run, so the mutant is not settled.
+
+As evidence only, a scratch copy with the reset value 32 and the real RTL
+were simulated outside the repository under the twelve runs of the main
+bench, each with a monitor bound into the testbench that hashes every top
+output in every core cycle and counts the cycles in which slot 2's gate
+enable is high. Every run passed on both, with equal hashes, while the
+mutant held the gate open for more cycles, as listed below. The 38 cycles
+that every run shows come from the rx reset at power-up.
+
+=================  ==============  ==============  ========  ===========
+Run                Real, open      Mutant, open    Extra     Port hash
+=================  ==============  ==============  ========  ===========
+workload           67,759          67,797          38        equal
+angles             28,322          28,360          38        equal
+short              30,000          30,038          38        equal
+short_l1           7,361           7,399           38        equal
+stall              86,189          86,227          38        equal
+spread             27,710          27,748          38        equal
+rx_reset           32,514          32,569          55        equal
+core_reset         16,821          16,859          38        equal
+apb_reset          13,477          13,540          63        equal
+resets_together    15,708          15,862          154       equal
+disable            33,293          33,331          38        equal
+apply              33,975          34,013          38        equal
+=================  ==============  ==============  ========  ===========
+
+5. Mutant 107
+=============
+
+Mutant 107 inverts the band release compare of the rotation reader in band
+mode. It changes a frame accept decision only when a frame starts inside a
+window that the specification leaves open, the close latency of "about 150
+cycles" (*Rockjumper-FPP Specification*, section 5.5). No check written
+from the specification can catch it, and it stays a survivor.
+
+6. Mutants Check After
+======================
+
+No RTL or testbench file changed, so the draw and the verdicts are the
+same. ``signoff run signoff/rockjumper.toml --only
+lock,design,bench,coverage,mutants --out build/signoff_mut -v`` was run
+again after the proof was added and passed all five checks (bench 20 of 20
+items, coverage 99.5% of lines and 99.4% of branches, mutants in 553 s).
+The check does not read the project's own proofs, so mutant 25 still counts
+as a survivor there. The figures before and after are listed below.
+
+================  ================  ================
+Draw              Before            After
+================  ================  ================
+all               27 of 30 (90%)    27 of 30 (90%)
+control           19 of 20 (95%)    19 of 20 (95%)
+survivors         21, 22, 25, 107   21, 22, 25, 107
+================  ================  ================
+
+Not run: a proof for mutant 22, which is not equivalent, and for mutant
+21, which remains open. The scratch simulations of sections 3 and 4 are
+not part of any make target.
