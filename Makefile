@@ -343,13 +343,14 @@ $(TOP)/3_place_timing.rpt: $(TOP)/3_place_timing.sha
 
 # Planned trunk, register trees, port budgets and timing repair
 $(TOP)/4_cts.sha: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/clock_tree.tcl \
-    flow/rockjumper/trunk.tcl $(SLICE_VIEWS) FORCE
+    flow/rockjumper/trunk.tcl flow/rockjumper/clock_points.tcl $(SLICE_VIEWS) FORCE
 	$(call hash,$@,$^)
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha
 	$(call stage,rockjumper,rockjumper/clock_tree.tcl,4_cts)
 
 # Global route
-$(TOP)/5_1_grt.sha: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/global_route.tcl FORCE
+$(TOP)/5_1_grt.sha: $(TOP)/4_cts.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/global_route.tcl \
+    flow/rockjumper/clock_points.tcl $(SLICE_VIEWS) FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha
 	$(call stage,rockjumper,rockjumper/global_route.tcl,5_1_grt)

@@ -176,10 +176,60 @@ puts "Registers moved from branch nets to leaf buffers: $moved"
 # clknet_1_0_0_trunk_bnw_4_out_regs 84 um with fourteen, and their registers
 # saw up to 88 ps of clock slew at TT on the final top of the second pass
 # (limit 60 ps). The registers of a net whose span (half perimeter with its
-# driver) exceeds wide_span get a buffer for each 25 um square of the die
-# that holds some of them, at their centre, fed from the net.
+# driver) exceeds wide_span are grouped by 25 um squares of the die.
+#
+# A group of a gated tree moves to the nearest leaf buffer of the same gate
+# when one stands within leaf_reach of the group's centre and nearer than
+# the net's own driver. The other groups get a buffer of their own at their
+# centre, fed from the net. A buffer fed from the net still hangs on its
+# long wire: on the final top of the third pass, the collector registers
+# behind the split buffers of clknet_leaf_45_readout_clk_se (161 um) and
+# clknet_leaf_58_readout_clk_se (179 um) arrived at up to 661 ps at SS,
+# the latest of the block, while leaves of the same gate stood 2.5 to
+# 12.5 um from each far group (runs/top_third_pass.rst).
+
+# The clock gate that a clock net hangs behind, through buffers and
+# inverters, or none
+proc gate_of {net_name} {
+    global gate_cache
+    if {[info exists gate_cache($net_name)]} {
+        return $gate_cache($net_name)
+    }
+    set net [[ord::get_db_block] findNet $net_name]
+    set gate ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$inst getName]
+            break
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    set gate_cache($net_name) $gate
+    return $gate
+}
+
 set wide_span 60.0
 set square 25.0
+set leaf_reach 20.0
+set gate_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        set gate [gate_of [[[$inst findITerm Y] getNet] getName]]
+        if {$gate ne ""} {
+            dict lappend gate_leaves $gate $inst
+        }
+    }
+}
+set moved_groups 0
 set split_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [string match trunk_* [$net getName]]} {
@@ -221,7 +271,10 @@ foreach net [$block getNets] {
         lassign [[$iterm getInst] getLocation] x y
         dict lappend groups "[expr {int($x / 1000.0 / $square)}] [expr {int($y / 1000.0 / $square)}]" $iterm
     }
+    set gate [gate_of [$net getName]]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
     set index 0
+    set moved_here 0
     dict for {key iterms} $groups {
         set sum_x 0.0
         set sum_y 0.0
@@ -229,6 +282,35 @@ foreach net [$block getNets] {
             lassign [[$iterm getInst] getLocation] x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $iterms]}]
+        set centre_y [expr {$sum_y / [llength $iterms]}]
+        set nearest ""
+        set nearest_distance [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]
+        if {$gate ne "" && [dict exists $gate_leaves $gate]} {
+            foreach leaf [dict get $gate_leaves $gate] {
+                if {$leaf eq [$driver getInst]} {
+                    continue
+                }
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y)}]
+                if {$distance < $nearest_distance && $distance <= $leaf_reach * 1000} {
+                    set nearest $leaf
+                    set nearest_distance $distance
+                }
+            }
+        }
+        if {$nearest ne ""} {
+            set leaf_net [[$nearest findITerm Y] getNet]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            puts [format "%s: %d registers moved to %s (%.1f um from their centre)" [$net getName] \
+                [llength $iterms] [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+            incr moved_here
+            incr moved_groups
+            continue
         }
         set name [string map {/ _ \\ {} [ _ ] _ . _} [$net getName]]_split_$index
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_$name]
@@ -244,11 +326,11 @@ foreach net [$block getNets] {
         }
         incr index
     }
-    puts [format "%s: %d registers over %.1f um, split into %d groups" [$net getName] \
-        [llength $registers] $span $index]
+    puts [format "%s: %d registers over %.1f um, %d groups moved to leaves, %d buffered" \
+        [$net getName] [llength $registers] $span $moved_here $index]
     incr split_nets
 }
-puts "Wide register nets split: $split_nets"
+puts "Wide register nets split: $split_nets, groups moved to leaves of their gate: $moved_groups"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -274,33 +356,6 @@ foreach corner {slow fast} {
 # the FIFOs' shallow trees arrived at 400 to 480 ps and the north-west
 # readout tree up to 636 ps at SS on the final top of the second pass, while
 # the region means matched the slice flops.
-proc gate_of {net_name} {
-    global gate_cache
-    if {[info exists gate_cache($net_name)]} {
-        return $gate_cache($net_name)
-    }
-    set net [[ord::get_db_block] findNet $net_name]
-    set gate ""
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set gate [$inst getName]
-            break
-        }
-        if {![string match BUF* $master] && ![string match INV* $master]} {
-            break
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    set gate_cache($net_name) $gate
-    return $gate
-}
-
 proc group_means {corner} {
     global gate_cache
     array unset gate_cache
@@ -417,13 +472,28 @@ proc add_gate_pad {gate_name} {
     dict set pads "gate $gate_name" [expr {$count + 1}]
 }
 
+# A pad's delay depends on its group: one BUFx12 plus its wire cost 20 ps on
+# the large regions but more on the small ungated groups, and the third
+# pass's single round of 20 ps steps left the north-west and south-east
+# ungated groups 34 and 38 ps late at SS (runs/top_third_pass.rst). A group
+# without a measured pad delay therefore gets only 60% of the pads that
+# 20 ps each would take; after a round that added pads, the group's own
+# delay per pad, from its mean before and after, sets the next step. That
+# figure is held between 15 and 30 ps, because pads on a region's direct
+# tree unload the tap that feeds its gates: the south-east readout gate's
+# first pad measured 5.8 ps beside the region's seven, and six more then
+# made it 100 ps late.
 set clock_buffer_delay 20.0
+set first_step 0.6
 set pad_limit 16
 set pads [dict create]
+set pad_delay [dict create]
+set last_means [dict create]
+set last_added [dict create]
 foreach region {nw se sw} {
     dict set pads "$region direct" 0
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set target [slice_flop_mean slow]
     set added 0
@@ -431,10 +501,21 @@ for {set round 0} {$round < 3} {incr round} {
         if {![dict exists $pads $group]} {
             dict set pads $group 0
         }
+        if {[dict exists $last_added $group] && [dict get $last_added $group] > 0} {
+            set measured [expr {($mean - [dict get $last_means $group]) / [dict get $last_added $group]}]
+            dict set pad_delay $group [expr {min(max($measured, 15.0), 30.0)}]
+        }
+        dict set last_means $group $mean
         set shortfall [expr {$target - $mean}]
         puts [format "Round %d: %-36s registers %6.1f ps ahead of the slice flops at SS, %d pad buffers" \
             $round $group $shortfall [dict get $pads $group]]
-        set add [expr {min(int(round($shortfall / $clock_buffer_delay)), $pad_limit - [dict get $pads $group])}]
+        if {[dict exists $pad_delay $group]} {
+            set steps [expr {$shortfall / [dict get $pad_delay $group]}]
+        } else {
+            set steps [expr {$first_step * $shortfall / $clock_buffer_delay}]
+        }
+        set add [expr {min(int(round($steps)), $pad_limit - [dict get $pads $group])}]
+        dict set last_added $group [expr {max($add, 0)}]
         for {set i 0} {$i < $add} {incr i} {
             if {[lindex $group 0] eq "gate"} {
                 add_gate_pad [lindex $group 1]
@@ -477,12 +558,11 @@ slack_summary "After timing repair"
 # ----------------------------------------------------------------------------
 # Clock arrival
 # ----------------------------------------------------------------------------
-puts "Slot clock pins and gates (ps)"
-sta::worst_slack_cmd max
-foreach pin_name {u_slice0/core_clk u_slice1/core_clk u_slice2/core_clk u_slice3/core_clk
-                  u_slot_gate0/u_icg/CLK u_slot_gate1/u_icg/CLK u_slot_gate2/u_icg/CLK
-                  u_slot_gate3/u_icg/CLK u_readout_gate/u_icg/CLK u_readout_gate/u_icg_nw/CLK
-                  u_readout_gate/u_icg_se/CLK} {
+source $::env(PROJECT_DIR)/flow/rockjumper/clock_points.tcl
+report_slot_clock
+report_register_clock
+puts "Readout gates (ps)"
+foreach pin_name {u_readout_gate/u_icg/CLK u_readout_gate/u_icg_nw/CLK u_readout_gate/u_icg_se/CLK} {
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
     set arrival [dict get [::clock_arrival::at_vertex $vertex rise] core_clk]
     puts [format "%-26s slow %7.1f fast %7.1f" $pin_name [expr {[dict get $arrival slow] * 1e12}] \

@@ -68,31 +68,77 @@ proc swap_faster {inst} {
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
+# The data path's cells only, from the endpoint back to the launching
+# register, macro or slice. The path's pins begin with the endpoint's own
+# pin, which is skipped: on the third pass the walk stopped at that
+# register, so the round changed cells only on paths to output ports. A
+# cell whose output has less than hold_guard of hold slack keeps its
+# threshold, because a faster cell shortens the hold paths through it too.
+# Every path is read before the first swap: a path found before a swap and
+# read after a timing update aborted the tool (signal 6 in a vertex table
+# lookup, tree stage trial).
+set hold_guard 20.0
+proc swap_paths {path_ends} {
+    global hold_guard
+    set names {}
+    foreach path_end $path_ends {
+        foreach pin [lrange [[$path_end path] pins] 1 end] {
+            set inst [$pin instance]
+            set name [get_full_name $inst]
+            if {$name eq "" || $name in $names} {
+                continue
+            }
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|rockjumper_slice|fakeram)} [get_property $inst ref_name]]} {
+                break
+            }
+            lappend names $name
+        }
+    }
+    set changed 0
+    foreach name $names {
+        set inst [get_cells $name]
+        set output [get_pins -of_objects $inst -filter "direction==output"]
+        if {[get_property [lindex $output 0] slack_min] < $hold_guard} {
+            continue
+        }
+        incr changed [swap_faster $inst]
+    }
+    return $changed
+}
+
 for {set round 0} {$round < 8} {incr round} {
     set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
                        -endpoint_path_count 1 -slack_max $setup_margin]
     if {![llength $path_ends]} {
         break
     }
-    set changed 0
-    foreach path_end $path_ends {
-        # The data path only: from the endpoint back to the launching
-        # register, macro or slice
-        set seen {}
-        foreach pin [[$path_end path] pins] {
-            set inst [$pin instance]
-            set name [get_full_name $inst]
-            if {$name eq "" || $name in $seen} {
-                continue
-            }
-            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|rockjumper_slice|fakeram)} [get_property $inst ref_name]]} {
-                break
-            }
-            lappend seen $name
-            incr changed [swap_faster $inst]
-        }
-    }
+    set changed [swap_paths $path_ends]
     puts "Setup round $round: [llength $path_ends] endpoints within $setup_margin ps, $changed cells swapped"
+    if {!$changed} {
+        break
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stream ready inputs
+# ----------------------------------------------------------------------------
+# The port budgets count from the register nearest the mean clock arrival.
+# Timed flat, with the slice flops among the registers, that reference
+# stands 23.6 ps later than here, where the slices are timing views: the
+# third pass's final top met in the flow and had axis_low_tready at
+# -16.3 ps at SS in flat timing, into the low FIFO's lane selects through
+# two AO21x1 cells of 33 to 101 ps (runs/top_third_pass.rst). Paths from
+# the ready inputs therefore take the swap within port_margin.
+set port_margin 30.0
+set ready_inputs [get_ports {axis_low_tready axis_high_tready}]
+for {set round 0} {$round < 4} {incr round} {
+    set path_ends [find_timing_paths -from $ready_inputs -path_delay max -corner slow \
+                       -group_path_count 500 -endpoint_path_count 1 -slack_max $port_margin]
+    if {![llength $path_ends]} {
+        break
+    }
+    set changed [swap_paths $path_ends]
+    puts "Ready input round $round: [llength $path_ends] endpoints within $port_margin ps, $changed cells swapped"
     if {!$changed} {
         break
     }

@@ -44,6 +44,9 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_increme
 
 estimate_parasitics -global_routing
 slack_summary "After global route"
+source $::env(PROJECT_DIR)/flow/rockjumper/clock_points.tcl
+report_slot_clock
+report_register_clock
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 10 -format end

@@ -289,9 +289,15 @@ foreach branch {0 1 2 3 nw se sw} {
 # Each slot gate stands at its branch end. The top's sinks of core_clk move
 # to their region's tap, and the readout gate's sinks to its copy in their
 # region. The copies share the gate's enable and test enable.
+
+# The slot gate drives the slice's clock pin and its first buffers, which
+# took an ICGx1 85 ps at SS on the fourth pass (45 ps planned). The slice's
+# constraints drive core_clk with the same cell.
+set slot_gate_cell ICGx4_ASAP7_75t_L
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[regexp {^u_slot_gate(\d)/} [$inst getName] -> slot]} {
+        $inst swapMaster [[ord::get_db] findMaster $slot_gate_cell]
         $iterm disconnect
         lassign [dict get $gates $slot] x y
         place_fixed $inst $x $y
@@ -329,25 +335,15 @@ foreach region {nw se sw} {
 
 set top_taps [lmap region {nw se sw} {dict get $branch_ends $region}]
 
-# ----------------------------------------------------------------------------
-# Slot pin approach
-# ----------------------------------------------------------------------------
-# The slice's core_clk pin is drawn 48 nm wide on M5, and the wire that meets
-# it 24 nm: the step where they join is a bend that the deck forbids
-# (M5.AUX.3, two markers at S1's pin on the final top of the second pass).
-# The M5 tracks on either side of each pin's track are kept free for 4.5 um
-# south of the pin, so that the ECO stage can widen the last wire to the
-# pin's width (flow/rockjumper/eco_common.tcl).
-set approach_length 4.5
-set m5 [[ord::get_db_tech] findLayer M5]
-for {set slot 0} {$slot < 4} {incr slot} {
-    set box [[[$block findInst u_slice$slot] findITerm core_clk] getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y1 [$box yMin]
-    set y0 [expr {$y1 - [dbu $approach_length]}]
-    foreach {x0 x1} [list [expr {$centre - 60}] [expr {$centre - 36}] \
-                         [expr {$centre + 36}] [expr {$centre + 60}]] {
-        odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1
+# Trunk wires at twice the width and spacing. On the fourth pass the slot
+# branches, routed at the default rule on M4 to M7, reached their gates
+# 20 ps apart at SS, the latest (S0) with the most wire on M4 and M5. The
+# region taps stay at the default rule, because the tree stage builds
+# below them.
+create_ndr -name trunk_rule -width *2 -spacing *2
+foreach net [$block getNets] {
+    if {[string match trunk_*_out [$net getName]] && $net ni $top_taps} {
+        assign_ndr -ndr trunk_rule -net [$net getName]
     }
 }
 
