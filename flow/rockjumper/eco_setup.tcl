@@ -126,9 +126,9 @@ for {set round 0} {$round < 8} {incr round} {
 # Timed flat, with the slice flops among the registers, that reference
 # stands 23.6 ps later than here, where the slices are timing views: the
 # third pass's final top met in the flow and had axis_low_tready at
-# -16.3 ps at SS in flat timing, into the low FIFO's lane selects through
-# two AO21x1 cells of 33 to 101 ps (runs/top_third_pass.rst). Paths from
-# the ready inputs therefore take the swap within port_margin.
+# -16.3 ps at SS in flat timing (runs/top_third_pass.rst). Paths from the
+# ready inputs, which now end in the FIFOs' pop registers, therefore take
+# the swap within port_margin.
 set port_margin 30.0
 set ready_inputs [get_ports {axis_low_tready axis_high_tready}]
 for {set round 0} {$round < 4} {incr round} {
