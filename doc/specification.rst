@@ -482,6 +482,10 @@ enable into each rx domain, the rx reset state into the core domain, the
 link activity level ``rx_active`` into the top's slot-gate enable, the APB
 request and acknowledge toggles with held address and data, each APB
 side's reset state into the other, and the reset inputs.
+The APB side starts no transfer in the cycle in which its reset state
+falls, so the request toggle and the reset state never change on the same
+``apb_clk`` edge. Through their separate synchronizers they could otherwise
+arrive a core cycle apart (section 10.4).
 
 6. Rates and Limits
 ===================
@@ -677,3 +681,24 @@ Demopoulos, *An example on how to use Reactive Modules and
 Assume-Guarantee Reasoning* (section "Verification of three-stage
 pipeline"): the one-at-a-time memory is the witness module, and each
 forwarding path is checked against an abstraction that reads the witness.
+
+10.4 Synchronizer skew
+----------------------
+
+RTL simulation resolves every two-stage synchronizer in the same
+destination cycle, so two crossings launched from one edge always arrive
+together. In silicon either one can arrive a cycle later. The testbench
+option ``+sync_skew=SEED`` shows each change of the APB bridge's request
+and APB reset synchronizers into ``core_clk`` at once or one core cycle
+late, chosen at random per change and per synchronizer. The option forces
+signals inside the design, so it runs on the RTL alone, as an extra bench
+of the top's sign-off configuration with ``test=apb_first_cycle``. That run
+resets the APB side eight times in mid-traffic and starts a write in the
+first ``apb_clk`` cycle after each release, with the ``apb_clk`` edge
+stepped by 0.3 ns against ``core_clk`` from one reset to the next.
+
+Before the bridge held back that cycle, the option showed the fault: when
+the request arrived a core cycle before the reset release, the core side
+took it during its hold, and the first transfer ended with
+``apb_pslverr`` and lost its write (82 of 320 resets over seeds 1 to 40).
+The extra bench's seeded runs (seeds 1, 2 and 6) pass since the change.
