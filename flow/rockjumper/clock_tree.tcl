@@ -115,6 +115,53 @@ foreach entry $bank_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Gates beside their trees
+# ----------------------------------------------------------------------------
+# Global placement leaves a gate near its enable logic, and the tree
+# builder puts the tree's root buffer among the registers. On the fifth
+# pass the low FIFO's gate stood 69 um from its root buffer, and its ICGx1
+# took 116 ps into that wire at SS (24 ps on the fourth pass), so the
+# FIFO's registers arrived 152 ps after the slice flops. Each of the top's
+# gates moves beside the root buffer that it drives, or to the centre of
+# its loads where the builder added none, and stays there.
+set moved_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_slot_gate* [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match clkbuf_* [[lindex $loads 0] getName]]} {
+        lassign [[lindex $loads 0] getLocation] x y
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+    } else {
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [$load getLocation] load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+    }
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved_gates $inst
+    puts [format "%s moved %.1f um to its tree" [$inst getName] \
+        [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]]
+}
+detailed_placement
+foreach inst $moved_gates {
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
 # Registers on branch nets
 # ----------------------------------------------------------------------------
 # The tree builder can leave a register on a net that drives leaf buffers:
