@@ -117,13 +117,15 @@ foreach entry $bank_pins {
 # ----------------------------------------------------------------------------
 # Gates beside their trees
 # ----------------------------------------------------------------------------
-# Global placement leaves a gate near its enable logic, and the tree
-# builder puts the tree's root buffer among the registers. On the fifth
-# pass the low FIFO's gate stood 69 um from its root buffer, and its ICGx1
-# took 116 ps into that wire at SS (24 ps on the fourth pass), so the
-# FIFO's registers arrived 152 ps after the slice flops. Each of the top's
-# gates moves beside the root buffer that it drives, or to the centre of
-# its loads where the builder added none, and stays there.
+# The tree builder places buffers over the FIFO banks, and legalization
+# then moves them out. On the fifth pass the low FIFO's gate and its root
+# buffer, placed side by side over a bank, came out 69 um apart, and the
+# gate's ICGx1 took 116 ps into that wire at SS (24 ps on the fourth
+# pass), so the FIFO's registers arrived 152 ps after the slice flops. The
+# tree is legalized first, and each of the top's gates then moves beside
+# the root buffer that it drives, or to the centre of its loads where the
+# builder added none, and stays there.
+detailed_placement
 set moved_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [string match u_slot_gate* [$inst getName]]} {
@@ -155,6 +157,36 @@ foreach inst [$block getInsts] {
     lappend moved_gates $inst
     puts [format "%s moved %.1f um to its tree" [$inst getName] \
         [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]]
+}
+
+# Each gate then takes its clock straight from its region's tap, ahead of
+# the tap's own tree, whose three to four levels put the FIFO and readout
+# trees 34 to 46 ps behind the slice flops at SS on the fifth pass, where
+# pads could not help. The pad rounds below bring them back in line.
+foreach inst $moved_gates {
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set net NULL
+            break
+        }
+        set driver_inst [$driver getInst]
+        if {[string match trunk_b*_4 [$driver_inst getName]]} {
+            break
+        }
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+            set net NULL
+            break
+        }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    if {$net ne "NULL" && $net ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts "[$inst getName] clocked from [$net getName]"
+    }
 }
 detailed_placement
 foreach inst $moved_gates {
