@@ -159,35 +159,6 @@ foreach inst [$block getInsts] {
         [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]]
 }
 
-# Each gate then takes its clock straight from its region's tap, ahead of
-# the tap's own tree, whose three to four levels put the FIFO and readout
-# trees 34 to 46 ps behind the slice flops at SS on the fifth pass, where
-# pads could not help. The pad rounds below bring them back in line.
-foreach inst $moved_gates {
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            set net NULL
-            break
-        }
-        set driver_inst [$driver getInst]
-        if {[string match trunk_b*_4 [$driver_inst getName]]} {
-            break
-        }
-        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
-            set net NULL
-            break
-        }
-        set net [[$driver_inst findITerm A] getNet]
-    }
-    if {$net ne "NULL" && $net ne [$clock_pin getNet]} {
-        $clock_pin disconnect
-        $clock_pin connect $net
-        puts "[$inst getName] clocked from [$net getName]"
-    }
-}
 detailed_placement
 foreach inst $moved_gates {
     $inst setPlacementStatus FIRM
