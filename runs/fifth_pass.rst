@@ -135,12 +135,13 @@ and their comment are gone. New in this pass:
   ps into that wire at SS, and the FIFO's registers came 152 ps after the
   slice flops. Each top gate now moves beside its legalized root buffer
   and is fixed there.
-- Each top gate is clocked straight from its region's tap, ahead of the
-  tap's own tree, whose levels had put the FIFO and readout trees 34 to
-  46 ps behind the slice flops at the tree stage.
+- A third try clocked each top gate straight from its region's tap,
+  ahead of the tap's own tree, whose levels had put the FIFO and readout
+  trees 34 to 46 ps behind the slice flops at the tree stage. Global route
+  undid it (below), and the gates stay on their taps' trees.
 
 The tree stage was run three times on the same placement, each time
-stopped after reading its report; only the third went on. Arrivals at SS
+stopped after reading its report or its global route. Arrivals at SS
 with placement parasitics (clock wires at M6's resistance), against the
 slice flops' mean of 459.3 ps:
 
@@ -181,3 +182,30 @@ to its last register), and it alone breaks the insertion limit (595 ps)
 in this estimate. The pads are sized at the tree stage on placement
 parasitics, so a group that global route slows keeps every pad that it
 was given.
+
+Those figures are from the third try. The long tap wires caused most of
+it: the south-west tap's last trunk inverter drove 75 fF, and its wire to
+the low FIFO's gate, 230 um away and routed as a leaf net on the signal
+layers, took 170 ps at SS. A leaf buffer of the same tree took 115 ps into
+its scattered registers. The second try, with the gates beside their root
+buffers on the taps' trees, was then taken through global route in a build
+folder of its own (4 threads), with these results against the third:
+
+==============================  ============  ============
+Global route, SS                Third try     Second try
+==============================  ============  ============
+Setup after repair              -34.0 ps      -19.3 ps
+Hold after repair, SS / FF      -69.6 / -16.4 -36.0 / -2.8
+Top registers, min              462.1 ps      455.3 ps
+Top registers, mean             496.5 ps      491.1 ps
+Top registers, max              616.0 ps      584.2 ps
+Slice flops, mean               467.1 ps      467.0 ps
+Slot pin spread, SS / FF        9.0 / 9.6 ps  9.0 / 9.6 ps
+==============================  ============  ============
+
+The third try's detailed route was stopped, and the pass went on from the
+second try's global route: its tree and global-route databases and logs
+were copied into the pass's build folder with the stage stamps that
+``make`` computes for the committed scripts, so ``make`` continued at
+detailed route. These two stages therefore ran with 4 threads, and the
+rest with 8; a rebuild by ``make`` at 8 threads can differ slightly.
