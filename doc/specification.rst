@@ -625,8 +625,14 @@ The short branches to S1 and S2 carry an out-and-back detour to match the
 long ones to S0 and S3. Each branch starts with an inverter beside the
 split, so that the split drives five equal stubs and no shared wire.
 
+Every trunk net except the three taps is routed at twice the default
+width and spacing, so that the four slot branches keep their balance
+whatever layers the router gives them.
+
 A slot clock gate sits on the trunk just south of each slice's clock pin.
-It is open while any of the following holds: the slice's synchronized
+It is an ICGx4 (LVT), sized for the slice's clock pin and first buffers,
+and the slice's constraints drive ``core_clk`` with the same cell. It is
+open while any of the following holds: the slice's synchronized
 ``rx_active``, its ``status_busy``, a readout request or restart from the
 sequencer, a change of its enable in the last 32 cycles, or a core reset
 in progress.
@@ -639,15 +645,22 @@ southwest quarter with the FIFOs. Each region has its own trunk tap. The
 readout path's registers lie beside every slot's readout pins, so the
 readout gate has a copy at each region's tap, all with the same enable.
 Each stream FIFO gates the free-running clock itself, and no clock gate
-stands behind another. Each region's direct and gated registers get a
-chain of clock buffers after the tap, so that they arrive with the slice
-flip-flops at SS.
+stands behind another. Each top gate stands beside the root buffer of its own tree.
+Each region's direct and gated registers get a chain of clock buffers
+after the tap, so that they arrive with the slice flip-flops at SS.
 
-The insertion budget at SS is shared as follows: about 280 ps for the
-trunk up to the slot gate, about 45 ps for the slot gate and at most 250 ps
-for the slice's own tree, which leaves about 20 ps of the 595 ps limit.
-The trunk is slower than first planned (170 ps) because each of its 80 um
-segments costs about 20 ps of wire on the clock layers.
+The insertion budget is shared as follows. The trunk takes about 205 ps
+at SS (137 ps at FF) up to the slot gate, the slot gate and its wire to
+the pin about 40 ps (23 ps), and the slice's own tree about 222 ps (139
+ps) to its mean register. The slice flip-flops thus arrive at about 467
+ps at SS and 299 ps at FF, and the top's registers are padded to the same
+mean. That leaves about 128 ps of the 595 ps limit at SS for the spread
+of the slice flops and of the top's trees around their mean. The trunk
+and slot gate figures are those of the global route of the fifth pass,
+and the slice's are from its timing views. ``flow/rockjumper/clock_plan.csv``
+holds the plan for both corners. Each top gate is planned at the arrival
+that the tree stage gives it once its pads are sized (221 to 352 ps at
+SS), because the pads, not the plan, set where its registers land.
 
 The clock targets are an insertion delay from the ``core_clk`` pin to any
 flip-flop of at most 595 ps, skew of at most 100 ps across the block and 80
