@@ -57,3 +57,7 @@ slice5_global_route,rockjumper_slice,global route,73.5,0.0,-3.4,0,,
 slice5_route,rockjumper_slice,detailed route,71.6,0.0,-10.6,0,0,
 slice5_eco,rockjumper_slice,eco,79.7,0.0,1.9,0,0,11639.7
 slice5_signoff,rockjumper_slice,sign-off,79.7,0.0,1.9,0,0,11639.7
+top5_cts_tap_hang,rockjumper,cts,-33.9,-87.6,8.6,,,
+top5_grt_tap_hang,rockjumper,global route,-34.0,-196.4,-69.6,0,,
+top5_cts,rockjumper,cts,-33.9,-57.0,13.2,,,108186
+top5_grt,rockjumper,global route,-19.3,-45.8,-36.0,0,,
