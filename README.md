@@ -18,24 +18,19 @@ notes for chip integration are in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The slice passes `signoff` (SIGNOFF
-PASS, 28 checks, `runs/slice_signoff.rst`, last run by `make signoff` on
-the slice with its pins at wire width). The top's fourth pass
-(`runs/top_fourth_pass.rst`) was rebuilt by `make signoff` from its ECO,
-after the slice's layout took the 24 nm `core_clk` pin that its abstract
-already showed. Its `signoff run` passed 29 checks, setup (+4.5 ps), hold
-(+2.8 ps), slew, clocks, DRC, LVS and IR among them, and every measured
-item of the routing check. It still ended with SIGNOFF FAIL, because the
-routing check failed the pending row left for the third pass's pin
-markers, which had nothing left under it. The row is removed; the full
-run has not been repeated since, so the top has no SIGNOFF PASS yet.
-The project's own checks still miss flat setup at SS (-16.27 ps, a port
-budget that flat timing hangs on a slice flop), the clock targets
-(insertion 661.2 ps, block skew 165.0 ps, slice pins 25.6 ps at FF) and
-the slice's routed utilization (52.10% against 53%). Each is a row of
-`signoff/pending`. A trial of a new tree stage aimed at the clock targets
-reached global route with less violation than the third pass but failed
-in its ECO (`runs/top_tree_trial.rst`).
+The design is **not signed off**. The slice, rebuilt on the 53% outline
+of the specification (184.68 x 123.12 um, 53.04% routed), passes
+`signoff` (SIGNOFF PASS, 28 checks, `runs/fifth_pass.rst`). The top's
+fifth pass, on the smaller L and with a new clock tree stage, a stream
+FIFO whose ready input ends in its pop registers and an APB bridge fix, is
+recorded in `runs/fifth_pass.rst` as far as it has run; until it reaches
+its sign-off, the top's last signed figures are the fourth pass's
+(`runs/top_fourth_pass.rst`): 29 checks passed, with SIGNOFF FAIL only on
+a stale pending row, on the old outline. The project's own checks last ran
+on the fourth pass and missed flat setup at SS (-16.27 ps), the clock
+targets (insertion 661.2 ps, block skew 165.0 ps, slice pins 25.6 ps at
+FF) and the slice's utilization (52.10%). Each miss is a row of
+`signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
