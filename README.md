@@ -46,19 +46,18 @@ slice's RTL is unchanged.
 
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
-come from the final slice of commit `4cf0147`, judged again on the RTL of
-commit `fb9552a`, and from the same slice with its pins at wire width
-(commit `fe0b0c2`); top figures from the fourth pass's final top
-(`make signoff` at commit `893cff9`), which repeats the third pass's flow
-figures, by the run named.
+come from the fifth pass's slice on the 53% outline (its flow at commit
+`2730ad5`, sign-off at commit `3dc6655`); top figures from the fourth
+pass's final top (`make signoff` at commit `893cff9`) on the old outline,
+by the run named, until the fifth pass's top reaches them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +24.2 ps, every mode and corner | `runs/slice_signoff.rst` |
+| Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +79.7 ps, every mode and corner | `runs/fifth_pass.rst` |
 | Core clock, setup at SS with 5% OCV, top | WNS >= 0 | met in every mode and corner, +4.5 ps, sign-off of the final top (flow: +6.0 ps at SS) | `runs/top_fourth_pass.rst` |
-| Hold at SS and FF, slice | >= 0 | +4.9 ps (FF) | `runs/slice_signoff.rst` |
+| Hold at SS and FF, slice | >= 0 | +1.9 ps (FF) | `runs/fifth_pass.rst` |
 | Hold at SS and FF, top | >= 0 | met in every mode and corner, +2.8 ps, sign-off of the final top (flow: +13.6 ps at SS, +2.8 ps at FF); flat timing +2.83 ps at FF | `runs/top_fourth_pass.rst` |
-| Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/slice_signoff.rst` |
+| Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/fifth_pass.rst` |
 | Slew, capacitance, fanout, top | Liberty and SDC limits | pass, sign-off of the final top | `runs/top_fourth_pass.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
@@ -69,7 +68,7 @@ figures, by the run named.
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
 | Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,166 | `runs/top_third_pass.rst`, `runs/slice_signoff.rst` |
-| Slice utilization | 53% routed | 52.10% (miss) | `runs/utilization.rst` |
+| Slice utilization | 53% routed | 53.04% (4,516.2 + 101.1 + 7,022.4 um2 over 21,947 um2 of core) | `runs/fifth_pass.rst` |
 | Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/utilization.rst` |
 | Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch, 206,495 um2 | `runs/utilization.rst` |
 | SLVT share | <= 25% of cells | 11.96% of 177,193 cells (final slice and final top) | `runs/top_fourth_pass.rst` |
