@@ -47,7 +47,7 @@ slice's RTL is unchanged.
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
 come from the fifth pass's slice on the 53% outline (its flow at commit
-`2730ad5`, sign-off at commit `3dc6655`); top figures from the fourth
+`2730ad5`, sign-off at commit `719924c`); top figures from the fourth
 pass's final top (`make signoff` at commit `893cff9`) on the old outline,
 by the run named, until the fifth pass's top reaches them.
 
