@@ -46,22 +46,6 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk rule
-# ----------------------------------------------------------------------------
-# The trunk's double-width rule left Rect Only markers on M4 and M5 that the
-# detailed router could not clear on the fifth pass (126 on M5, 18 on M4,
-# after 14 iterations). The ECO's fresh route below takes the trunk at the
-# default width.
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[string match trunk_*_out [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        lappend trunk_nets [$net getName]
-    }
-}
-puts "Trunk nets back at the default rule: [llength $trunk_nets]"
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Slew and capacitance are repaired with a margin, and again after the hold
@@ -109,7 +93,7 @@ file delete -force $drc_report
 # were removed, with a net that it left open (checkConnectivity on apb_clk).
 # So every signal net is now routed again from a fresh global route, as at
 # the detailed-route stage (runs/top_route.rst).
-if {[llength $touched] || [llength $trunk_nets]} {
+if {[llength $touched]} {
     global_route -end_incremental
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
