@@ -335,12 +335,13 @@ foreach region {nw se sw} {
 
 set top_taps [lmap region {nw se sw} {dict get $branch_ends $region}]
 
-# Trunk wires at twice the width and spacing. On the fourth pass the slot
-# branches, routed at the default rule on M4 to M7, reached their gates
-# 20 ps apart at SS, the latest (S0) with the most wire on M4 and M5. The
-# region taps stay at the default rule, because the tree stage builds
-# below them.
-create_ndr -name trunk_rule -width *2 -spacing *2
+# Trunk wires at twice the spacing. On the fourth pass the slot branches,
+# routed at the default rule on M4 to M7, reached their gates 20 ps apart
+# at SS, the latest (S0) with the most wire on M4 and M5. Twice the width
+# as well left Rect Only markers on M4 and M5 that detailed route could
+# not clear (fifth pass: 144 after 14 iterations). The region taps stay
+# at the default rule, because the tree stage builds below them.
+create_ndr -name trunk_rule -spacing *2
 foreach net [$block getNets] {
     if {[string match trunk_*_out [$net getName]] && $net ni $top_taps} {
         assign_ndr -ndr trunk_rule -net [$net getName]
