@@ -209,3 +209,23 @@ were copied into the pass's build folder with the stage stamps that
 ``make`` computes for the committed scripts, so ``make`` continued at
 detailed route. These two stages therefore ran with 4 threads, and the
 rest with 8; a rebuild by ``make`` at 8 threads can differ slightly.
+
+5. Trunk Rule and Detailed Route
+================================
+
+Detailed route of the second try did not converge. After 14 optimization
+iterations it still held 146 violations, nearly all of one kind::
+
+    Viol/Layer          M4     M5
+    Metal Spacing        1      1
+    Rect Only           18    126
+
+The fourth pass, with the trunk at the default rule, routed clean in five
+iterations, and the CTS root nets, which carry a double-spacing rule,
+raise no such marker. The double width of the trunk rule is the cause:
+wide M4 and M5 wires with jogs form shapes that are not rectangles. The
+run was stopped, the trunk rule was cut to twice the spacing alone
+(``flow/rockjumper/trunk.tcl``), and ``make`` restarted the top at the
+tree stage with 8 threads, from the same placement. A form that put the
+trunk back at the default rule in the ECO was committed and reverted
+before use, because it would have left the tree stage's rule in place.
