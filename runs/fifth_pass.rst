@@ -205,10 +205,11 @@ Slot pin spread, SS / FF        9.0 / 9.6 ps  9.0 / 9.6 ps
 
 The third try's detailed route was stopped, and the pass went on from the
 second try's global route: its tree and global-route databases and logs
-were copied into the pass's build folder with the stage stamps that
-``make`` computes for the committed scripts, so ``make`` continued at
-detailed route. These two stages therefore ran with 4 threads, and the
-rest with 8; a rebuild by ``make`` at 8 threads can differ slightly.
+(4 threads) were copied into the pass's build folder with the stage
+stamps that ``make`` computes for the committed scripts, so ``make``
+continued at detailed route. That detailed route is the subject of
+section 5, after which the top was rebuilt from the tree stage by
+``make`` at 8 threads.
 
 5. Trunk Rule and Detailed Route
 ================================
