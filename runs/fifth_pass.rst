@@ -230,3 +230,30 @@ run was stopped, the trunk rule was cut to twice the spacing alone
 tree stage with 8 threads, from the same placement. A form that put the
 trunk back at the default rule in the ECO was committed and reverted
 before use, because it would have left the tree stage's rule in place.
+
+6. Top at Twice the Spacing
+===========================
+
+The rebuild from the tree stage gave, against the second try (whose
+trunk had twice the width as well):
+
+==============================  ===============  ===============
+Stage, SS                       Width and space  Space only
+==============================  ===============  ===============
+Tree: slot gate inputs          196.7-199.1 ps   229.6-233.5 ps
+Tree: slice flops, mean         459.3 ps         494.9 ps
+Tree: top registers, max        554.8 ps         566.8 ps
+Global route: slot pin spread   9.0 / 9.6 ps     18.3 / 18.2 ps
+Global route: setup             -19.3 ps         -23.2 ps
+Global route: hold SS / FF      -36.0 / -2.8 ps  -36.0 / -6.9 ps
+Global route: slice flops, mean 467.0 ps         509.5 ps
+Global route: top registers     455.3-584.2 ps   498.8-607.9 ps
+==============================  ===============  ===============
+
+At the default width the trunk is about 35 ps slower to the slot gates,
+and its branches about twice as far apart, so the whole tree comes later
+and the top's latest registers pass the 595 ps insertion limit at global
+route. Every routing layer from M2 to M7 carries the RECTONLY rule in the
+kit's technology LEF, so a wider trunk needs another form (stronger trunk
+stages, or fewer of them), not a wider wire. The run went on to detailed
+route and the ECO; its figures follow when it ends.
