@@ -61,3 +61,6 @@ top5_cts_tap_hang,rockjumper,cts,-33.9,-87.6,8.6,,,
 top5_grt_tap_hang,rockjumper,global route,-34.0,-196.4,-69.6,0,,
 top5_cts,rockjumper,cts,-33.9,-57.0,13.2,,,108186
 top5_grt,rockjumper,global route,-19.3,-45.8,-36.0,0,,
+top5_route_wide_trunk,rockjumper,detailed route,,,,0,146,
+top5b_cts,rockjumper,cts,-33.9,-97.2,13.2,,,
+top5b_grt,rockjumper,global route,-23.2,-329.5,-36.0,0,,
