@@ -257,3 +257,20 @@ route. Every routing layer from M2 to M7 carries the RECTONLY rule in the
 kit's technology LEF, so a wider trunk needs another form (stronger trunk
 stages, or fewer of them), not a wider wire. The run went on to detailed
 route and the ECO; its figures follow when it ends.
+
+7. Open Items and Next Steps
+============================
+
+- Clock targets. At global route the slot pins spread 18 ps (limit 25),
+  but the top's registers reach 607.9 ps (insertion limit 595) and spread
+  109 ps, with the low FIFO's main tree latest and widest. The pads are
+  sized on placement parasitics, while global route slows the FIFO trees
+  by 50 to 60 ps and the others by 15 to 30 ps. The next step measures the
+  groups on global-route parasitics in the global-route stage and removes
+  or adds pads there, speeds up the trunk with stronger stages rather than
+  wider wires, and gives the low FIFO's main tree a shallower structure.
+- Flat timing, the clock report, utilization and sign-off of the top have
+  not run on this pass; the rows of ``signoff/pending`` still hold the
+  fourth pass's figures.
+- Mutant 21 of the top is unsettled, and 22 and 107 survive
+  (``runs/mutants.rst``).
