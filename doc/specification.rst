@@ -626,8 +626,10 @@ long ones to S0 and S3. Each branch starts with an inverter beside the
 split, so that the split drives five equal stubs and no shared wire.
 
 Every trunk net except the three taps is routed at twice the default
-width and spacing, so that the four slot branches keep their balance
-whatever layers the router gives them.
+spacing, so that the four slot branches keep their balance whatever
+layers the router gives them. Twice the width as well would leave Rect
+Only markers that detailed routing cannot clear, since every routing
+layer of the kit is Rect Only.
 
 A slot clock gate sits on the trunk just south of each slice's clock pin.
 It is an ICGx4 (LVT), sized for the slice's clock pin and first buffers,
@@ -645,7 +647,12 @@ southwest quarter with the FIFOs. Each region has its own trunk tap. The
 readout path's registers lie beside every slot's readout pins, so the
 readout gate has a copy at each region's tap, all with the same enable.
 Each stream FIFO gates the free-running clock itself, and no clock gate
-stands behind another. Each top gate stands beside the root buffer of its own tree.
+stands behind another. A gate's registers placed more than 150 um from
+the median of its other registers get a copy of the gate beside them, on
+the same tap and enable (the low FIFO's fill level and busy flag, placed
+near the readout logic). Each top gate stands beside the root buffer of
+its own tree, and each branch buffer of a tree stands at the centre of
+the buffers that it drives.
 Each region's direct and gated registers get a chain of clock buffers
 after the tap, so that they arrive with the slice flip-flops at SS.
 

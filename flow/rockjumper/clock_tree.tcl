@@ -115,6 +115,68 @@ foreach entry $bank_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Branch buffers over their loads
+# ----------------------------------------------------------------------------
+# The tree builder sets its branch buffers on the points of a regular tree
+# over the sinks' bounding box, which in the FIFO quarter lie over the banks,
+# and legalization then puts them in the channel beside the banks. On the
+# fifth pass the low FIFO's clkbuf_3_5__f stood at (54.4, 108.8) um while
+# its fifteen leaf buffers lay below the banks around (32, 39) um: 92 um
+# from the centre of its loads. Its net took its leaves' inputs to 495 ps
+# at SS against 446 ps on the other branches of the same gate, and its 180
+# registers arrived up to 552 ps, the latest of the top's registers
+# (routed, before the ECO). Each branch buffer that drives two or more
+# clock buffers moves to the centre of those buffers, deepest level first
+# so that each level follows the one below it. The builder's dummy loads
+# and any register on a branch net (moved to a leaf below) do not count. A
+# repeater with one load stays between its driver and its load, and the
+# root buffer of each tree stays where the builder put it, beside its gate
+# or tap.
+set centred 0
+set branch_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_([0-9]+)_} [$inst getName] -> depth] && $depth > 0} {
+        lappend branch_buffers [list $depth $inst]
+    }
+}
+foreach entry [lsort -integer -decreasing -index 0 $branch_buffers] {
+    set inst [lindex $entry 1]
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {![string match clkbuf_* [$load getName]]} {
+            continue
+        }
+        lassign [$load getLocation] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+        incr count
+    }
+    if {$count < 2} {
+        continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+    if {$distance > 10.0} {
+        $inst setLocation $x $y
+        puts [format "%s moved %.1f um to the centre of its %d loads" [$inst getName] $distance $count]
+        incr centred
+    }
+}
+puts "Branch buffers moved to their loads: $centred"
+
+# ----------------------------------------------------------------------------
 # Gates beside their trees
 # ----------------------------------------------------------------------------
 # The tree builder places buffers over the FIFO banks, and legalization
@@ -522,6 +584,25 @@ proc add_gate_pad {gate_name} {
     dict set pads "gate $gate_name" [expr {$count + 1}]
 }
 
+# The pad next to a gate comes out again when a round leaves the gate's
+# registers late: its input net drives the gate's clock pin once more.
+proc remove_gate_pad {gate_name} {
+    global pads
+    set block [ord::get_db_block]
+    set clock_pin [[$block findInst $gate_name] findITerm CLK]
+    set pad_net [$clock_pin getNet]
+    set pad [[$pad_net getFirstOutput] getInst]
+    if {![string match trunk_gate_pad_* [$pad getName]]} {
+        error "$gate_name: its clock pin is driven by [$pad getName], not by a pad"
+    }
+    set net [[$pad findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $clock_pin connect $net
+    dict set pads "gate $gate_name" [expr {[dict get $pads "gate $gate_name"] - 1}]
+}
+
 # A pad's delay depends on its group: one BUFx12 plus its wire cost 20 ps on
 # the large regions but more on the small ungated groups, and the third
 # pass's single round of 20 ps steps left the north-west and south-east
@@ -533,6 +614,13 @@ proc add_gate_pad {gate_name} {
 # tree unload the tap that feeds its gates: the south-east readout gate's
 # first pad measured 5.8 ps beside the region's seven, and six more then
 # made it 100 ps late.
+#
+# Pads on a region's direct tree also slow the gates on the same tap, so a
+# gate can overshoot: on the sixth pass the north-west readout gate went
+# from 23.3 ps early with one pad to 21.4 ps late with three, in the round
+# that gave the north-west direct tree two more. A gate whose registers
+# are late by more than half its pad delay, and which has pads, loses the
+# pad next to it in the next round.
 set clock_buffer_delay 20.0
 set first_step 0.6
 set pad_limit 16
@@ -565,6 +653,15 @@ for {set round 0} {$round < 4} {incr round} {
             set steps [expr {$first_step * $shortfall / $clock_buffer_delay}]
         }
         set add [expr {min(int(round($steps)), $pad_limit - [dict get $pads $group])}]
+        if {[lindex $group 0] eq "gate" && [dict get $pads $group] > 0 && [dict exists $pad_delay $group]
+            && $shortfall < -0.5 * [dict get $pad_delay $group]} {
+            remove_gate_pad [lindex $group 1]
+            puts [format "Round %d: %s loses one pad" $round $group]
+            # No per-pad figure is measured from a removal
+            dict set last_added $group 0
+            incr added
+            continue
+        }
         dict set last_added $group [expr {max($add, 0)}]
         for {set i 0} {$i < $add} {incr i} {
             if {[lindex $group 0] eq "gate"} {

@@ -335,6 +335,110 @@ foreach region {nw se sw} {
 
 set top_taps [lmap region {nw se sw} {dict get $branch_ends $region}]
 
+# Registers far from the rest of their gate's registers get a copy of the
+# gate beside them, on the same tap, enable and test enable. On the fifth
+# pass the low FIFO's level and busy registers (11) were placed near the
+# readout logic, about 190 um from the FIFO's other registers; the tree
+# builder reached them through two repeaters, and they arrived 55 ps after
+# the slice flops' latest at SS (609.6 ps at global route, the latest of the
+# top). A copy gets its own tree and pads, like any other gate. A register
+# is far when it lies more than far_reach from the median of its gate's
+# registers; far registers within far_link of one another form a group,
+# with one copy to each group.
+set far_reach 150.0
+set far_link 25.0
+set far_copies 0
+foreach gate [$block getInsts] {
+    set gate_name [$gate getName]
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_slot_gate* $gate_name]
+        || [string match u_readout_gate/* $gate_name]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set registers {}
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend registers $iterm
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $registers] < 2} {
+        continue
+    }
+    set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    # Far registers within far_link of each other share a copy
+    set far {}
+    foreach iterm $registers x $xs y $ys {
+        if {abs($x - $median_x) + abs($y - $median_y) > [dbu $far_reach]} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    set groups {}
+    while {[llength $far]} {
+        set group [list [lindex $far 0]]
+        set far [lrange $far 1 end]
+        set grown 1
+        while {$grown} {
+            set grown 0
+            set rest {}
+            foreach entry $far {
+                lassign $entry iterm x y
+                set near 0
+                foreach member $group {
+                    if {abs($x - [lindex $member 1]) + abs($y - [lindex $member 2]) <= [dbu $far_link]} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    lappend group $entry
+                    set grown 1
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+        }
+        lappend groups [lmap entry $group {lindex $entry 0}]
+    }
+    set index 0
+    foreach iterms $groups {
+        set copy [odb::dbInst_create $block [$gate getMaster] ${gate_name}_far$index]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block [string map {/ _} ${gate_name}_far${index}_clk]]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $copy setPlacementStatus PLACED
+        puts [format "%s_far%d: %d registers, %.1f um from the median of its gate's registers" \
+            $gate_name $index [llength $iterms] \
+            [expr {(abs($sum_x / [llength $iterms] - $median_x) + abs($sum_y / [llength $iterms] - $median_y)) / 1000.0}]]
+        incr index
+        incr far_copies
+    }
+}
+puts "Gate copies for far registers: $far_copies"
+
 # Trunk wires at twice the spacing. On the fourth pass the slot branches,
 # routed at the default rule on M4 to M7, reached their gates 20 ps apart
 # at SS, the latest (S0) with the most wire on M4 and M5. Twice the width
