@@ -666,8 +666,9 @@ of the slice flops and of the top's trees around their mean. The trunk
 and slot gate figures are those of the global route of the fifth pass,
 and the slice's are from its timing views. ``flow/rockjumper/clock_plan.csv``
 holds the plan for both corners. Each top gate is planned at the arrival
-that the tree stage gives it once its pads are sized (221 to 352 ps at
-SS), because the pads, not the plan, set where its registers land.
+that the tree stage of the sixth pass gives it once its pads are sized
+(245 to 414 ps at SS, with placement parasitics), because the pads, not
+the plan, set where its registers land.
 
 The clock targets are an insertion delay from the ``core_clk`` pin to any
 flip-flop of at most 595 ps, skew of at most 100 ps across the block and 80
