@@ -33,8 +33,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 # A 10 ps margin left +3.4 ps at FF in the flow after the reroute and
 # -1.1 ps in flat timing (the collector's bus registers behind the slices'
-# readout data; second pass), so the round keeps 15 ps, as the tree stage.
-repair_timing -hold -hold_margin 15
+# readout data; second pass); 15 ps left +3.7 ps in the flow and -2.4 ps
+# in flat timing on the same registers behind S3 (fifth pass). The reroute
+# takes about 11 ps from the worst endpoints and flat timing another 6, so
+# the round keeps 25 ps.
+repair_timing -hold -hold_margin 25
 # Hold buffers on long nets can break the slew limit again: one pin stayed
 # at 368 ps at SS after the second pass's round (limit 320 ps).
 repair_design -slew_margin 20 -cap_margin 10
