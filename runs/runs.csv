@@ -64,3 +64,8 @@ top5_grt,rockjumper,global route,-19.3,-45.8,-36.0,0,,
 top5_route_wide_trunk,rockjumper,detailed route,,,,0,146,
 top5b_cts,rockjumper,cts,-33.9,-97.2,13.2,,,
 top5b_grt,rockjumper,global route,-23.2,-329.5,-36.0,0,,
+top5b_route,rockjumper,detailed route,-35.7,-74.9,-53.0,0,0,
+top5b_final,rockjumper,final,-43.8,-43.8,3.7,,0,108468
+top6a_grt_centred,rockjumper,global route,-27.7,-418.2,-68.5,0,,
+top6b_grt_copies,rockjumper,global route,-27.3,-46.7,-68.5,0,,
+top6_grt,rockjumper,global route,-19.4,-33.7,-68.5,0,,108122
