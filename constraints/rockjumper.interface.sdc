@@ -110,8 +110,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # 1000 ps budget alone let the flat path take 1080 ps (flat timing of the
 # final top of the first full pass, shift mode, SS: -104 ps into S3's
 # accumulator). The slice's timing view checks its core_rst_n pin against
-# the path to its own reset synchronizer (326 ps at SS), so 700 ps to the
-# pin leaves the top about 370 ps at SS. The budget holds where the slice is
+# its paths to its registers less their clock latency (the slice's own
+# constraints hold those paths to 600 ps), so 700 ps to the pin leaves the
+# top about 350 ps at SS. The budget holds where the slice is
 # its timing view; flat timing reads the slices' netlists, where the pin is
 # hierarchical and no endpoint, and times the whole path against 1000 ps.
 if {[llength [get_lib_cells -quiet */rockjumper_slice]] > 0} {

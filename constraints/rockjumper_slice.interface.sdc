@@ -90,8 +90,15 @@ set_false_path -hold -to [get_ports rx_active]
 # Reset inputs
 # ----------------------------------------------------------------------------
 # core_rst_n is asynchronous. It reaches the core reset synchronizer's clear
-# pins and, in shift mode, its bypass.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# pins and, in shift mode, its bypass, through which it drives the
+# synchronous resets of the slice's registers. The 1000 ps from the top's
+# port are shared: the top takes up to 400 ps to the farthest slot (309 ps
+# to S3 at SS on the fifth pass) and the slice 600 ps. With the whole 1000
+# ps here, the fifth pass's slice took 685 ps (with setup) through the
+# bypass into u_control/status_closed_window, which left flat timing in
+# shift mode at -10.7 ps at SS and the top's own check of its 700 ps to the
+# pin at -43.8 ps.
+set_max_delay 600 -ignore_clock_latency -from [get_ports core_rst_n]
 # The core reset is released through the synchronizer, so no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 
