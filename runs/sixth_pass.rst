@@ -166,3 +166,26 @@ they arrive with the rest (502.1 ps). The latest registers at global route
 are now the south-west readout gate's collector registers behind the
 split buffer of ``clknet_leaf_77_readout_clk`` (597.1 ps; 512.0 ps on the
 routed fifth pass).
+
+5. Slice with the Reset Budget
+==============================
+
+The slice was rebuilt from synthesis with the 600 ps budget (commit
+``4804f91`` on its own branch, ``ec030ee`` on main; build folder of its
+own, 4 threads, 04:30 to 05:40), its constraints otherwise unchanged:
+
+==========================  ==================  ==================
+Figure                      Fifth pass          With the budget
+==========================  ==================  ==================
+``core_rst_n`` setup arc    415.3 / 434.6 ps    276.7 / 269.6 ps
+in the SS view (rise/fall)
+Setup at SS (flow, final)   +79.7 ps            +61.8 ps
+Hold at FF (flow, final)    +1.9 ps             +7.1 ps
+Utilization (own check)     53.04%              53.11%
+Mean clock latency (SS)     222.1 ps            221.1 ps
+==========================  ==================  ==================
+
+With the new view the top's 700 ps to the pin leave it 423 ps, against
+the 309 ps that it takes to S3. The top of section 6 was built on the
+fifth pass's slice and does not have this change; the next top build
+takes it.
