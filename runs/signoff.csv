@@ -18,16 +18,16 @@ rockjumper,wire_length_um,822962
 rockjumper_slice,bench_cycles,69473
 rockjumper_slice,bench_readout_beats_per_kcycle,1000
 rockjumper_slice,bench_rx_words_lost,0
-rockjumper_slice,cell_area_um2,4516.15
+rockjumper_slice,cell_area_um2,4531.64
 rockjumper_slice,core_area_um2,21947
 rockjumper_slice,die_area_um2,22737.8
 rockjumper_slice,excepted_endpoints,1618
 rockjumper_slice,exceptions,12
-rockjumper_slice,hold_slack_ns,0.001945
-rockjumper_slice,max_delays_ns,1.5
+rockjumper_slice,hold_slack_ns,0.007115
+rockjumper_slice,max_delays_ns,2.1
 rockjumper_slice,period_ns,1
-rockjumper_slice,power_mw,45.5182
-rockjumper_slice,setup_slack_ns,0.079668
+rockjumper_slice,power_mw,45.5287
+rockjumper_slice,setup_slack_ns,0.061752
 rockjumper_slice,synth_cells,29053
 rockjumper_slice,timed_endpoints,23040
-rockjumper_slice,wire_length_um,222082
+rockjumper_slice,wire_length_um,222499
