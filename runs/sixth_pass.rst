@@ -189,3 +189,96 @@ With the new view the top's 700 ps to the pin leave it 423 ps, against
 the 309 ps that it takes to S3. The top of section 6 was built on the
 fifth pass's slice and does not have this change; the next top build
 takes it.
+
+6. Sixth-Pass Top
+=================
+
+The top was taken from the tree stage to GDS with the changes of section
+4, on the fifth pass's placement and slice (branch ``tree-centre``, commits
+``c5bfa89`` to ``85e0054``; tree stage and global route at 8 threads from
+03:50, detailed route from 04:11, final at 07:09). It does not have the
+slice's new reset budget of section 5.
+
+Detailed route ended with 0 violations after four iterations (11,760 at
+the first). Arrivals on the routed database before the ECO (extracted,
+SS), against the fifth pass's of section 2; the slice clock pins came at
+233.2, 231.8, 223.8 and 236.8 ps (13.0 ps apart, against 21.0 ps):
+
+======================================  ======  ======  ======  ======
+Group                                   Flops   Min     Mean    Max
+======================================  ======  ======  ======  ======
+ungated, behind ``trunk_root_out``      848     454.9   461.8   500.5
+``u_high_fifo/u_gate``                  845     428.9   449.4   468.7
+``u_high_fifo/u_buffer_gate``           202     463.8   465.1   467.0
+``u_low_fifo/u_gate``                   834     446.0   451.7   468.1
+``u_low_fifo/u_gate`` far copy          11      458.3   458.7   459.1
+``u_low_fifo/u_buffer_gate``            202     464.1   465.7   466.8
+``u_readout_gate/u_icg`` (south-west)   1,158   462.2   473.8   514.0
+``u_readout_gate/u_icg_nw``             1,909   455.2   466.0   477.2
+``u_readout_gate/u_icg_se``             1,885   441.7   468.7   497.3
+======================================  ======  ======  ======  ======
+
+The top's registers spread 85.1 ps (428.9 to 514.0 ps) against 99.9 ps on
+the fifth pass, and the low FIFO's latest register came in from 551.9 to
+468.1 ps.
+
+The ECO changed 99 cells and routed every signal net again. Its hold
+round, at the new 25 ps margin, found 6,887 endpoints under the margin
+and inserted 7,162 hold buffers (1,960 cells on the fifth pass at 15 ps),
+most of them on scan inputs, which the flow times at the core clock; the
+reroute then took the worst endpoints down again. The setup round swapped
+44 cells to a lower threshold. Final figures of the flow (extracted):
+
+=======================  ==================================================
+Check                    Final top, sixth pass
+=======================  ==================================================
+Setup at SS              -32.4 ps, ``core_rst_n`` to ``u_slice3/core_rst_n``
+                         (297.8 ps against the 265.4 ps that the fifth
+                         pass's slice view leaves; section 3); -7.75 ps on
+                         ``axis_high_tdata[137]`` (output budget)
+Setup at FF              +138.6 ps
+Hold at SS               -8.2 ps, one endpoint: ``rx_word[83]`` into
+                         ``u_slice1`` (an 88 ps wire to the pin against the
+                         slice view's 156.7 ps hold)
+Hold at FF               +9.0 ps (+3.7 ps on the fifth pass)
+Slew, capacitance        no pin over its limit
+Cell area                108,810 um2
+=======================  ==================================================
+
+The project's own checks (``make checks`` in that build folder, 07:15 to
+07:45):
+
+=========================  ==============================================
+Check                      Result
+=========================  ==============================================
+Scan shift                 PASS: slice 5 chains (5,185 flops), top 22
+                           chains (28,717 flops)
+Four-state reset           PASS at both levels
+Flat timing, func, SS      FAIL: setup -6.78 ps, one output
+                           (``axis_high_tdata[137]`` from
+                           ``u_high_fifo/popped_lane[4]``); hold +18.55 ps
+Flat timing, func, FF      PASS: setup +139.52 ps, hold +1.95 ps
+Flat timing, shift, SS     PASS: setup +10.80 ps, hold +18.55 ps
+Flat timing, shift, FF     PASS: setup +346.53 ps, hold +1.95 ps
+Clock report               PASS: insertion 522.0 / 335.7 ps, block skew
+                           94.1 / 71.7 ps, slice skew 60.9 / 41.2 ps, slice
+                           pins 13.7 / 13.5 ps (SS / FF)
+SLVT share                 PASS: 12.00% of 180,950 cells
+Utilization                PASS: slice 53.04%, widest pair channel 11.88 um
+=========================  ==============================================
+
+The clock targets are met for the first time: the top's registers arrive
+from 427.9 to 522.0 ps at SS and the slice flops from 432.6 to 507.0 ps.
+The hand-off clock report of this run is ``doc/clock_report.rst``, and the
+layout picture ``runs/rockjumper_top_final.png`` is this top's. Flat
+hold at FF rose from -2.38 to +1.95 ps with the 25 ps margin, and the
+shift-mode reset path from -10.74 to +10.80 ps (the top's path to S3's
+pin came to 297.8 ps), although the top's own check of its 700 ps to the
+pin still misses with the fifth pass's slice view.
+
+The sign-off command was not run in full on this top: a full top sign-off
+takes about 75 minutes and would not have ended before this session's
+landing. A run of its layout and timing checks alone (``--only
+placement,drc,lvs,grid,slack,corners,electrical,parasitics``, own output
+folder) was started at 07:16; what it had reported by the landing is in
+section 7.

@@ -10,7 +10,7 @@ built in ASAP7 for a 1.0 GHz core clock, as one slice hardened once and
 placed four times in an L-shaped top, with 48 SRAM macros.
 
 ![Final slice](runs/rockjumper_slice_final.png)
-![Final top](runs/rockjumper_top_final.png)
+![Final top, sixth pass](runs/rockjumper_top_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review record is `doc/design_review.rst`, and the
@@ -18,19 +18,19 @@ notes for chip integration are in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The slice, rebuilt on the 53% outline
-of the specification (184.68 x 123.12 um, 53.04% routed), passes
-`signoff` (SIGNOFF PASS, 28 checks, `runs/fifth_pass.rst`). The top's
-fifth pass, on the smaller L and with a new clock tree stage, a stream
-FIFO whose ready input ends in its pop registers and an APB bridge fix, is
-recorded in `runs/fifth_pass.rst` as far as it has run; until it reaches
-its sign-off, the top's last signed figures are the fourth pass's
-(`runs/top_fourth_pass.rst`): 29 checks passed, with SIGNOFF FAIL only on
-a stale pending row, on the old outline. The project's own checks last ran
-on the fourth pass and missed flat setup at SS (-16.27 ps), the clock
-targets (insertion 661.2 ps, block skew 165.0 ps, slice pins 25.6 ps at
-FF) and the slice's utilization (52.10%). Each miss is a row of
-`signoff/pending`.
+The design is **not signed off**. The slice, rebuilt with its
+``core_rst_n`` paths held to 600 ps (`runs/sixth_pass.rst`, section 5),
+passes `signoff` (SIGNOFF PASS, 28 checks; setup +61.8 ps, hold +7.1 ps,
+53.11% routed on the 53% outline). The top has not passed `signoff` on the
+53% outline. Its sixth pass (`runs/sixth_pass.rst`, section 6), built on
+the fifth pass's slice with a reworked clock tree stage, meets the clock
+targets in flat timing for the first time (insertion 522.0 ps, block skew
+94.1 ps, slice pins 13.7 ps at SS) and passes every own check but flat
+setup at SS, which misses by 6.78 ps on one stream output. Its flow still
+reports the reset path to S3 that the new slice's view removes (-32.4 ps),
+that output (-7.75 ps) and one rx input's hold at SS (-8.2 ps); the
+sign-off command has not run on it in full. The next top build takes the
+new slice. Each open miss of the own checks is a row of `signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
 measured slice outline is 186.30 x 124.20 um (23,138 um2), its routed
@@ -46,19 +46,20 @@ slice's RTL is unchanged.
 
 The targets of the requirements are listed below against what has been
 measured. Each row names the run or record that gave it. Slice figures
-come from the fifth pass's slice on the 53% outline (its flow at commit
-`2730ad5`, sign-off at commit `719924c`); top figures from the fourth
-pass's final top (`make signoff` at commit `893cff9`) on the old outline,
-by the run named, until the fifth pass's top reaches them.
+come from the slice with the reset budget (sign-off at commit `4804f91`,
+the same slice flow as `ec030ee` on main); top figures from the sixth
+pass's final top (flow at commit `85e0054`, own checks by `make checks`
+in its build folder) where it was measured, and otherwise from the fourth
+pass's signed-off top on the old outline, by the run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +79.7 ps, every mode and corner | `runs/fifth_pass.rst` |
-| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | met in every mode and corner, +4.5 ps, sign-off of the final top (flow: +6.0 ps at SS) | `runs/top_fourth_pass.rst` |
-| Hold at SS and FF, slice | >= 0 | +1.9 ps (FF) | `runs/fifth_pass.rst` |
-| Hold at SS and FF, top | >= 0 | met in every mode and corner, +2.8 ps, sign-off of the final top (flow: +13.6 ps at SS, +2.8 ps at FF); flat timing +2.83 ps at FF | `runs/top_fourth_pass.rst` |
-| Slew, capacitance, fanout, slice | Liberty and SDC limits | pass | `runs/fifth_pass.rst` |
-| Slew, capacitance, fanout, top | Liberty and SDC limits | pass, sign-off of the final top | `runs/top_fourth_pass.rst` |
+| Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +61.8 ps, every mode and corner (sign-off) | `runs/sixth_pass.rst` |
+| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | sixth pass, flow: -32.4 ps (reset path to S3 against the fifth pass's slice view; +125 ps against the new view by the same arrival) and -7.75 ps (one stream output); not yet run through `signoff`. Fourth pass, old outline: +4.5 ps, sign-off | `runs/sixth_pass.rst`, `runs/top_fourth_pass.rst` |
+| Hold at SS and FF, slice | >= 0 | +7.1 ps (FF, sign-off) | `runs/sixth_pass.rst` |
+| Hold at SS and FF, top | >= 0 | sixth pass, flow: -8.2 ps at SS on one rx input into S1, +9.0 ps at FF; flat timing +1.95 ps at FF. Fourth pass, old outline: +2.8 ps, sign-off | `runs/sixth_pass.rst`, `runs/top_fourth_pass.rst` |
+| Slew, capacitance, fanout, slice | Liberty and SDC limits | pass (sign-off) | `runs/sixth_pass.rst` |
+| Slew, capacitance, fanout, top | Liberty and SDC limits | sixth pass, flow: no pin over its limit; fourth pass: pass, sign-off | `runs/sixth_pass.rst`, `runs/top_fourth_pass.rst` |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_third_pass.rst` |
@@ -68,19 +69,19 @@ by the run named, until the fifth pass's top reaches them.
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
 | Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,166 | `runs/top_third_pass.rst`, `runs/slice_signoff.rst` |
-| Slice utilization | 53% routed | 53.04% (4,516.2 + 101.1 + 7,022.4 um2 over 21,947 um2 of core) | `runs/fifth_pass.rst` |
-| Channels between slices | <= 12 um | 10.26 um (S0-S1), 11.99 um (S2-S3) | `runs/utilization.rst` |
-| Die outline | L with a quarter notch | 789.264 x 348.840 um box, 394.632 x 174.420 um notch, 206,495 um2 | `runs/utilization.rst` |
-| SLVT share | <= 25% of cells | 11.96% of 177,193 cells (final slice and final top) | `runs/top_fourth_pass.rst` |
-| Insertion delay, pin to flop | <= 595 ps | 661.2 ps at SS, flat on the final top (miss; a few collector registers behind a long leaf wire) | `runs/top_fourth_pass.rst`, `runs/top_third_pass.rst` |
-| Skew: block / slice / slice pins | 100 / 80 / 25 ps | final top, flat: block 165.0 ps at SS, 124.6 ps at FF (miss), each slice 45.5 ps, slice pins 23.1 ps at SS and 25.6 ps at FF (miss) | `runs/top_fourth_pass.rst` |
-| Top registers against slice flops | aligned | each gated tree and ungated region within -12 and +39 ps of the slice flops' mean at SS (tree stage) | `runs/top_third_pass.rst` |
+| Slice utilization | 53% routed | 53.11% (slice with the reset budget); 53.04% (the slice in the sixth-pass top) | `runs/sixth_pass.rst` |
+| Channels between slices | <= 12 um | 10.152 um (S0-S1), 11.880 um (S2-S3) | `runs/sixth_pass.rst` |
+| Die outline | L with a quarter notch, box <= 273,400 um2 | 782.784 x 346.680 um box (271,375 um2), 391.392 x 173.340 um notch, 203,532 um2 | `runs/sixth_pass.rst` |
+| SLVT share | <= 25% of cells | 12.00% of 180,950 cells (sixth-pass final top and its slice) | `runs/sixth_pass.rst` |
+| Insertion delay, pin to flop | <= 595 ps | 522.0 ps at SS, 335.7 ps at FF, flat on the sixth-pass final top | `runs/sixth_pass.rst`, `doc/clock_report.rst` |
+| Skew: block / slice / slice pins | 100 / 80 / 25 ps | sixth-pass final top, flat: block 94.1 ps at SS and 71.7 ps at FF, each slice 60.9 ps, slice pins 13.7 ps at SS and 13.5 ps at FF | `runs/sixth_pass.rst`, `doc/clock_report.rst` |
+| Top registers against slice flops | aligned | 427.9 to 522.0 ps at SS against the slice flops' 432.6 to 507.0 ps (flat, sixth-pass final top) | `runs/sixth_pass.rst` |
 | Idle standard-cell power | <= 15% of full load | 6.7% (4.390 of 65.154 mW, final netlists of both levels) | `runs/top_fourth_pass.rst` |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.554%; top VDD 1.98%, VSS 1.93% (sign-off of the third pass's final top; the fourth's ir check passed) | `runs/slice_signoff.rst`, `runs/top_third_pass.rst`, `runs/top_fourth_pass.rst` |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass; top: DRC and LVS pass, 0 router and antenna violations, and every measured item of the routing check passes (the check still failed on the pending row that it then asked to remove) | `runs/slice_signoff.rst`, `runs/top_fourth_pass.rst` |
-| Flat timing, SS and FF, both modes | >= 0 | final top: func setup -16.27 ps at SS (miss); func hold +2.83 ps (FF); shift met | `runs/top_fourth_pass.rst` |
-| Scan shift through every chain | all chains pass | final slice passes; final top passes (22 chains, 28,701 flops) | `runs/scan_shift.rst`, `runs/top_fourth_pass.rst` |
-| Four-state reset, control outputs | no X | pass at both levels (RTL) | `runs/fourstate.rst` |
+| Static IR drop | slice 1.0%, top 2.0% | slice: the ir check passes (slice with the reset budget); top: VDD 1.98%, VSS 1.93% on the third pass's final top, the fourth's ir check passed; not yet run on the 53% outline | `runs/sixth_pass.rst`, `runs/top_third_pass.rst`, `runs/top_fourth_pass.rst` |
+| DRC, LVS, antennas | clean | slice (with the reset budget): DRC and LVS pass, sign-off; top: DRC and LVS pass on the fourth pass (old outline), 0 router violations on the sixth pass, sign-off not yet run on the 53% outline | `runs/sixth_pass.rst`, `runs/top_fourth_pass.rst` |
+| Flat timing, SS and FF, both modes | >= 0 | sixth-pass final top: func setup -6.78 ps at SS on one output (miss); func hold +1.95 ps at FF; shift setup +10.80 ps at SS, hold +1.95 ps at FF | `runs/sixth_pass.rst` |
+| Scan shift through every chain | all chains pass | sixth-pass final slice and top pass (5 and 22 chains, 5,185 and 28,717 flops) | `runs/sixth_pass.rst` |
+| Four-state reset, control outputs | no X | pass at both levels | `runs/sixth_pass.rst` |
 
 The project's own checks stand in for the targets that `signoff` does not
 measure. They run on the final netlists through `make checks`; each row
