@@ -282,3 +282,25 @@ landing. A run of its layout and timing checks alone (``--only
 placement,drc,lvs,grid,slack,corners,electrical,parasitics``, own output
 folder) was started at 07:16; what it had reported by the landing is in
 section 7.
+
+7. Open Items and Next Steps
+============================
+
+- The top has no sign-off on the 53% outline. The next top build takes the
+  slice with the reset budget (section 5), which should clear the flow's
+  -32.4 ps on ``u_slice3/core_rst_n``; it needs ``make signoff`` of one
+  commit from an empty build folder, which has not run.
+- Flat setup at SS misses by 6.78 ps on ``axis_high_tdata[137]`` (one
+  output of ``u_high_fifo/popped_lane[4]``'s fan-out). The setup round of
+  the ECO only swaps thresholds; sizing or buffering that net on the
+  routed database is the next step (``signoff/pending``, ``flat_timing``).
+- The flow's hold at SS misses by 8.2 ps on ``rx_word[83]`` into S1 after
+  the hold round's reroute (flat timing of that mode and corner passes,
+  +18.55 ps, since the slice is then its netlist and not its view's 156.7
+  ps hold); sign-off judges the view, so the top must meet it.
+- The 25 ps hold margin cost 7,162 buffers, most on scan inputs that the
+  flow times at the core clock. Flat hold at FF came to +1.95 ps; a margin
+  only on the paths from the slices' outputs would serve with fewer.
+- The hand-off documents (``doc/integration.rst``) still carry the fourth
+  pass's figures, and the release notes and the clean rebuild of issue 13
+  are not done.
