@@ -69,3 +69,6 @@ top5b_final,rockjumper,final,-43.8,-43.8,3.7,,0,108468
 top6a_grt_centred,rockjumper,global route,-27.7,-418.2,-68.5,0,,
 top6b_grt_copies,rockjumper,global route,-27.3,-46.7,-68.5,0,,
 top6_grt,rockjumper,global route,-19.4,-33.7,-68.5,0,,108122
+top6_route,rockjumper,detailed route,-48.2,-90.0,-57.7,0,0,
+top6_final,rockjumper,final,-32.4,-40.1,-8.2,,0,108810
+slice6_reset_budget_final,rockjumper_slice,final,61.8,0.0,7.1,,0,11655
