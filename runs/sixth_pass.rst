@@ -280,8 +280,30 @@ The sign-off command was not run in full on this top: a full top sign-off
 takes about 75 minutes and would not have ended before this session's
 landing. A run of its layout and timing checks alone (``--only
 placement,drc,lvs,grid,slack,corners,electrical,parasitics``, own output
-folder) was started at 07:16; what it had reported by the landing is in
-section 7.
+folder, ``-j 10``) was started at 07:16 and stopped at 08:01 for the
+landing, with ``drc`` not finished; the idle power check of ``make
+checks`` was stopped at the same time, unfinished, and has no result for
+this top. The partial run reported:
+
+=============  ==========================================================
+Check          Result (partial sign-off, sixth-pass final top)
+=============  ==========================================================
+placement      PASS, 4 of 4
+grid           PASS, 7 of 7
+lvs            PASS, 7 of 7 (metal and vias traced to the cells' pins;
+               the slice traced to its pins)
+parasitics     PASS, 3 of 3
+electrical     PASS, 13 of 13
+corners        PASS, 11 of 11
+slack          FAIL, 37 of 42: setup at SS in both modes -32.4 ps
+               (``core_rst_n`` to ``u_slice3/core_rst_n``), output setup
+               at SS -7.4 ps (``axis_high_tdata[137]``), hold at SS in
+               both modes -8.2 ps (``rx_word[83]`` to
+               ``u_slice1/rx_word[19]``); one endpoint each
+drc            not finished
+=============  ==========================================================
+
+The three slack misses are the flow's own (above).
 
 7. Open Items and Next Steps
 ============================

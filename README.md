@@ -28,8 +28,11 @@ targets in flat timing for the first time (insertion 522.0 ps, block skew
 94.1 ps, slice pins 13.7 ps at SS) and passes every own check but flat
 setup at SS, which misses by 6.78 ps on one stream output. Its flow still
 reports the reset path to S3 that the new slice's view removes (-32.4 ps),
-that output (-7.75 ps) and one rx input's hold at SS (-8.2 ps); the
-sign-off command has not run on it in full. The next top build takes the
+that output (-7.75 ps) and one rx input's hold at SS (-8.2 ps). The
+sign-off command has not run on it in full: a partial run passed
+placement, grid, LVS, parasitics, electrical and corners and failed slack
+on those three endpoints only; DRC and idle power did not finish before
+landing. The next top build takes the
 new slice. Each open miss of the own checks is a row of `signoff/pending`.
 
 RTL freeze is declared at the commit that adds this paragraph. The
