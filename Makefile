@@ -9,7 +9,10 @@ SHELL       := /bin/bash
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 OPENROAD    ?= openroad
-NUM_CORES   := 8
+# Every run uses this thread count, since the router's result changes with
+# it. Twelve leave three of the machine's fifteen cores for the slice's
+# sign-off beside the top's flow.
+NUM_CORES   := 12
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command
 # line. DFFHQx4 has no scan twin.

@@ -37,10 +37,22 @@ repair_design -slew_margin 20 -cap_margin 10
 # in flat timing on the same registers behind S3 (fifth pass). The reroute
 # takes about 11 ps from the worst endpoints and flat timing another 6, so
 # the round keeps 25 ps.
+# The rx words run along the rx channels to the slices' pins, with a wire
+# of up to 90 ps behind a small input buffer, and the slice's view raises
+# its hold requirement with the slew at the pin. On the sixth pass the
+# round's reroute moved rx_word[83] into S1 (rx_word[19]) from the 25 ps
+# margin to -8.2 ps at SS: its pin slew came out at 304 ps, and the view's
+# hold requirement at 156.7 ps. The rx paths therefore get 20 ps more hold
+# margin in this round, by the hold uncertainty of the rx clocks, which is
+# set back before the round's report. The core clock's scan paths, most of
+# the round's buffers, keep 25 ps.
+set rx_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+set_clock_uncertainty -hold 28 $rx_clocks
 repair_timing -hold -hold_margin 25
 # Hold buffers on long nets can break the slew limit again: one pin stayed
 # at 368 ps at SS after the second pass's round (limit 320 ps).
 repair_design -slew_margin 20 -cap_margin 10
+set_clock_uncertainty -hold 8 $rx_clocks
 set touched [legalize_changed_cells]
 puts "Cells added or resized in the hold round: $touched"
 

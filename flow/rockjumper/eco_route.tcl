@@ -54,7 +54,12 @@ foreach inst [$block getInsts] {
 # the first full pass.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+# The rerouted rounds after this one move wire delays by up to 25 ps, and
+# the setup round can change only threshold voltages: on the sixth pass
+# axis_high_tdata[137] (the high FIFO's lane select, through four wire
+# repeaters to the port) passed here and ended at -7.75 ps at SS, on cells
+# that were already SLVT. Setup is repaired here with a 20 ps margin.
+repair_timing -setup -repair_tns 100 -setup_margin 20
 repair_timing -hold
 repair_design -slew_margin 10 -cap_margin 10
 # Setup repair resizes cells in place, and a locked cell that grew
