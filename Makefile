@@ -533,13 +533,17 @@ clock_report:
 # and the last line counts them.
 SIGNOFF_STEPS := signoff_slice signoff_top checks
 
+# A rebuild whose figures are to become the record runs with
+# SIGNOFF_ARGS=--record, and runs/signoff.csv is then committed from it.
+SIGNOFF_ARGS  ?=
+
 build/logs/signoff_slice.ok: $(SLICE)/6_final.gds $(SLICE_VIEWS) FORCE
 	@mkdir -p build/logs; rm -f $@
-	signoff run signoff/rockjumper_slice.toml > build/logs/signoff_slice.log 2>&1 && touch $@
+	signoff run signoff/rockjumper_slice.toml $(SIGNOFF_ARGS) > build/logs/signoff_slice.log 2>&1 && touch $@
 
 build/logs/signoff_top.ok: $(TOP)/6_final.gds $(SLICE)/6_final.gds signoff/rockjumper.power.toml FORCE
 	@mkdir -p build/logs; rm -f $@
-	signoff run signoff/rockjumper.toml > build/logs/signoff_top.log 2>&1 && touch $@
+	signoff run signoff/rockjumper.toml $(SIGNOFF_ARGS) > build/logs/signoff_top.log 2>&1 && touch $@
 
 build/logs/checks.ok: $(TOP)/6_final.odb $(SLICE)/6_final.odb FORCE
 	@mkdir -p build/logs; rm -f $@
