@@ -528,6 +528,12 @@ clock_report:
 	    --plan flow/rockjumper/clock_plan.csv --out build/flatsta/clock_report.txt \
 	    --rst doc/clock_report.rst --run "$(RUN)"
 
+# Measured figures of the integration notes, from the run that build/ holds
+.PHONY: measured_figures
+measured_figures:
+	@test -n "$(RUN)" || { echo "measured_figures: name the run, e.g. make measured_figures RUN=release"; exit 1; }
+	python3 scripts/measured_figures.py --run "$(RUN)"
+
 # The slice's sign-off runs beside the top's flow, and the own checks beside
 # the top's sign-off, each with its log under build/logs. Every step runs,
 # and the last line counts them.

@@ -317,41 +317,5 @@ SDC.
 9. Measured Figures
 ===================
 
-The figures below come from the layout of the top's fourth pass and of the
-final slice. Each names the run record that holds it. Every slack, drop
-and power figure and the Liberty models' clock tree paths include the
-macros, whose views are typical only or whose power is given, and the
-top's sign-off and Liberty figures also rest on the slices' views. Those
-figures are estimates, marked (e).
-
-=======================================  ======================================  ==========================
-Figure                                   Value                                   Run record, section
-=======================================  ======================================  ==========================
-Outline box ``W x H``                    789.264 x 348.840 um                    *Top: Fourth Pass*, 6
-Notch ``W/2 x H/2``                      394.632 x 174.420 um                    *Top: Fourth Pass*, 6
-Area of the L                            206,495 um2                             *Top: Fourth Pass*, 6
-Supply straps on M7                      145 ``VDD``, 146 ``VSS``                *Top: Fourth Pass*, 6
-``core_clk`` mean register latency       522.2 ps at SS, 401.3 ps at TT,         *Top: Fourth Pass*, 6
-                                         333.4 ps at FF
-``apb_clk`` mean register latency        80.6 ps at SS, 61.0 ps at TT,           *Top: Fourth Pass*, 6
-                                         50.0 ps at FF
-``core_clk`` clock tree path, SS (e)     256.1 to 719.3 ps                       *Top: Fourth Pass*, 6
-``core_clk`` clock tree path, TT (e)     195.7 to 552.6 ps                       *Top: Fourth Pass*, 6
-``core_clk`` clock tree path, FF (e)     162.6 to 460.3 ps                       *Top: Fourth Pass*, 6
-Insertion delay, latest flip-flop        661.2 ps at SS (limit 595 ps)           *Top: Fourth Pass*, 4
-Skew across the block                    165.0 ps at SS, 124.6 ps at FF          *Top: Third Pass*, 4,
-                                         (limit 100 ps)                          repeated by the fourth
-Slice clock pin spread                   23.1 ps at SS, 25.6 ps at FF            *Top: Fourth Pass*, 5
-                                         (limit 25 ps)
-Setup and hold slack, sign-off (e)       +4.5 ps and +2.8 ps                     *Top: Fourth Pass*, 3
-Setup slack, flat, ``func``, SS (e)      -16.27 ps (``axis_low_tready``)         *Top: Fourth Pass*, 4
-Hold slack, flat, FF (e)                 +2.83 ps                                *Top: Fourth Pass*, 4
-IR drop, slice (e)                       0.554%                                  *Slice: Sign-off*
-IR drop, top (e)                         1.98% ``VDD``, 1.93% ``VSS``            *Top: Third Pass*, 5
-Power, top sign-off (e)                  237.32 mW                               *Top: Fourth Pass*, 3
-Power, slice, sustained workload (e)     45.5 mW (35.2 mW in macros)             *Slice: Sign-off*
-Standard-cell idle power                 6.7% of full load (4.390 of 65.154 mW)  *Top: Fourth Pass*, 4
-=======================================  ======================================  ==========================
-
-The fourth pass's own sign-off passed its IR check without a new figure,
-so the top's drop is the third pass's, on the same grid.
+.. begin measured figures
+.. end measured figures
