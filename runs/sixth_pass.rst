@@ -324,5 +324,5 @@ The three slack misses are the flow's own (above).
   flow times at the core clock. Flat hold at FF came to +1.95 ps; a margin
   only on the paths from the slices' outputs would serve with fewer.
 - The hand-off documents (``doc/integration.rst``) still carry the fourth
-  pass's figures, and the release notes and the clean rebuild of issue 13
+  pass's figures, and the release notes and the clean rebuild
   are not done.
