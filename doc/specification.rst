@@ -512,41 +512,11 @@ frames).
 7. Register Map
 ===============
 
-The APB3 port has a 12-bit byte address and 32-bit data. Registers are
-word aligned. An access to an unmapped or unaligned address, and any
-access while the core domain is in reset, completes with ``apb_pslverr``
-set, has no effect and reads 0. A write to a read-only register completes
-without error and has no effect. The registers are listed below.
-
-=======  ===========  ======  ==================================================
-Offset   Name         Access  Fields
-=======  ===========  ======  ==================================================
-0x000    ID           RO      0x524A4650
-0x004    ENABLE       RW      [3:0] slice enable, reset 0
-0x008    CONFIG       RW      [0] mode (0 accumulate, 1 concatenate),
-                              [14:8] length ``L - 1``, [27:16] frames ``N - 1``;
-                              staged, reset: mode 0, ``L`` = 128, ``N`` = 1
-0x00C    ANGLE        RW      [2(2i+X)+1:2(2i+X)] angle code of slice i, chip X
-                              (A = 0, B = 1); staged, reset 0
-0x010    APPLY        WO/RO   write [0] = 1: apply the staged configuration;
-                              reads [0] apply pending
-0x014    APPLIED      RO      [15:0] window from which the last apply is in
-                              force, [16] pending
-0x018    IMAGE        RO      last image, updated when its last word leaves
-                              the collector: [15:0] window, [19:16]
-                              incomplete per slice (0 for an absent slice),
-                              [23:20] absent per slice,
-                              [24] bad_config (90 or 270 degrees with
-                              ``L`` < 128)
-0x01C    IMAGES       RO      images sent, 32 bits, wraps
-0x020    OVERRUN0     RW      dropped frames of slice 0, 16 bits, saturating;
-                              any write clears it
-0x024    OVERRUN1     RW      as OVERRUN0 for slice 1
-0x028    OVERRUN2     RW      as OVERRUN0 for slice 2
-0x02C    OVERRUN3     RW      as OVERRUN0 for slice 3
-0x030    EVENTS       W1C     [3:0] overrun seen per slice, [7:4] restart
-                              requested by slice, sticky
-=======  ===========  ======  ==================================================
+The APB3 port has a 12-bit byte address and 32-bit data, and its thirteen
+registers occupy the word-aligned offsets 0x000 to 0x030. Their fields,
+reset values and side effects are given in *Rockjumper-FPP Interfaces*
+(section 6), and the port's timing and ordering rules in sections 5 and 7
+of that document.
 
 8. Floorplan
 ============
