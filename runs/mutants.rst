@@ -43,7 +43,9 @@ Mutant   Outcome                                         Evidence
 22       observable, but only in a latency that the      scratch simulation
          interface document leaves open; stays a
          survivor
-21       not settled: neither killed nor proved          scratch simulation
+21       observable, but only in an APPLY target that    scratch simulation
+         the specification leaves open; stays a
+         survivor
 107      stays a survivor                                see section 5
 =======  ==============================================  =====================
 
@@ -142,22 +144,72 @@ states the length of the first transfer after an APB reset.
 
 The mutant keeps ``rx_active`` of S2 high for up to 33 more ``rx_clk`` cycles
 after an rx reset while the link is idle, which holds slot 2's clock gate
-open for about 66 more core cycles. No port shows ``rx_active``, and the
-specification gives no observable behaviour that depends on the gate, so no
-test from the documents applies.
+open for about 66 more core cycles. At the slice port this breaks the
+definition of ``rx_active`` in *Rockjumper-FPP Interfaces* (section 2), but
+the port is inside the top, and the top's bench sees only the top's ports.
 
-An equivalence proof would have to show that the slice's core state is
-unchanged by every clock edge that the real gate withholds after an rx
-reset, across the link FIFO's crossings, the rotation and accumulator gates
-and the banks. No such proof was run, so the mutant is not settled.
+The mutant is not equivalent at the top's ports, so no proof was attempted.
+After the release of ``rx_rst_n[2]`` the real gate closes once the restart
+hold has run out, about 48 ns later, while the mutant's gate stays open to
+about 72 ns. *Rockjumper-FPP Specification* (section 5.4) lets the links
+resume 64 core cycles after the release. A word that arrives before about
+68 ns is taken by the mutant's write pointer synchronizer as soon as the
+pointer moves, and by the real slice only once ``rx_active`` has woken the
+gate, two core cycles later. S2 then reports its frame start and its next
+window two cycles early, and an APPLY that samples the leading window in
+those two cycles gets a target one window later.
 
-As evidence only, a scratch copy with the reset value 32 and the real RTL
-were simulated outside the repository under the twelve runs of the main
-bench, each with a monitor bound into the testbench that hashes every top
-output in every core cycle and counts the cycles in which slot 2's gate
-enable is high. Every run passed on both, with equal hashes, while the
-mutant held the gate open for more cycles, as listed below. The 38 cycles
-that every run shows come from the rx reset at power-up.
+A scratch testbench outside the repository drives the real top and a copy
+with the mutant in S2 from the same inputs, and compares every top output
+in every core cycle. After power-up only S2 is enabled, and ``ANGLE`` sets
+chip A of S2 to 180 degrees. With every link idle, ``rx_rst_n[2]`` is held
+low for 20 ns. Link 2 resumes a time R after the release with three full
+frames, and the APB transfer that writes ``APPLY`` begins at the first
+``apb_clk`` edge after R - 19 ns. The release is swept over 40 phases
+against ``apb_clk`` in steps of 0.25 ns, and the phases in which any top
+output differs are listed below.
+
+=========  ====================
+R          Phases that differ
+=========  ====================
+64 ns      4 of 40
+65 ns      4 of 40
+66 ns      4 of 40
+67 ns      4 of 40
+68 ns      0 of 40
+70 ns      0 of 40
+72 ns      0 of 40
+=========  ====================
+
+Each sweep takes about 8 s after a Verilator build of 22 s. At R = 64 ns and
+a phase of 5.5 ns the log reads::
+
+    TRIAL 0: link at +64.00 ns, APPLY at +45.00 ns, APPLIED 0x00010001 real, 0x00010002 mutant, differs
+    IMAGES differing beats by image: 0 128 0
+
+The real S2 reports window 1 at 76.75 ns after the release and the mutant
+at 74.75 ns. The real top applies the new angle from window 1 and the
+mutant from window 2, so 128 beats of the image of window 1 differ. The
+same testbench with an unmutated copy in place of the mutant shows no
+difference in any of the 40 phases.
+
+Neither outcome breaks the documents. *Rockjumper-FPP Specification*
+(section 4.4) takes the target as one more than the highest next-window
+number that an enabled slice reports, after a status latency given only as
+a few cycles. Each copy reports its own target in ``APPLIED`` and applies
+the configuration from that window. No test written from the documents can
+tell the two apart, so the mutant stays a survivor. It would be caught only
+if the documents fixed the latency from a link word to its frame start in
+status. If section 5.4 asked the links to stay idle for longer than the
+mutant's extra activity, no permitted input would reach the difference.
+
+The twelve runs of the main bench do not reach this window. A scratch copy
+with the reset value 32 and the real RTL were simulated under them, each
+with a monitor bound into the testbench that hashes every top output in
+every core cycle and counts the cycles in which slot 2's gate enable is
+high. Every run passed on both, with equal hashes, while the mutant held
+the gate open for more cycles, as listed below. The 38 cycles that every
+run shows come from the rx reset at power-up.
 
 =================  ==============  ==============  ========  ===========
 Run                Real, open      Mutant, open    Extra     Port hash
@@ -204,6 +256,5 @@ control           19 of 20 (95%)    19 of 20 (95%)
 survivors         21, 22, 25, 107   21, 22, 25, 107
 ================  ================  ================
 
-Not run: a proof for mutant 22, which is not equivalent, and for mutant
-21, which remains open. The scratch simulations of sections 3 and 4 are
-not part of any make target.
+Not run: a proof for mutants 21 and 22, which are not equivalent. The
+scratch simulations of sections 3 and 4 are not part of any make target.
