@@ -50,8 +50,10 @@ all: slice top
 # ----------------------------------------------------------------------------
 # Tools
 # ----------------------------------------------------------------------------
-# orfs LEVEL TARGETS: ORFS synthesis of one level, working under build/LEVEL
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# orfs LEVEL TARGETS: ORFS synthesis of one level, working under build/LEVEL.
+# ORFS runs serially: under make signoff's -j3 its synthesis targets ran
+# Yosys twice at once, and one run read the other's half-written memory list.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        WORK_HOME=$(CURDIR)/build/$(1)/orfs \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(2)
