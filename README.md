@@ -68,7 +68,8 @@ pass's signed-off top on the old outline, by the run named.
 | Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_third_pass.rst` |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | `runs/top_signoff.rst`, `runs/slice_signoff.rst` |
 | Mutants (all / control) | 85% / 70% | top 90% / 95% (25 proved equivalent at the ports; 21, 22 and 107 survive, each seen only in timing that the documents leave open), slice 90% / 95% | `runs/mutants.rst`, `runs/slice_signoff.rst` |
-| Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
+| Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make clock_report RUN=...`, `make measured_figures RUN=...` | `doc/clock_report.rst` and section 9 of `doc/integration.rst` from the run that `build/` holds |
+| `make formal` |
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
 | Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,166 | `runs/top_third_pass.rst`, `runs/slice_signoff.rst` |
@@ -120,6 +121,7 @@ PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and `make checks`; the slice's sign-off runs beside the top's flow and the checks beside the top's sign-off, each logged under `build/logs` |
+| `make signoff SIGNOFF_ARGS=--record` | the same, with both sign-off runs writing their figures to `runs/signoff.csv`, for a rebuild whose figures become the record |
 | `make checks` | the project's own checks on the final databases: scan shift, four-state reset, flat timing in both modes at SS and FF, the clock report, SLVT share, utilization and channels, idle power |
 | `make slice_gds slice_views` | the slice to GDS and its views for the top (LEF, Liberty per corner in a session each, register latency) |
 | `make top_gds` | the top to GDS on the slice's views |
