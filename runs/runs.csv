@@ -72,3 +72,7 @@ top6_grt,rockjumper,global route,-19.4,-33.7,-68.5,0,,108122
 top6_route,rockjumper,detailed route,-48.2,-90.0,-57.7,0,0,
 top6_final,rockjumper,final,-32.4,-40.1,-8.2,,0,108810
 slice6_reset_budget_final,rockjumper_slice,final,61.8,0.0,7.1,,0,11655
+release_slice_final,rockjumper_slice,final,61.8,0.0,7.1,,0,11655
+release_top_grt,rockjumper,global route,-19.5,-40.0,-4.2,0,,
+release_top_route,rockjumper,detailed route,-17.7,-31.1,-36.4,0,0,
+release_top_final,rockjumper,final,-0.3,-0.3,10.3,,0,108831

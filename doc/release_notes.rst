@@ -1,0 +1,131 @@
+.. ==========================================================================
+.. release_notes.rst
+.. Release 1.0 of the block
+.. ==========================================================================
+
+========================
+Release Notes
+========================
+
+1. Release 1.0
+==============
+
+Release 1.0 of Rockjumper-FPP is commit ``the commit that adds these notes`` of the repository.
+Its figures come from one ``make signoff SIGNOFF_ARGS=--record`` of commit
+``c47e7a1`` in an empty build folder, started at 09:23:36 UTC and ended
+at 14:58:40 UTC (*Seventh Pass*, section 3). The release commit differs from
+the rebuilt commit only in documents, run records, the sign-off record
+that the rebuild wrote (``runs/signoff.csv``) and the supply feed points
+that it regenerated (``signoff/rockjumper.power.toml``), which the flow
+does not read.
+
+The release is **not signed off**. The slice passes ``signoff``. The top
+misses three of its items by small amounts, and the project's flat timing
+check misses on 22 stream outputs (section 4). The hand-off views are
+those of this layout.
+
+2. Contents
+===========
+
+The release contains the items below. The hand-off views are built from
+the release commit by ``make signoff`` followed by ``make handoff``, and are
+not committed.
+
+==============================  ==============================================
+Item                            Where
+==============================  ==============================================
+RTL, one module per file        ``rtl/``
+Testbench and reference model   ``tb/``, ``model/``, ``tests/cases/``
+Constraints by level and mode   ``constraints/``
+Flow of both levels             ``flow/``, ``Makefile``
+Own checks                      ``scripts/``
+Sign-off configuration          ``signoff/``
+Specification, interfaces,      ``doc/``
+integration notes, clock
+report
+Run records and pictures        ``runs/``
+Hand-off views of both levels   ``build/handoff/`` after ``make handoff``
+==============================  ==============================================
+
+3. Sign-off Results
+===================
+
+The verdict of each sign-off run and of the project's own checks is listed
+below.
+
+===================================  ==============  =========================
+Run                                  Verdict         Failing
+===================================  ==============  =========================
+``signoff``, ``rockjumper_slice``    SIGNOFF PASS    none (28 checks pass)
+``signoff``, ``rockjumper``          SIGNOFF FAIL    slack, electrical, ir
+``make checks``                      11 of 12 pass   flat timing, ``func``, SS
+``make handoff``                     pass            none
+===================================  ==============  =========================
+
+The main figures are those of *Rockjumper-FPP Integration Notes*, section
+9, which is generated from this run.
+
+4. Listed Misses
+================
+
+Each miss below is a row of ``signoff/pending``, with its cause in
+*Seventh Pass*.
+
+==========================  =========================  =======================
+Miss                        Figure                     Cause
+==========================  =========================  =======================
+Output setup at SS          -1.03 ps on                a BUFx2 repeater on a
+                            ``axis_high_tdata[42]``    27.5 fF wire between
+                                                       the high FIFO's output
+                                                       mux and the port
+Slew                        ``hold28507/A``, 415 ps    a hold buffer at the
+                            against 320 ps             end of a long net
+Static drop on ``VDD``      2.0014% against 2.0%       S3's east end, with the
+                                                       feed points of the 53%
+                                                       grid
+Flat timing, ``func``, SS   -21.16 ps on 22 outputs    the flat mean arrival
+                                                       takes in the slices'
+                                                       flip-flops and moves
+                                                       the budget reference
+                                                       by 20.9 ps
+==========================  =========================  =======================
+
+The sizing round that should clear the first two is in
+``runs/eco_final_trial.patch``. Its trial on this layout did not finish
+(*Seventh Pass*, section 7).
+
+The weaknesses below are known and not rows of the pending list.
+
+- The top's Liberty views at TT and FF give ``core_clk`` clock tree paths
+  well below the mean register latencies of those corners (at most 193.7
+  ps against 363.2 ps at TT), while the SS view matches its corner. The
+  cause was not looked into, so only the SS view's tree paths are to be
+  used.
+- The hold round adds 7,834 hold buffers, most of them on scan inputs.
+- Mutants 21 and 107 of the top survive, each observable only in
+  behaviour that the documents leave open (``runs/mutants.rst``).
+
+5. Not Run
+==========
+
+The items below were not run for this release, or run only in part.
+
+- A full ``signoff`` run of a layout with the sizing round.
+- Antenna checks, because the kit has no antenna rules.
+- Glitch power, because the activity comes from a simulation without cell
+  delays. The macros' power and IR figures rest on given macro power and on
+  typical-only SRAM views, and are estimates.
+- An ATPG run. The scan chains are only shifted through by the scan shift
+  check.
+- The bench check of the APB access phase (section 6) was run by
+  ``signoff``'s bench, coverage and mutants checks only, not by its
+  gate-level simulation.
+
+6. After the Release
+====================
+
+The testbench check of every APB access phase against *Rockjumper-FPP
+Interfaces*, section 5, landed after the release commit. ``signoff run
+--only lock,design,bench,coverage,mutants`` passed on it at both levels
+(the top's mutants 93.3% and 95%, with mutant 22 caught), and the release
+rebuild did not run it.
