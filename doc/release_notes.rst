@@ -10,14 +10,14 @@ Release Notes
 1. Release 1.0
 ==============
 
-Release 1.0 of Rockjumper-FPP is commit ``the commit that adds these notes`` of the repository.
-Its figures come from one ``make signoff SIGNOFF_ARGS=--record`` of commit
-``c47e7a1`` in an empty build folder, started at 09:23:36 UTC and ended
-at 14:58:40 UTC (*Seventh Pass*, section 3). The release commit differs from
-the rebuilt commit only in documents, run records, the sign-off record
-that the rebuild wrote (``runs/signoff.csv``) and the supply feed points
-that it regenerated (``signoff/rockjumper.power.toml``), which the flow
-does not read.
+Release 1.0 of Rockjumper-FPP is the commit tagged ``v1.0``. Its figures
+come from one ``make signoff SIGNOFF_ARGS=--record`` of commit ``c47e7a1``
+in an empty build folder, started at 09:23:36 UTC and ended at 14:58:40
+UTC (*Seventh Pass*, section 3). The release commit differs from the
+rebuilt commit in documents, run records, the pending list, and the two
+files that the rebuild wrote: the sign-off record (``runs/signoff.csv``)
+and the supply feed points (``signoff/rockjumper.power.toml``), which its
+sign-off runs read as written. The flow reads none of them.
 
 The release is **not signed off**. The slice passes ``signoff``. The top
 misses three of its items by small amounts, and the project's flat timing
