@@ -40,9 +40,8 @@ proof that the ports cannot see it. The outcome of each is listed below.
 Mutant   Outcome                                         Evidence
 =======  ==============================================  =====================
 25       equivalent at the ports, proved                 ``make formal_mutants``
-22       observable, but only in a latency that the      scratch simulation
-         interface document leaves open; stays a
-         survivor
+22       killed by the testbench's APB access phase      scratch simulation
+         check; the mutants check was not rerun
 21       not settled: neither killed nor proved          scratch simulation
 107      stays a survivor                                see section 5
 =======  ==============================================  =====================
@@ -113,8 +112,8 @@ first transfer after each APB reset completes one ``apb_clk`` cycle early.
 
 A scratch copy of the RTL with ``apb_reset_state <= 1'b0`` and the toggle
 clear tied low was simulated outside the repository under
-``+test=apb_first_cycle``. Both copies pass the bench, and the first write
-after each of the eight resets ends as listed below.
+``+test=apb_first_cycle``. Both copies passed the bench as it then stood,
+and the first write after each of the eight resets ends as listed below.
 
 =======  ==================  ==================
 Reset    Real RTL            Mutant
@@ -130,12 +129,57 @@ Reset    Real RTL            Mutant
 =======  ==================  ==================
 
 The mutant is therefore not equivalent, and no proof was attempted.
-*Rockjumper-FPP Interfaces* (section 5) states only that a transfer takes
-at least three ``apb_clk`` cycles in the access phase, and that a transfer
-in the first cycle after the release waits until the core side has seen it
-and then completes normally. The mutant meets both, so no check written
-from the documents can catch it. It stays a survivor until the interface
-states the length of the first transfer after an APB reset.
+
+*Rockjumper-FPP Interfaces* (section 5) now states the access phase of
+every transfer. A transfer whose access phase begins before the fourth
+``apb_clk`` edge at which ``apb_rst_n`` is high ends at the eighth such edge,
+so the write that ``test=apb_first_cycle`` sets up in the cycle of each
+release must take 7 cycles. The testbench counts the access phase of every
+completed transfer in every run, from the edge that samples the setup phase
+to the edge that samples ``apb_pready`` high, and reports an error where the
+count differs from the interface. Transfers that meet a ``core_rst_n`` fall
+before the APB side can have seen it are not judged, because the interface
+leaves their length open.
+
+The bench was built as the sign-off bench check builds it (``verilator
+--timing --cc --main --exe --x-initial unique --x-assign unique`` with the
+kit's SRAM models, and ``tb/apb_sync_skew.sv`` for the extra bench). Each
+run was started from the project's root as ``bench +verilator+seed+1
++test=apb_first_cycle +period_ns=1``, and likewise for the other runs. Two
+mutated copies were made outside the repository. The bridge copy takes
+``rtl/apb_bridge.sv`` with ``apb_reset_state <= 1'b0`` and the toggle clear
+tied low, which is the mutant as the netlist keeps it. The top copy takes
+``rtl/rockjumper.sv`` with ``assign apb_rst = 1'b0``, which also removes the
+APB reset from the bridge's port outputs and transfer start. On the RTL the
+first write after each release reads::
+
+    NOTE  1332.000 ns: APB write to 0x008 set up at apb_clk edge 1 after the apb_rst_n release: access phase 7 cycles, expected 7
+
+and on the bridge copy::
+
+    ERROR 1322.000 ns (core cycle 1322): APB write to 0x008: access phase of 6 apb_clk cycles, expected 7 (set up at apb_clk edge 1 after the apb_rst_n release, core_rst_n high)
+
+The results of every run are listed below. The other nine runs of the
+main bench pass on all three copies.
+
+==================================  ===========  ===========  ===========
+Run                                 RTL          Bridge copy  Top copy
+==================================  ===========  ===========  ===========
+``apb_first_cycle``                 PASS         FAIL, 8      FAIL, 32
+``apb_first_cycle +sync_skew=1``    PASS         FAIL, 8      FAIL, 32
+``apb_first_cycle +sync_skew=2``    PASS         FAIL, 8      FAIL, 32
+``apb_first_cycle +sync_skew=6``    PASS         FAIL, 8      FAIL, 32
+``apb_reset``                       PASS         FAIL, 74     FAIL, 119
+``resets_together``                 PASS         FAIL, 3      FAIL, 5
+==================================  ===========  ===========  ===========
+
+The figures are error counts. Every error on the bridge copy comes from the
+access phase check (6 cycles in place of 7, and 4 in ``resets_together``). On the top
+copy the existing checks of ``apb_pready`` during an APB reset fail as well.
+On the RTL the check judged 132 transfers in ``apb_first_cycle``, 8 of them
+held after a release, and in ``core_reset`` it judged 5 refused transfers of
+3 cycles and left 61 open. The mutants check itself was not rerun, so the
+figures of section 6 still count mutant 22 as a survivor.
 
 4. Mutant 21
 ============
@@ -205,5 +249,6 @@ survivors         21, 22, 25, 107   21, 22, 25, 107
 ================  ================  ================
 
 Not run: a proof for mutant 22, which is not equivalent, and for mutant
-21, which remains open. The scratch simulations of sections 3 and 4 are
+21, which remains open, and the mutants check since the access phase check
+of section 3 was added. The scratch simulations of sections 3 and 4 are
 not part of any make target.

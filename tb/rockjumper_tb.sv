@@ -717,6 +717,178 @@ module rockjumper_tb;
   endtask
 
   // ==========================================================================
+  // APB access phase length
+  // ==========================================================================
+
+  localparam int     ACCESS_CYCLES  = 5;
+  localparam int     REFUSED_CYCLES = 3;
+  localparam int     RELEASE_HOLD   = 4;
+  localparam int     HELD_END       = 8;
+  localparam int     CORE_SEEN      = 3;
+  localparam longint LONG_AGO       = -1000;
+
+  localparam int APB_RELEASE = 0;
+  localparam int CORE_FALL   = 1;
+  localparam int CORE_RISE   = 2;
+
+  longint apb_edges = 0;
+  real    apb_edge_time_ns = -1.0;
+  int     apb_resets = 0;
+  real    reset_event_ns [3] = '{default: -1.0};
+  longint reset_event_base [3] = '{default: LONG_AGO};
+  bit     reset_event_tied [3] = '{default: 1'b0};
+
+  bit          access_open = 1'b0;
+  longint      access_setup = 0;
+  real         access_setup_ns = 0.0;
+  int          access_resets = 0;
+  bit          access_write = 1'b0;
+  logic [11:0] access_address = '0;
+  bit          access_core_low = 1'b0;
+  int          access_judged = 0;
+  int          access_after_release = 0;
+  int          access_unjudged = 0;
+  int          access_lengths [32] = '{default: 0};
+
+  // An event is placed after the last apb_clk edge before it (its base). An event at the time of an
+  // edge is a race, so that edge and the next are both taken as the first edge after the event.
+  task automatic mark_reset_event(input int kind);
+    reset_event_ns[kind] = $realtime;
+    reset_event_tied[kind] = apb_edge_time_ns == $realtime;
+    reset_event_base[kind] = reset_event_tied[kind] ? apb_edges - 1 : apb_edges;
+  endtask
+
+  always @(posedge apb_rst_n)
+    mark_reset_event(APB_RELEASE);
+
+  always @(negedge apb_rst_n)
+    apb_resets++;
+
+  always @(negedge core_rst_n)
+    mark_reset_event(CORE_FALL);
+
+  always @(posedge core_rst_n)
+    mark_reset_event(CORE_RISE);
+
+  // Allowed lengths as a mask, for one reading of each tied event
+  function automatic bit access_allowed(input longint setup, input longint ready, input int release_shift,
+                                        input int fall_shift, input int rise_shift, output logic [31:0] mask,
+                                        output bit held);
+    longint release_first;
+    longint fall_first;
+    longint rise_first;
+    longint held_end;
+    bit     rose_during;
+    release_first = reset_event_base[APB_RELEASE] + 1 + release_shift;
+    fall_first = reset_event_base[CORE_FALL] + 1 + fall_shift;
+    rise_first = reset_event_base[CORE_RISE] + 1 + rise_shift;
+    mask = '0;
+    held = 1'b0;
+
+    // Core reset during the transfer or not yet seen at its setup
+    if (reset_event_ns[CORE_FALL] >= 0.0 && fall_first <= ready && setup < fall_first + CORE_SEEN - 1)
+      return 1'b0;
+
+    // Core domain in reset, or released too late to be seen
+    rose_during = reset_event_ns[CORE_RISE] > access_setup_ns && rise_first <= ready;
+    if (access_core_low) begin
+      mask[REFUSED_CYCLES] = 1'b1;
+      mask[ACCESS_CYCLES] = rose_during;
+    end else begin
+      mask[REFUSED_CYCLES] = setup < rise_first + CORE_SEEN - 1;
+      mask[ACCESS_CYCLES] = 1'b1;
+    end
+
+    // Held until the fourth edge after an apb reset release
+    if (setup < release_first + RELEASE_HOLD - 1) begin
+      held = 1'b1;
+      held_end = release_first + HELD_END - 1;
+      mask = '0;
+      if (held_end - setup < 32)
+        mask[held_end - setup] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string mask_text(logic [31:0] mask);
+    string text;
+    text = "";
+    for (int n = 0; n < 32; n++)
+      if (mask[n])
+        text = text == "" ? $sformatf("%0d", n) : $sformatf("%s or %0d", text, n);
+    return text;
+  endfunction
+
+  task automatic judge_access(input longint ready);
+    logic [31:0] mask;
+    logic [31:0] allowed;
+    bit          held;
+    bit          any_held;
+    bit          open;
+    int          length;
+    string       kind;
+    allowed = '0;
+    any_held = 1'b0;
+    open = 1'b0;
+    for (int r = 0; r <= int'(reset_event_tied[APB_RELEASE]); r++)
+      for (int f = 0; f <= int'(reset_event_tied[CORE_FALL]); f++)
+        for (int c = 0; c <= int'(reset_event_tied[CORE_RISE]); c++)
+          if (access_allowed(access_setup, ready, r, f, c, mask, held)) begin
+            allowed |= mask;
+            any_held |= held;
+          end else begin
+            open = 1'b1;
+          end
+    length = int'(ready - access_setup);
+    kind = access_write ? "write to" : "read of";
+    if (open) begin
+      access_unjudged++;
+      return;
+    end
+    access_judged++;
+    if (length < 32)
+      access_lengths[length]++;
+    if (any_held) begin
+      access_after_release++;
+      note($sformatf("APB %s 0x%03h set up at apb_clk edge %0d after the apb_rst_n release: access phase %0d cycles, expected %s",
+                     kind, access_address, access_setup - reset_event_base[APB_RELEASE], length, mask_text(allowed)));
+    end
+    if (length >= 32 || !allowed[length])
+      fail($sformatf("APB %s 0x%03h: access phase of %0d apb_clk cycles, expected %s (set up at apb_clk edge %0d after the apb_rst_n release, %s)",
+                     kind, access_address, length, mask_text(allowed),
+                     access_setup - reset_event_base[APB_RELEASE],
+                     access_core_low ? "core_rst_n low" : "core_rst_n high"));
+  endtask
+
+  // Setup edge to the edge that samples apb_pready high
+  always @(posedge apb_clk) begin
+    apb_edges++;
+    apb_edge_time_ns = $realtime;
+    for (int kind = 0; kind < 3; kind++)
+      if (reset_event_ns[kind] == $realtime) begin
+        reset_event_tied[kind] = 1'b1;
+        reset_event_base[kind] = apb_edges - 1;
+      end
+
+    if (access_open && access_resets != apb_resets)
+      access_open = 1'b0;
+    if (!apb_rst_n || !apb_psel) begin
+      access_open = 1'b0;
+    end else if (!apb_penable) begin
+      access_open = 1'b1;
+      access_setup = apb_edges;
+      access_setup_ns = $realtime;
+      access_resets = apb_resets;
+      access_write = apb_pwrite;
+      access_address = apb_paddr;
+      access_core_low = !core_rst_n;
+    end else if (access_open && apb_pready === 1'b1) begin
+      judge_access(apb_edges);
+      access_open = 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // IMAGE poller
   // ==========================================================================
 
@@ -1935,6 +2107,7 @@ module rockjumper_tb;
   // Eight resets step the apb_clk edge by 0.3 ns against core_clk, from 0.05 to 0.95 ns after a core
   // edge, and never onto one.
   task automatic run_apb_first_cycle();
+    int held_before;
     set_offsets(0.0, 30.0, 60.0, 90.0);
     power_up();
     poll_enable = 1'b1;
@@ -1942,11 +2115,15 @@ module rockjumper_tb;
     angle_staged = angle_word[0];
     start_links(64, 100.0);
     wait (link_done[3] >= 1);
+    held_before = access_after_release;
     for (int n = 0; n < 8; n++) begin
       first_cycle_after_apb_reset(n);
       apb_stretch_ns = 0.3;
       #(100.0 + real'(next_random() % 100));
     end
+    if (access_after_release - held_before < 8)
+      fail($sformatf("case not reached: %0d of 8 first transfers after an apb reset measured as held",
+                     access_after_release - held_before));
     reg_expect(REG_ANGLE, angle_staged, 32'hFFFF);
     reg_write(REG_CONFIG, config_word[0]);
     reg_write(REG_ANGLE, angle_word[0]);
@@ -2238,6 +2415,9 @@ module rockjumper_tb;
   end
 
   task automatic finish_run();
+    note($sformatf("APB access phases: %0d judged (%0d of 3 cycles, %0d of 5, %0d of 6, %0d of 7), %0d held after an apb reset release, %0d left open by a core reset",
+                   access_judged, access_lengths[3], access_lengths[5], access_lengths[6], access_lengths[7],
+                   access_after_release, access_unjudged));
     $display("RUN %s: simulated %0.1f us, %0d core cycles, %0d images (low %0d partial, high %0d partial), %0d errors",
              test_name, $realtime / 1000.0, cycle, images_checked, partial_images[0], partial_images[1], errors);
     if (errors == 0)

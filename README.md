@@ -67,7 +67,7 @@ pass's signed-off top on the old outline, by the run named.
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | 12 of 12 on RTL and final netlists | `runs/top_third_pass.rst` |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | `runs/top_signoff.rst`, `runs/slice_signoff.rst` |
-| Mutants (all / control) | 85% / 70% | top 90% / 95% (25 proved equivalent at the ports; 22 and 107 survive, each seen only in timing that the documents leave open; 21 unsettled), slice 90% / 95% | `runs/mutants.rst`, `runs/slice_signoff.rst` |
+| Mutants (all / control) | 85% / 70% | top 90% / 95% (25 proved equivalent at the ports; 107 survives, seen only in timing that the documents leave open; 22 survived that run and now fails the bench's APB access phase check, not yet rerun there; 21 unsettled), slice 90% / 95% | `runs/mutants.rst`, `runs/slice_signoff.rst` |
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
