@@ -57,7 +57,7 @@ and its `make checks` (`runs/seventh_pass.rst`, sections 5 and 6).
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | Testbench | every run passes | every run on RTL and on the final netlists (bench and gatesim checks, both levels) | release rebuild |
 | Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | release rebuild |
-| Mutants (all / control) | 85% / 70% | top 90% / 95%, slice 90% / 95%; the top's survivors are argued in `runs/mutants.rst` (25 proved equivalent at the ports, 21 and 107 seen only in behaviour that the documents leave open, 22 caught by a bench check added after the release) | release rebuild, `runs/mutants.rst` |
+| Mutants (all / control) | 85% / 70% | top 90% / 95%, slice 90% / 95%; the top's survivors are argued in `runs/mutants.rst` (25 proved equivalent at the ports, 21 and 107 seen only in behaviour that the documents leave open, 22 caught by a bench check added after the release, which puts the top at 93.3% in a rerun of the mutants check) | release rebuild, `runs/mutants.rst` |
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
