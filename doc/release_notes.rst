@@ -91,8 +91,10 @@ Flat timing, ``func``, SS   -21.16 ps on 22 outputs    the flat mean arrival
 ==========================  =========================  =======================
 
 The sizing round that should clear the first two is in
-``runs/eco_final_trial.patch``. Its trial on this layout did not finish
-(*Seventh Pass*, section 7).
+``runs/eco_final_trial.patch``. On this layout it resized 118 cells and
+reached +5.3 ps on estimated wires, but its incremental detailed route
+stopped on a pin without an access point (DRT-1231), so it gives no routed
+figures (*Seventh Pass*, section 7).
 
 The weaknesses below are known and not rows of the pending list.
 

@@ -228,12 +228,22 @@ the nets on changed cells:
   ``wire20460/Y``, one of the nets that the hold round rebuilt), so the
   slew pin's driver was upsized by name instead (``hold21706``, BUFx2 to
   BUFx5 in three steps).
-- The incremental detailed route of the 218 changed nets reported
-  DRT-1231 on an untouched pin (``u_register_file/bus_rdata[26]``, SE) and
-  went on with 152 violations at 10%. It was stopped there, because its
-  19.6 GB beside the top's sign-off left 5 GB of memory free.
+- The incremental detailed route of the 218 changed nets stopped on
+  DRT-1231, a pin of an untouched cell without an access point
+  (``u_register_file/bus_rdata[26]``, SE). In the first trial, beside the
+  top's sign-off, the error was only logged and the route went on with 152
+  violations at 10%, and it was stopped there for memory (19.6 GB, with 5
+  GB left). Run again alone, the same error ended the script.
+- A third trial also rerouted the nets of every standard cell within 2 um
+  of a changed one (6,122 nets, clock nets aside). The router stopped on
+  the same pin, so the pin's loss of access is not a matter of its own
+  net's wires.
 
-The trial did not finish, so it gives no routed figures.
+The trials give no routed figures. The patch holds the script as last run.
+A full reroute on the kept guides, as the hold round does, avoids the
+error but takes about 50 minutes and moves timing by tens of picoseconds
+(section 4), so the next step is to find why that pin loses its access
+points in an incremental route.
 
 8. Open Items
 =============
@@ -241,8 +251,8 @@ The trial did not finish, so it gives no routed figures.
 - Setup at SS on ``axis_high_tdata[42]`` misses by 1.0 ps in sign-off and
   by 21.2 ps in flat timing (22 high stream outputs), behind small
   repeaters on long wires from the high FIFO's output mux. The sizing
-  round of section 7 is the next step, run after sign-off so that its
-  detailed route has the memory it needs.
+  round of section 7 reaches +5.3 ps on estimated wires, and its
+  incremental route still stops on DRT-1231.
 - One pin over the slew limit (``hold28507/A``, 415 ps against 320 ps),
   which the same round fixes by its driver.
 - Static drop on ``VDD`` 2.0014% against 2.0% at S3's east end, with the
