@@ -486,6 +486,10 @@ ci:
 # Every level from a clean checkout to GDS, then the signoff command at each
 # level and the project's own checks of the targets that it does not
 # measure. Every step runs; the last line counts them.
+# Flat timing takes the port budgets from the top's hand-off SDC of each
+# mode, which names the top's own register for the mean clock arrival. The
+# source SDC, read flat, takes the slices' flip-flops into that mean too,
+# and moved the core_clk budgets 20.9 ps earlier in the release rebuild.
 FINAL_NETLISTS := $(TOP)/6_final.v $(SLICE)/6_final.v
 FLAT_ARGS = --netlist $(TOP)/6_final.v --spef $(TOP)/6_final.spef \
             --block rockjumper_slice --block-netlist $(SLICE)/6_final.v \
@@ -498,16 +502,16 @@ CHECK_STEPS := \
     "python3 scripts/scan_shift.py rockjumper $(TOP)/6_final.v $(SLICE)/6_final.v" \
     "python3 scripts/fourstate.py rockjumper" \
     "python3 scripts/fourstate.py rockjumper_slice" \
-    "python3 scripts/flat_timing.py --mode func --corner SS $(FLAT_ARGS)" \
-    "python3 scripts/flat_timing.py --mode func --corner FF $(FLAT_ARGS)" \
-    "python3 scripts/flat_timing.py --mode shift --corner SS $(FLAT_ARGS)" \
-    "python3 scripts/flat_timing.py --mode shift --corner FF $(FLAT_ARGS)" \
+    "python3 scripts/flat_timing.py --mode func --corner SS $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.func.sdc" \
+    "python3 scripts/flat_timing.py --mode func --corner FF $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.func.sdc" \
+    "python3 scripts/flat_timing.py --mode shift --corner SS $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.shift.sdc" \
+    "python3 scripts/flat_timing.py --mode shift --corner FF $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.shift.sdc" \
     "python3 scripts/clock_report.py --ss build/flatsta/rockjumper_func_SS/results.tsv --ff build/flatsta/rockjumper_func_FF/results.tsv --plan flow/rockjumper/clock_plan.csv --out build/flatsta/clock_report.txt" \
     "python3 scripts/slvt_share.py --slice $(SLICE)/6_final.v --top $(TOP)/6_final.v" \
     "$(OPENROAD) -python -no_init -no_splash -exit scripts/utilization.py --slice $(SLICE)/6_final.odb --top $(TOP)/6_final.odb" \
     "python3 scripts/idle_power.py --slice-netlist $(SLICE)/6_final.v --slice-spef $(SLICE)/6_final.spef --top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef"
 
-checks: $(TOP)/6_final.odb $(SLICE)/6_final.odb
+checks: $(TOP)/6_final.odb $(SLICE)/6_final.odb $(HANDOFF_TOP)
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
 	    echo "==== $$step"; \
@@ -553,7 +557,7 @@ build/logs/signoff_top.ok: $(TOP)/6_final.gds $(SLICE)/6_final.gds signoff/rockj
 	@mkdir -p build/logs; rm -f $@
 	signoff run signoff/rockjumper.toml $(SIGNOFF_ARGS) > build/logs/signoff_top.log 2>&1 && touch $@
 
-build/logs/checks.ok: $(TOP)/6_final.odb $(SLICE)/6_final.odb FORCE
+build/logs/checks.ok: $(TOP)/6_final.odb $(SLICE)/6_final.odb $(HANDOFF_TOP) FORCE
 	@mkdir -p build/logs; rm -f $@
 	$(MAKE) --no-print-directory checks > build/logs/checks.log 2>&1 && touch $@
 

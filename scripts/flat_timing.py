@@ -36,6 +36,8 @@ def parse_arguments():
     parser.add_argument("--instances", nargs="*", default=[], help="block instances, each read with -path")
     parser.add_argument("--block-clock", default="core_clk")
     parser.add_argument("--sdc", default="", help="default constraints/TOP.MODE.sdc")
+    parser.add_argument("--references", default="",
+                        help="hand-off SDC of the mode, whose port delays the flat run takes")
     parser.add_argument("--out", default="", help="default build/flatsta/TOP_MODE_CORNER")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
@@ -92,9 +94,45 @@ def strip_gate_conditions(path, library_dir, failures):
 
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The port budgets count from the register nearest the mean clock arrival at
+# the top's own registers. Timed flat, the SDC's at_mean_arrival also takes
+# the slices' flip-flops into that mean and names another register, so the
+# flat run takes every port delay from the hand-off SDC of the mode, which
+# the hierarchical analysis wrote, and the rest from the source SDC.
+DELAY = re.compile(r"^set_(input|output)_delay .*-clock \[get_clocks \{([^}]+)\}\]")
+REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]+)\}\]")
+
+
+def write_budgets(path, out_dir, failures):
+    lines = []
+    references = {}
+    with open(path) as handle:
+        for line in handle:
+            match = DELAY.match(line)
+            if not match:
+                continue
+            lines.append(line)
+            reference = REFERENCE.search(line)
+            references.setdefault(match.group(2), set()).add(reference.group(1) if reference else "")
+    if not lines:
+        failures.append("%s: no port delay" % path)
+    for clock, pins in sorted(references.items()):
+        if len(pins) != 1:
+            failures.append("%s: %s has %d reference pins" % (path, clock, len(pins)))
+        else:
+            print("  budget reference of %s: %s" % (clock, sorted(pins)[0] or "clock pin"))
+    budgets = os.path.join(out_dir, "budgets.sdc")
+    with open(budgets, "w") as handle:
+        handle.writelines(lines)
+    return budgets, len(lines)
+
+
+# ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
-def run_session(arguments, out_dir, libraries, sdc_files):
+def run_session(arguments, out_dir, libraries, sdc_files, budgets_path):
     environment = dict(os.environ)
     environment.update({
         "FLAT_PROJECT": PROJECT_DIR,
@@ -109,6 +147,7 @@ def run_session(arguments, out_dir, libraries, sdc_files):
         "FLAT_BLOCK_CLOCK": arguments.block_clock,
         "FLAT_SDC": " ".join(os.path.abspath(path) for path in sdc_files),
         "FLAT_LIBERTY": " ".join(libraries),
+        "FLAT_BUDGETS": budgets_path,
     })
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                os.path.join(PROJECT_DIR, "scripts", "flat_timing.tcl")]
@@ -187,6 +226,8 @@ def main():
         sdc_files.append(flat_sdc)
 
     inputs = [arguments.netlist, arguments.spef] + sdc_files
+    if arguments.references:
+        inputs.append(arguments.references)
     if arguments.block:
         inputs += [arguments.block_netlist, arguments.block_spef]
         if not arguments.instances:
@@ -204,7 +245,17 @@ def main():
         print("FAIL %s: %s with the inputs" % (name, count(failures)))
         return 1
 
-    code, seconds, log_path = run_session(arguments, out_dir, libraries, sdc_files)
+    budgets_path = ""
+    if arguments.references:
+        budgets_path, delays = write_budgets(arguments.references, out_dir, failures)
+        if failures:
+            for failure in failures:
+                print("  " + failure)
+            print("FAIL %s: %s with the port budgets" % (name, count(failures)))
+            return 1
+        print("  %d port delays from %s" % (delays, arguments.references))
+
+    code, seconds, log_path = run_session(arguments, out_dir, libraries, sdc_files, budgets_path)
     rows = read_results(os.path.join(out_dir, "results.tsv"))
     if code != 0:
         failures.append("sta ended with %s after %.0f s (see %s)" % (code, seconds, log_path))

@@ -139,8 +139,23 @@ foreach path $block_paths {
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 cd $project_dir
+# Port delays from the hand-off SDC alone, when flat_timing.py gives one
+set budgets $::env(FLAT_BUDGETS)
+if {$budgets ne ""} {
+    rename set_input_delay sdc_set_input_delay
+    rename set_output_delay sdc_set_output_delay
+    proc set_input_delay {args} {}
+    proc set_output_delay {args} {}
+}
 foreach sdc $::env(FLAT_SDC) {
     source $sdc
+}
+if {$budgets ne ""} {
+    rename set_input_delay {}
+    rename set_output_delay {}
+    rename sdc_set_input_delay set_input_delay
+    rename sdc_set_output_delay set_output_delay
+    source $budgets
 }
 cd $out_dir
 foreach clock [all_clocks] {
