@@ -250,7 +250,7 @@ slice_constraints: $(SLICE)/3_place.odb
 # ============================================================================
 .PHONY: top top_synth top_floorplan top_macros top_pins top_pdn top_scan \
         top_global_place top_place top_timing top_check top_cts top_grt top_route \
-        top_eco top_final top_gds
+        top_eco top_eco_final top_final top_gds
 
 top:                top_timing top_check
 top_synth:          $(TOP)/1_synth.v
@@ -266,6 +266,7 @@ top_cts:            $(TOP)/4_cts.odb
 top_grt:            $(TOP)/5_1_grt.odb
 top_route:          $(TOP)/5_2_route.odb
 top_eco:            $(TOP)/5_3_eco.odb
+top_eco_final:      $(TOP)/5_4_eco.odb
 top_final:          $(TOP)/6_final.odb
 top_gds:            $(TOP)/6_final.gds
 
@@ -378,19 +379,27 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
 	$(call stage,rockjumper,rockjumper/eco_hold.tcl,5_3_hold)
 	$(call stage,rockjumper,rockjumper/eco_setup.tcl,5_3_setup)
 
+# Sizing, slew and supply round with an incremental reroute
+$(TOP)/5_4_eco.sha: $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_final.tcl \
+    flow/rockjumper/eco_common.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha
+	$(call stage,rockjumper,rockjumper/eco_final.tcl,5_4_eco)
+
 # Fill, final database, netlist and parasitics
-$(TOP)/6_final.sha: $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE
+$(TOP)/6_final.sha: $(TOP)/5_4_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/6_final.odb: $(TOP)/6_final.sha
-	$(call stage,rockjumper,final.tcl,6_final)
+	export FINAL_INPUT=5_4_eco; $(call stage,rockjumper,final.tcl,6_final)
 
 # GDS with the slice's GDS merged in
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	$(call gds,rockjumper)
 
-# Supply feed points for sign-off, from the top's power grid
-signoff/rockjumper.power.toml: $(TOP)/2_4_pdn.odb scripts/power_sources.py
-	$(OPENROAD) -python -no_splash -exit scripts/power_sources.py $(TOP)/2_4_pdn.odb $@
+# Supply feed points for sign-off, from the top's power grid with the
+# straps that the final round adds
+signoff/rockjumper.power.toml: $(TOP)/5_4_eco.odb scripts/power_sources.py
+	$(OPENROAD) -python -no_splash -exit scripts/power_sources.py $(TOP)/5_4_eco.odb $@
 
 # Floorplan targets
 top_check: $(TOP)/3_place.odb
