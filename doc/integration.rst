@@ -317,42 +317,41 @@ SDC.
 9. Measured Figures
 ===================
 
-.. begin measured figures: written by scripts/measured_figures.py from the release rebuild of commit c47e7a1 (runs/seventh_pass.rst, section 3)
+.. begin measured figures: written by scripts/measured_figures.py from final round build of 7b179b3
 
-The figures below come from the release rebuild of commit c47e7a1
-(runs/seventh_pass.rst, section 3). Sign-off gave ``rockjumper`` FAIL and
-``rockjumper_slice`` PASS. Every slack, drop and power figure and the Liberty
-models' clock tree paths include the macros, whose views are typical only or
-whose power is given, and the top's figures also rest on the slices' views.
-Those figures are estimates, marked (e).
+The figures below come from final round build of 7b179b3. Sign-off gave
+``rockjumper`` PASS and ``rockjumper_slice`` PASS. Every slack, drop and power
+figure and the Liberty models' clock tree paths include the macros, whose
+views are typical only or whose power is given, and the top's figures also
+rest on the slices' views. Those figures are estimates, marked (e).
 
 ====================================  ===========================================================  =======================================
 Figure                                Value                                                        Source
 ====================================  ===========================================================  =======================================
-Outline box ``W x H``                 782.784 x 346.680 um                                         sign-off of ``rockjumper`` (FAIL)
-Notch ``W/2 x H/2``                   391.392 x 173.340 um                                         sign-off of ``rockjumper`` (FAIL)
-Area of the box, of the L             271376 um2, 203532 um2                                       sign-off of ``rockjumper`` (FAIL)
+Outline box ``W x H``                 782.784 x 346.680 um                                         sign-off of ``rockjumper`` (PASS)
+Notch ``W/2 x H/2``                   391.392 x 173.340 um                                         sign-off of ``rockjumper`` (PASS)
+Area of the box, of the L             271376 um2, 203532 um2                                       sign-off of ``rockjumper`` (PASS)
 Supply straps on M7                   144 ``VDD``, 144 ``VSS``                                     hand-off LEF
-``core_clk`` mean register latency    472.7 ps at SS, 363.2 ps at TT, 302.5 ps at FF               sign-off of ``rockjumper`` (FAIL)
-``apb_clk`` mean register latency     83.9 ps at SS, 61.2 ps at TT, 48.8 ps at FF                  sign-off of ``rockjumper`` (FAIL)
-``core_clk`` clock tree path, SS (e)  200.9 to 522.3 ps                                            hand-off Liberty
-``core_clk`` clock tree path, TT (e)  162.0 to 193.7 ps                                            hand-off Liberty
-``core_clk`` clock tree path, FF (e)  140.6 to 171.7 ps                                            hand-off Liberty
-Insertion delay, latest flip-flop     517.7 ps at SS, 337.1 ps at FF (limit 595 ps, pass)          flat clock report
-Skew across the block                 85.5 ps at SS, 56.2 ps at FF (limit 100 ps, pass)            flat clock report
+``core_clk`` mean register latency    472.9 ps at SS, 363.4 ps at TT, 302.6 ps at FF               sign-off of ``rockjumper`` (PASS)
+``apb_clk`` mean register latency     84.0 ps at SS, 61.3 ps at TT, 48.9 ps at FF                  sign-off of ``rockjumper`` (PASS)
+``core_clk`` clock tree path, SS (e)  200.3 to 522.8 ps                                            hand-off Liberty
+``core_clk`` clock tree path, TT (e)  161.5 to 193.6 ps                                            hand-off Liberty
+``core_clk`` clock tree path, FF (e)  140.1 to 171.6 ps                                            hand-off Liberty
+Insertion delay, latest flip-flop     518.1 ps at SS, 337.5 ps at FF (limit 595 ps, pass)          flat clock report
+Skew across the block                 86.6 ps at SS, 57.2 ps at FF (limit 100 ps, pass)            flat clock report
 Skew within a slice (S0)              51.0 ps at SS, 34.0 ps at FF (limit 80 ps, pass)             flat clock report
-Slice clock pin spread                11.1 ps at SS, 10.8 ps at FF (limit 25 ps, pass)             flat clock report
-Setup slack, sign-off (e)             -1.0 ps (worst of both modes at SS and FF)                   sign-off of ``rockjumper`` (FAIL)
-Hold slack, sign-off (e)              +10.3 ps (worst of both modes at SS and FF)                  sign-off of ``rockjumper`` (FAIL)
-Flat timing, ``func``, SS (e)         setup -21.16 ps, hold 17.22 ps, 1 problem (FAIL)             own check
-Flat timing, ``func``, FF (e)         setup 147.76 ps, hold 7.24 ps (PASS)                         own check
-Flat timing, ``shift``, SS (e)        setup 68.36 ps, hold 17.22 ps (PASS)                         own check
-Flat timing, ``shift``, FF (e)        setup 402.07 ps, hold 7.24 ps (PASS)                         own check
+Slice clock pin spread                12.1 ps at SS, 11.3 ps at FF (limit 25 ps, pass)             flat clock report
+Setup slack, sign-off (e)             +16.2 ps (worst of both modes at SS and FF)                  sign-off of ``rockjumper`` (PASS)
+Hold slack, sign-off (e)              +10.3 ps (worst of both modes at SS and FF)                  sign-off of ``rockjumper`` (PASS)
+Flat timing, ``func``, SS (e)         setup 15.46 ps, hold 17.22 ps (PASS)                         own check
+Flat timing, ``func``, FF (e)         setup 153.48 ps, hold 7.24 ps (PASS)                         own check
+Flat timing, ``shift``, SS (e)        setup 69.60 ps, hold 17.22 ps (PASS)                         own check
+Flat timing, ``shift``, FF (e)        setup 403.20 ps, hold 7.24 ps (PASS)                         own check
 IR drop, slice (e)                    0.437% ``VDD``, 0.435% ``VSS``                               sign-off of ``rockjumper_slice`` (PASS)
-IR drop, top (e)                      2.001% ``VDD``, 1.947% ``VSS``                               sign-off of ``rockjumper`` (FAIL)
-Power, top sign-off workload (e)      236.77 mW                                                    sign-off of ``rockjumper`` (FAIL)
+IR drop, top (e)                      1.492% ``VDD``, 1.409% ``VSS``                               sign-off of ``rockjumper`` (PASS)
+Power, top sign-off workload (e)      236.78 mW                                                    sign-off of ``rockjumper`` (PASS)
 Power, slice sign-off workload (e)    45.53 mW (35.16 mW in macros)                                sign-off of ``rockjumper_slice`` (PASS)
-Standard-cell idle power              idle/workload 0.064 (4.128 of 64.604 mW, limit 0.15) (PASS)  own check
+Standard-cell idle power              idle/workload 0.064 (4.129 of 64.613 mW, limit 0.15) (PASS)  own check
 ====================================  ===========================================================  =======================================
 
 .. end measured figures

@@ -1,13 +1,106 @@
 .. ==========================================================================
 .. release_notes.rst
-.. Release 1.0 of the block
+.. Releases of the block
 .. ==========================================================================
 
 ========================
 Release Notes
 ========================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 of Rockjumper-FPP is the commit tagged ``v1.1``. Both levels
+pass ``signoff`` and every own check in one ``make signoff
+SIGNOFF_ARGS=--record`` of commit ``7b179b3``, run from 18:30:40 to
+19:48:41 UTC (*Eighth Pass*, section 5). The release commit differs from
+that commit in documents and run records, among them the files that the
+run wrote or that were generated from it: the sign-off record
+(``runs/signoff.csv``), the supply feed points
+(``signoff/rockjumper.power.toml``), the clock report, section 9 of the
+integration notes and the layout picture. The flow reads none of them.
+
+That run was not a rebuild from an empty build folder. It used the build
+folder of the release 1.0 rebuild (commit ``c47e7a1``), whose slice and
+top stages up to the setup round have unchanged inputs at ``7b179b3`` and
+were kept. The top's final round, new in this release, ran from the same
+script at the same thread count in a folder of its own and was copied in
+with the stage stamp that ``make`` writes.
+
+2. Changes from Release 1.0
+===========================
+
+The RTL, the constraints, the slice and the top's flow up to its setup
+round are those of release 1.0. The changes are listed below.
+
+==============================  ==============================================
+Change                          Effect
+==============================  ==============================================
+Final round ``5_4_eco`` on the  output setup at SS from -1.03 ps to +16.2 ps,
+routed top                      no slew pin over the limit, ``VDD`` drop from
+                                2.0014% to 1.492%
+Flat timing takes the port      flat ``func`` setup at SS from -21.16 ps to
+budgets from the hand-off SDC   +15.46 ps, reading the budget from the same
+                                reference register as sign-off
+Testbench check of every APB    the top's mutants at 93.3%, with mutant 22
+access phase                    caught; the gate-level runs pass it
+==============================  ==============================================
+
+3. Sign-off Results
+===================
+
+The verdict of each sign-off run and of the project's own checks is listed
+below.
+
+===================================  ==============  =========================
+Run                                  Verdict         Failing
+===================================  ==============  =========================
+``signoff``, ``rockjumper_slice``    SIGNOFF PASS    none (28 checks pass)
+``signoff``, ``rockjumper``          SIGNOFF PASS    none (29 checks pass)
+``make checks``                      12 of 12 pass   none
+``make handoff``                     pass            none
+===================================  ==============  =========================
+
+The main figures are those of *Rockjumper-FPP Integration Notes*, section
+9, which is generated from this run. ``signoff/pending`` is empty.
+
+4. Known Weaknesses
+===================
+
+The weaknesses below are known. None is a sign-off item.
+
+- The final round's middle straps (one ``VDD`` and one ``VSS`` M7 strap
+  over each slice) are not supply pins of the layout or of the hand-off
+  LEF, which lists 144 M7 pins of each net. Sign-off's feed points include
+  their crossings with the chip's M8 straps (12 of 948 on ``VDD``), and the
+  chip must feed them there as well. Fed only at the LEF's pins, the own
+  estimate of the drop reads 2.00% on ``VDD`` against the 2.0% limit
+  (*Eighth Pass*, section 5).
+- The top's Liberty view at FF gives ``core_clk`` clock tree paths well
+  below the mean register latency of that corner (at most 171.6 ps against
+  302.6 ps), and the TT view's range also ends below its mean (193.6 ps
+  against 363.4 ps), while the SS view matches its corner. The cause was
+  not looked into, so only the SS view's tree paths are to be used.
+- The worst slew pin at SS is 317 ps against the 320 ps limit
+  (``u_readout_collector/_15376_/A2``).
+- The hold round adds 7,834 hold buffers, most of them on scan inputs.
+- Mutants 21 and 107 of the top survive, each observable only in
+  behaviour that the documents leave open (``runs/mutants.rst``).
+
+5. Not Run
+==========
+
+The items below were not run for this release, or run only in part.
+
+- A rebuild of the release commit from an empty build folder (section 1).
+- Antenna checks, because the kit has no antenna rules.
+- Glitch power, because the activity comes from a simulation without cell
+  delays. The macros' power and IR figures rest on given macro power and on
+  typical-only SRAM views, and are estimates.
+- An ATPG run. The scan chains are only shifted through by the scan shift
+  check.
+
+6. Release 1.0
 ==============
 
 Release 1.0 of Rockjumper-FPP is the commit tagged ``v1.0``. Its figures
@@ -21,11 +114,11 @@ sign-off runs read as written. The flow reads none of them.
 
 The release is **not signed off**. The slice passes ``signoff``. The top
 misses three of its items by small amounts, and the project's flat timing
-check misses on 22 stream outputs (section 4). The hand-off views are
+check misses on 22 stream outputs (section 6.3). The hand-off views are
 those of this layout.
 
-2. Contents
-===========
+6.1 Contents
+------------
 
 The release contains the items below. The hand-off views are built from
 the release commit by ``make signoff`` followed by ``make handoff``, and are
@@ -47,8 +140,8 @@ Run records and pictures        ``runs/``
 Hand-off views of both levels   ``build/handoff/`` after ``make handoff``
 ==============================  ==============================================
 
-3. Sign-off Results
-===================
+6.2 Sign-off Results
+--------------------
 
 The verdict of each sign-off run and of the project's own checks is listed
 below.
@@ -65,8 +158,8 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run.
 
-4. Listed Misses
-================
+6.3 Listed Misses
+-----------------
 
 Each miss below is a row of ``signoff/pending``, with its cause in
 *Seventh Pass*.
@@ -107,8 +200,8 @@ The weaknesses below are known and not rows of the pending list.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-5. Not Run
-==========
+6.4 Not Run
+-----------
 
 The items below were not run for this release, or run only in part.
 
@@ -119,12 +212,12 @@ The items below were not run for this release, or run only in part.
   typical-only SRAM views, and are estimates.
 - An ATPG run. The scan chains are only shifted through by the scan shift
   check.
-- The bench check of the APB access phase (section 6) was run by
+- The bench check of the APB access phase (section 6.5) was run by
   ``signoff``'s bench, coverage and mutants checks only, not by its
   gate-level simulation.
 
-6. After the Release
-====================
+6.5 After the Release
+---------------------
 
 The testbench check of every APB access phase against *Rockjumper-FPP
 Interfaces*, section 5, landed after the release commit. ``signoff run

@@ -76,3 +76,6 @@ release_slice_final,rockjumper_slice,final,61.8,0.0,7.1,,0,11655
 release_top_grt,rockjumper,global route,-19.5,-40.0,-4.2,0,,
 release_top_route,rockjumper,detailed route,-17.7,-31.1,-36.4,0,0,
 release_top_final,rockjumper,final,-0.3,-0.3,10.3,,0,108831
+eighth_top_final_round_incremental,rockjumper,final round,9.3,0.0,10.3,,709,
+eighth_top_final_round,rockjumper,final round,16.5,0.0,10.3,,0,
+eighth_top_final,rockjumper,final,16.2,0.0,10.3,,0,108832

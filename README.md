@@ -9,7 +9,7 @@ high-threshold images to the DMA over two 256-bit AXI4-Stream outputs. It is
 built in ASAP7 for a 1.0 GHz core clock, as one slice hardened once and
 placed four times in an L-shaped top, with 48 SRAM macros.
 
-![Final top, release 1.0](runs/rockjumper_top_final.png)
+![Final top, final-round build of 7b179b3](runs/rockjumper_top_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review record is `doc/design_review.rst`, the
@@ -19,19 +19,31 @@ is `doc/clock_report.rst`, and the release notes are
 
 ## Status
 
-The design is **not signed off**. Release 1.0 comes from one `make signoff
-SIGNOFF_ARGS=--record` of commit `c47e7a1` in an empty build folder
-(`runs/seventh_pass.rst`, section 3). The slice passes `signoff` (SIGNOFF
-PASS, 28 checks). The top's `signoff` ended SIGNOFF FAIL on three items,
-each within a few percent of its limit: output setup at SS by 1.03 ps on
-`axis_high_tdata[42]`, one pin over the slew limit (415 ps against 320 ps)
-and the static drop on `VDD` (2.0014% against 2.0%). DRC, LVS, the grid,
-power, the clocks and every other check pass on the 53% outline. Of the
-project's own checks, eleven of twelve pass. Flat timing misses setup at
-SS by 21.16 ps on 22 high stream outputs, most of it from a budget
-reference that moves when the slices' flip-flops are timed flat
-(`runs/seventh_pass.rst`, section 6). Each miss is a row of
-`signoff/pending`.
+Both levels are **signed off**. One `make signoff SIGNOFF_ARGS=--record`
+of commit `7b179b3` gave SIGNOFF PASS for the slice (28 checks) and for the
+top (29 checks), and `make checks` passed all twelve of the project's own
+checks (`runs/eighth_pass.rst`, sections 5 and 6). That run used the
+release rebuild's build folder: the slice and the top up to the setup round
+were kept as the release rebuild of `c47e7a1` had made them, since their
+inputs are unchanged, and the top's final round, which had run from the
+same script at the same thread count, was copied in. A rebuild of this
+commit from an empty build folder has not been run. `signoff/pending` is
+empty.
+
+The final round (`flow/rockjumper/eco_final.tcl`) is the stage that
+closed the release's three misses: it resizes cells on the stream outputs'
+paths, moves one hold buffer that broke the slew limit, adds a `VDD` and a
+`VSS` M7 strap over each slice's middle, and routes every signal net again
+on its kept guides (`runs/eighth_pass.rst`, sections 1 to 4). Flat timing
+now takes its port budgets from the top's hand-off SDC, so that it counts
+them from the same reference register as sign-off.
+
+One weakness of the hand-off remains. The middle straps are not supply
+pins of the layout or of the hand-off LEF, while sign-off's feed points
+include their crossings with the chip's M8 straps. Fed only at the LEF's
+pins, the own estimate of the drop reads 2.00% on `VDD`, at the limit
+(`runs/eighth_pass.rst`, sections 5 and 7). The release notes list it with
+the other known weaknesses.
 
 RTL freeze was declared before the first full pass, and later RTL changes
 need a reason from a report, a review or a failing test. Two were made,
@@ -42,38 +54,40 @@ pass (`runs/top_third_pass.rst`, section 1). The slice's RTL is unchanged.
 
 The targets of the requirements are listed below against what was
 measured. Unless a row names another run, every figure comes from the
-release rebuild of commit `c47e7a1`: its sign-off reports at both levels
-and its `make checks` (`runs/seventh_pass.rst`, sections 5 and 6).
+final-round build of commit `7b179b3`: its sign-off reports at both levels
+and its `make checks` (`runs/eighth_pass.rst`, sections 5 and 6). The
+slice's figures are those of the release rebuild of `c47e7a1`, which this
+run signed off again unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +61.8 ps, every mode and corner (sign-off) | release rebuild |
-| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | -1.03 ps on `axis_high_tdata[42]`, 1 of 570 output endpoints (sign-off, miss); every other check of slack passes | release rebuild |
-| Hold at SS and FF, slice | >= 0 | +7.1 ps at FF (sign-off) | release rebuild |
-| Hold at SS and FF, top | >= 0 | pass in sign-off; flow +37.3 ps at SS, +10.3 ps at FF | release rebuild |
-| Slew, capacitance, fanout, slice | Liberty and SDC limits | pass (sign-off) | release rebuild |
-| Slew, capacitance, fanout, top | Liberty and SDC limits | one pin over: `hold28507/A` 415 ps against 320 ps at SS (miss) | release rebuild |
+| Core clock, setup at SS with 5% OCV, slice | WNS >= 0 | +61.8 ps, every mode and corner (sign-off) | final-round build |
+| Core clock, setup at SS with 5% OCV, top | WNS >= 0 | +16.2 ps on `axis_high_tdata[46]`, every mode and corner (sign-off) | final-round build |
+| Hold at SS and FF, slice | >= 0 | +7.1 ps at FF (sign-off) | final-round build |
+| Hold at SS and FF, top | >= 0 | +37.8 ps at SS, +10.3 ps at FF (sign-off) | final-round build |
+| Slew, capacitance, fanout, slice | Liberty and SDC limits | pass (sign-off) | final-round build |
+| Slew, capacitance, fanout, top | Liberty and SDC limits | pass (sign-off); worst slew 317 ps against 320 ps at SS | final-round build |
 | Sustained workload, words lost | 0 | 0 | bench `test=workload` |
 | Readout, beats per 1000 cycles | >= 1000 | 1000 | bench `test=workload` |
-| Testbench | every run passes | every run on RTL and on the final netlists (bench and gatesim checks, both levels) | release rebuild |
-| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | release rebuild |
-| Mutants (all / control) | 85% / 70% | top 90% / 95%, slice 90% / 95%; the top's survivors are argued in `runs/mutants.rst` (25 proved equivalent at the ports, 21 and 107 seen only in behaviour that the documents leave open, 22 caught by a bench check added after the release, which puts the top at 93.3% in a rerun of the mutants check) | release rebuild, `runs/mutants.rst` |
+| Testbench | every run passes | every run on RTL and on the final netlists (bench and gatesim checks, both levels) | final-round build |
+| Coverage, lines / branches | 90% / 90% | top 99.5% / 99.4%, slice 99.1% / 99.3% | final-round build |
+| Mutants (all / control) | 85% / 70% | top 93.3% / 95%, slice 90% / 95%; the top's survivors are argued in `runs/mutants.rst` (25 proved equivalent at the ports, 21 and 107 seen only in behaviour that the documents leave open) | final-round build, `runs/mutants.rst` |
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
-| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,392 | release rebuild |
-| Slice utilization | 53% routed | 53.11% | release rebuild |
-| Channels between slices | <= 12 um | 11.880 um (widest pair) | release rebuild |
-| Die outline | L with a quarter notch, box <= 273,400 um2 | 782.784 x 346.680 um box (271,376 um2), 391.392 x 173.340 um notch | release rebuild |
-| SLVT share | <= 25% of cells | 11.76% of 182,565 cells | release rebuild |
-| Insertion delay, pin to flop | <= 595 ps | 517.7 ps at SS, 337.1 ps at FF (flat) | release rebuild, `doc/clock_report.rst` |
-| Skew: block / slice / slice pins | 100 / 80 / 25 ps | block 85.5 ps at SS and 56.2 ps at FF, each slice 51.0 ps, slice pins 11.1 ps at SS and 10.8 ps at FF (flat) | release rebuild, `doc/clock_report.rst` |
-| Idle standard-cell power | <= 15% of full load | 6.4% (4.128 of 64.604 mW) | release rebuild |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.437%; top `VDD` 2.0014% (miss) | release rebuild |
-| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | release rebuild |
-| Flat timing, SS and FF, both modes | >= 0 | func setup -21.16 ps at SS on 22 high stream outputs (miss); func hold +7.24 ps at FF; shift setup +68.36 ps at SS, hold +7.24 ps at FF | release rebuild |
-| Scan shift through every chain | all chains pass | 5 and 22 chains, 5,185 and 28,717 flops | release rebuild |
-| Four-state reset, control outputs | no X | pass at both levels | release rebuild |
+| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,392 | final-round build |
+| Slice utilization | 53% routed | 53.11% | final-round build |
+| Channels between slices | <= 12 um | 11.880 um (widest pair) | final-round build |
+| Die outline | L with a quarter notch, box <= 273,400 um2 | 782.784 x 346.680 um box (271,376 um2), 391.392 x 173.340 um notch | final-round build |
+| SLVT share | <= 25% of cells | 11.79% of 182,565 cells | final-round build |
+| Insertion delay, pin to flop | <= 595 ps | 518.1 ps at SS, 337.5 ps at FF (flat) | final-round build, `doc/clock_report.rst` |
+| Skew: block / slice / slice pins | 100 / 80 / 25 ps | block 86.6 ps at SS and 57.2 ps at FF, each slice 51.0 ps, slice pins 12.1 ps at SS and 11.3 ps at FF (flat) | final-round build, `doc/clock_report.rst` |
+| Idle standard-cell power | <= 15% of full load | 6.4% (4.129 of 64.613 mW) | final-round build |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.437%; top `VDD` 1.492%, `VSS` 1.409% | final-round build |
+| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | final-round build |
+| Flat timing, SS and FF, both modes | >= 0 | func setup +15.46 ps at SS, hold +7.24 ps at FF; shift setup +69.60 ps at SS, hold +7.24 ps at FF | final-round build |
+| Scan shift through every chain | all chains pass | 5 and 22 chains, 5,185 and 28,717 flops | final-round build |
+| Four-state reset, control outputs | no X | pass at both levels | final-round build |
 
 The project's own checks stand in for the targets that `signoff` does not
 measure, and run on the final netlists through `make checks`. Clock-pin
