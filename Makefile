@@ -386,11 +386,17 @@ $(TOP)/5_4_eco.sha: $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/ec
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha
 	$(call stage,rockjumper,rockjumper/eco_final.tcl,5_4_eco)
 
+# The final round's straps as supply pins
+$(TOP)/5_5_pins.sha: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/rockjumper/supply_pins.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/5_5_pins.odb: $(TOP)/5_5_pins.sha
+	$(call stage,rockjumper,rockjumper/supply_pins.tcl,5_5_pins)
+
 # Fill, final database, netlist and parasitics
-$(TOP)/6_final.sha: $(TOP)/5_4_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE
+$(TOP)/6_final.sha: $(TOP)/5_5_pins.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/6_final.odb: $(TOP)/6_final.sha
-	export FINAL_INPUT=5_4_eco; $(call stage,rockjumper,final.tcl,6_final)
+	export FINAL_INPUT=5_5_pins; $(call stage,rockjumper,final.tcl,6_final)
 
 # GDS with the slice's GDS merged in
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
