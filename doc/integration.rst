@@ -317,9 +317,9 @@ SDC.
 9. Measured Figures
 ===================
 
-.. begin measured figures: written by scripts/measured_figures.py from final round build of 7b179b3
+.. begin measured figures: written by scripts/measured_figures.py from final-round build of fb6bdc9
 
-The figures below come from final round build of 7b179b3. Sign-off gave
+The figures below come from final-round build of fb6bdc9. Sign-off gave
 ``rockjumper`` PASS and ``rockjumper_slice`` PASS. Every slack, drop and power
 figure and the Liberty models' clock tree paths include the macros, whose
 views are typical only or whose power is given, and the top's figures also
@@ -331,7 +331,7 @@ Figure                                Value                                     
 Outline box ``W x H``                 782.784 x 346.680 um                                         sign-off of ``rockjumper`` (PASS)
 Notch ``W/2 x H/2``                   391.392 x 173.340 um                                         sign-off of ``rockjumper`` (PASS)
 Area of the box, of the L             271376 um2, 203532 um2                                       sign-off of ``rockjumper`` (PASS)
-Supply straps on M7                   144 ``VDD``, 144 ``VSS``                                     hand-off LEF
+Supply straps on M7                   148 ``VDD``, 148 ``VSS``                                     hand-off LEF
 ``core_clk`` mean register latency    472.9 ps at SS, 363.4 ps at TT, 302.6 ps at FF               sign-off of ``rockjumper`` (PASS)
 ``apb_clk`` mean register latency     84.0 ps at SS, 61.3 ps at TT, 48.9 ps at FF                  sign-off of ``rockjumper`` (PASS)
 ``core_clk`` clock tree path, SS (e)  200.3 to 522.8 ps                                            hand-off Liberty

@@ -12,8 +12,8 @@ Release Notes
 
 Release 1.1 of Rockjumper-FPP is the commit tagged ``v1.1``. Both levels
 pass ``signoff`` and every own check in one ``make signoff
-SIGNOFF_ARGS=--record`` of commit ``7b179b3``, run from 18:30:40 to
-19:48:41 UTC (*Eighth Pass*, section 5). The release commit differs from
+SIGNOFF_ARGS=--record`` of commit ``fb6bdc9``, run from 20:04:16 to
+21:19:29 UTC (*Eighth Pass*, section 8). The release commit differs from
 that commit in documents and run records, among them the files that the
 run wrote or that were generated from it: the sign-off record
 (``runs/signoff.csv``), the supply feed points
@@ -22,7 +22,7 @@ integration notes and the layout picture. The flow reads none of them.
 
 That run was not a rebuild from an empty build folder. It used the build
 folder of the release 1.0 rebuild (commit ``c47e7a1``), whose slice and
-top stages up to the setup round have unchanged inputs at ``7b179b3`` and
+top stages up to the setup round have unchanged inputs at ``fb6bdc9`` and
 were kept. The top's final round, new in this release, ran from the same
 script at the same thread count in a folder of its own and was copied in
 with the stage stamp that ``make`` writes.
@@ -44,6 +44,9 @@ budgets from the hand-off SDC   +15.46 ps, reading the budget from the same
                                 reference register as sign-off
 Testbench check of every APB    the top's mutants at 93.3%, with mutant 22
 access phase                    caught; the gate-level runs pass it
+Stage ``5_5_pins``: the final   the hand-off LEF offers the chip the feed
+round's straps are supply pins  points that sign-off's drop assumes (148 M7
+                                pins of each net, was 144)
 ==============================  ==============================================
 
 3. Sign-off Results
@@ -69,13 +72,6 @@ The main figures are those of *Rockjumper-FPP Integration Notes*, section
 
 The weaknesses below are known. None is a sign-off item.
 
-- The final round's middle straps (one ``VDD`` and one ``VSS`` M7 strap
-  over each slice) are not supply pins of the layout or of the hand-off
-  LEF, which lists 144 M7 pins of each net. Sign-off's feed points include
-  their crossings with the chip's M8 straps (12 of 948 on ``VDD``), and the
-  chip must feed them there as well. Fed only at the LEF's pins, the own
-  estimate of the drop reads 2.00% on ``VDD`` against the 2.0% limit
-  (*Eighth Pass*, section 5).
 - The top's Liberty view at FF gives ``core_clk`` clock tree paths well
   below the mean register latency of that corner (at most 171.6 ps against
   302.6 ps), and the TT view's range also ends below its mean (193.6 ps

@@ -184,9 +184,8 @@ as pins, so the hand-off LEF lists 144 M7 pins of each net, as before, and
 a chip that joins only the LEF's pins would not feed them. Making every M7
 strap a pin in the hand-off session alone was tried, and the hand-off check
 failed it (``FAIL pin VDD differs between the layout and the LEF``), since
-the LEF must match the layout's pins. The straps must become pins in the
-final round itself, which needs that round and the top's sign-off again
-(section 7).
+the LEF must match the layout's pins. The straps became pins of the layout in
+a stage of their own, and the top was signed off again (section 8).
 
 6. Own Checks
 =============
@@ -231,12 +230,6 @@ port delays are taken from the hand-off.
 7. Open Items
 =============
 
-- The final round's middle straps are not supply pins of the layout or
-  of the hand-off LEF, while sign-off's feed points include their 12
-  crossings with the chip's M8 straps on each net (section 5). Without
-  those feeds the own estimate reads 2.00% on ``VDD``, at the limit. The
-  round should make them pins (a ``dbBPin`` on the net's terminal for each
-  strap), and the top's sign-off should then run again.
 - The top's Liberty at FF, and at TT above its lower end, gives
   ``core_clk`` tree paths far below that corner's register latency
   (*Seventh Pass*, section 8). Not looked into.
@@ -248,3 +241,34 @@ port delays are taken from the hand-off.
 - A rebuild of ``7b179b3`` from an empty build folder was not run in this
   pass. The release 1.0 rebuild took 5 h 35 min, and the final round adds
   about 30 minutes.
+
+8. Supply Pins and Second Recording Run
+=======================================
+
+Stage ``5_5_pins`` (``flow/rockjumper/supply_pins.tcl``, commit
+``fb6bdc9``) makes each M7 strap of a supply net that no pin covers a pin
+on the net's terminal: the four middle straps of each net, 148 pins of
+each in all. The final stage reads it. The routing is that of the final
+round, and the final stage's report is unchanged (setup +16.2 ps at SS,
+hold +37.8 ps at SS and +10.3 ps at FF).
+
+``make signoff SIGNOFF_ARGS=--record`` of ``fb6bdc9`` ran in the same
+build folder from 20:04:16 to 21:19:29 UTC. Only the new stage and the
+stages after it ran. The results are listed below.
+
+===================================  ==============  =========================
+Run                                  Verdict         Failing
+===================================  ==============  =========================
+``signoff``, ``rockjumper_slice``    SIGNOFF PASS    none (28 checks pass)
+``signoff``, ``rockjumper``          SIGNOFF PASS    none (29 checks pass)
+``make checks``                      12 of 12 pass   none
+``make handoff``                     pass            none (148 M7 pins of each
+                                                     supply net in the LEF)
+===================================  ==============  =========================
+
+The top's figures equal those of section 5 (output setup +16.2 ps at SS,
+hold +10.3 ps at FF, drop 1.492% on ``VDD`` and 1.409% on ``VSS``), and
+``runs/signoff.csv`` was written with the same values. ``.ci/run`` passed
+on ``fb6bdc9`` in a fresh clone with an empty ``HOME`` (``ci: 6 passed, 0
+failed``), as it had on ``7b179b3``. The clock report and the integration
+figures come from this run.

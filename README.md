@@ -9,7 +9,7 @@ high-threshold images to the DMA over two 256-bit AXI4-Stream outputs. It is
 built in ASAP7 for a 1.0 GHz core clock, as one slice hardened once and
 placed four times in an L-shaped top, with 48 SRAM macros.
 
-![Final top, final-round build of 7b179b3](runs/rockjumper_top_final.png)
+![Final top, final-round build of fb6bdc9](runs/rockjumper_top_final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review record is `doc/design_review.rst`, the
@@ -20,15 +20,15 @@ is `doc/clock_report.rst`, and the release notes are
 ## Status
 
 Both levels are **signed off**. One `make signoff SIGNOFF_ARGS=--record`
-of commit `7b179b3` gave SIGNOFF PASS for the slice (28 checks) and for the
+of commit `fb6bdc9` gave SIGNOFF PASS for the slice (28 checks) and for the
 top (29 checks), and `make checks` passed all twelve of the project's own
-checks (`runs/eighth_pass.rst`, sections 5 and 6). That run used the
+checks (`runs/eighth_pass.rst`, sections 5, 6 and 8). That run used the
 release rebuild's build folder: the slice and the top up to the setup round
 were kept as the release rebuild of `c47e7a1` had made them, since their
 inputs are unchanged, and the top's final round, which had run from the
-same script at the same thread count, was copied in. A rebuild of this
-commit from an empty build folder has not been run. `signoff/pending` is
-empty.
+same script at the same thread count, was copied in. Only the stages
+after it ran. A rebuild of this commit from an empty build folder has not
+been run. `signoff/pending` is empty.
 
 The final round (`flow/rockjumper/eco_final.tcl`) is the stage that
 closed the release's three misses: it resizes cells on the stream outputs'
@@ -38,12 +38,9 @@ on its kept guides (`runs/eighth_pass.rst`, sections 1 to 4). Flat timing
 now takes its port budgets from the top's hand-off SDC, so that it counts
 them from the same reference register as sign-off.
 
-One weakness of the hand-off remains. The middle straps are not supply
-pins of the layout or of the hand-off LEF, while sign-off's feed points
-include their crossings with the chip's M8 straps. Fed only at the LEF's
-pins, the own estimate of the drop reads 2.00% on `VDD`, at the limit
-(`runs/eighth_pass.rst`, sections 5 and 7). The release notes list it with
-the other known weaknesses.
+Stage `5_5_pins` makes the final round's straps supply pins of the
+layout, so that the hand-off LEF offers the chip the feed points that
+sign-off's drop assumes.
 
 RTL freeze was declared before the first full pass, and later RTL changes
 need a reason from a report, a review or a failing test. Two were made,
@@ -54,8 +51,8 @@ pass (`runs/top_third_pass.rst`, section 1). The slice's RTL is unchanged.
 
 The targets of the requirements are listed below against what was
 measured. Unless a row names another run, every figure comes from the
-final-round build of commit `7b179b3`: its sign-off reports at both levels
-and its `make checks` (`runs/eighth_pass.rst`, sections 5 and 6). The
+final-round build of commit `fb6bdc9`: its sign-off reports at both levels
+and its `make checks` (`runs/eighth_pass.rst`, sections 5, 6 and 8). The
 slice's figures are those of the release rebuild of `c47e7a1`, which this
 run signed off again unchanged.
 
