@@ -27,6 +27,17 @@ were kept. The top's final round, new in this release, ran from the same
 script at the same thread count in a folder of its own and was copied in
 with the stage stamp that ``make`` writes.
 
+Release 1.1 does not rebuild to SIGNOFF PASS. ``make signoff
+SIGNOFF_ARGS=--record`` of ``52c984d`` from an empty build folder, run from
+21:43:36 UTC on 27 December to 03:10:46 UTC on 28 December, passed the
+slice with every figure equal to the record, and failed the top on
+``slack`` and ``record``: hold at FF -14.218 ps in both modes from
+``u_low_fifo/buffer_word[36]`` into the data pin of the low FIFO's bank 1
+SRAM. ``make checks`` passed 10 of 12, failing flat hold at FF in both
+modes on the same endpoints (*Ninth Pass*, section 1). The top's layout
+differed from the 1.0 rebuild's from global route on, with the same
+inputs.
+
 2. Changes from Release 1.0
 ===========================
 
@@ -88,7 +99,8 @@ The weaknesses below are known. None is a sign-off item.
 
 The items below were not run for this release, or run only in part.
 
-- A rebuild of the release commit from an empty build folder (section 1).
+- A rebuild of the release commit from an empty build folder that passes
+  (section 1).
 - Antenna checks, because the kit has no antenna rules.
 - Glitch power, because the activity comes from a simulation without cell
   delays. The macros' power and IR figures rest on given macro power and on

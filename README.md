@@ -19,16 +19,26 @@ is `doc/clock_report.rst`, and the release notes are
 
 ## Status
 
-Both levels are **signed off**. One `make signoff SIGNOFF_ARGS=--record`
-of commit `fb6bdc9` gave SIGNOFF PASS for the slice (28 checks) and for the
-top (29 checks), and `make checks` passed all twelve of the project's own
-checks (`runs/eighth_pass.rst`, sections 5, 6 and 8). That run used the
-release rebuild's build folder: the slice and the top up to the setup round
-were kept as the release rebuild of `c47e7a1` had made them, since their
-inputs are unchanged, and the top's final round, which had run from the
-same script at the same thread count, was copied in. Only the stages
-after it ran. A rebuild of this commit from an empty build folder has not
-been run. `signoff/pending` is empty.
+Release 1.1 **does not rebuild to SIGNOFF PASS**. One `make signoff
+SIGNOFF_ARGS=--record` of its commit `52c984d` from an empty build folder
+(27 December 21:43 to 28 December 03:10 UTC) gave SIGNOFF PASS for the
+slice, with every figure equal to the record, but SIGNOFF FAIL for the top
+on `slack` and `record`: hold at FF -14.22 ps in both modes on two
+endpoints, a low FIFO register into its SRAM's data pin, and `make checks`
+10 of 12 on the same endpoints (`runs/ninth_pass.rst`, section 1). The
+top's layout did not repeat, from global route on, the build that
+release 1.1's record came from. `signoff/pending` lists these misses with that run.
+
+The figures below are those of release 1.1's record. One `make signoff
+SIGNOFF_ARGS=--record` of commit `fb6bdc9` gave SIGNOFF PASS for the slice
+(28 checks) and for the top (29 checks), and `make checks` passed all
+twelve of the project's own checks (`runs/eighth_pass.rst`, sections 5, 6
+and 8). That run used the release 1.0 rebuild's build folder: the slice and
+the top up to the setup round were kept as the rebuild of `c47e7a1` had
+made them, since their inputs are unchanged, and the top's final round,
+which had run from the same script at the same thread count, was copied
+in. Only the stages after it ran. It is therefore a trial, not a sign-off
+of the release.
 
 The final round (`flow/rockjumper/eco_final.tcl`) is the stage that
 closed the release's three misses: it resizes cells on the stream outputs'
