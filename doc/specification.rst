@@ -528,24 +528,36 @@ The slice is a 3:2 rectangle ``w x h``, placed R0 in all four slots with its
 link edge north and its top edge south, because a FinFET layout keeps one
 gate direction. Utilization is counted as standard cells, taps and macros
 over the core area, and the final routed slice must read 53%. The outline
-is sized from the routed cell area: the first synthesis plus about 10% for
-scan and about 20% for clock tree, repair and hold buffers. The macro area
-is 8 x 8.36 x 42.0 + 3 x 16.72 x 84.0 = 7022 um2. The outline is derived
-below from the synthesized netlist of the placed slice.
+is sized from a measured routed area and not from the synthesized netlist,
+whose growth through scan, the clock tree, repair and hold buffers is not
+known before routing. Synthesis plus 30%, the estimate of the first four
+passes, left the fourth pass's routed slice at 52.10%. The area used is
+that slice's, standard cells, taps and macros before fill, and
+``flow/rockjumper_slice/floorplan.tcl`` holds it. The macros take
+8 x 8.36 x 42.0 + 3 x 16.72 x 84.0 = 7,022 um2. The core keeps 4 rows
+(1.08 um) from the north and south edges and 1.5 times that (1.62 um) from
+the east and west edges. The die height is rounded to the nearest two rows
+(0.54 um), which puts the 3:2 width on the site grid. The outline is
+derived below.
 
-==================================  ===============================
+==================================  ====================================
 Quantity                            Value
-==================================  ===============================
-Synthesized standard-cell area      3,671.7 um2
-Routed cell area (x 1.30)           4,773 um2
+==================================  ====================================
+Routed cells and taps               4,617 um2
 Macros                              7,022 um2
-Core area at 53%                    22,255 um2
-Core, 3:2                           182.7 x 121.8 um
-Die with row and edge margins       186.30 x 124.20 um
-==================================  ===============================
+Routed area                         11,639 um2
+Core area at 53%                    21,960 um2
+Core height at 3:2                  121.00 um
+Die height with the margins         123.16 um
+Die height on two-row steps         123.12 um
+Die, 3:2                            184.68 x 123.12 um
+Core of that die                    181.44 x 120.96 um (21,947 um2)
+Utilization at the routed area      53.03%
+==================================  ====================================
 
-The outline follows the synthesized area until RTL freeze, when it is
-fixed.
+Since RTL freeze the slice's die may cover at most 22,940 um2, and the die
+above covers 22,738 um2. The routed slice of the final-round build of
+fb6bdc9 reads 53.11% (11,655 um2 over the same core).
 
 Inside the slice the link pins, the rx domain and the link FIFO sit on the
 north edge. The rotation banks take the west part as two rows of four, in
@@ -553,7 +565,8 @@ mirrored pairs that face shared pin channels with the crossbars in them.
 The accumulator banks take the east part, A0 and A1 as a mirrored pair
 and A2 beside them, with the adders in their pin channel. The readout
 register and the top-side pins sit on the south edge, with the core clock
-pin at the middle of the south edge. Signal routing uses M1 to M6.
+pin at the middle of the south edge. Signal nets are routed on M2 to M6,
+and M1 carries only the cells' own pins.
 
 8.2 Top
 -------
@@ -575,12 +588,46 @@ top      southwest quarter and the bands under both   readout buses south, then
 
 The gap between the two slices of a pair is at most 12 um. Then
 ``W/2 = 2w + 12 + 10`` um and ``H/2 = h + 10 + 40`` um (rx channel and top
-band). With the slice above this gives a bounding box of 789.264 x
-348.840 um and a notch of 394.632 x 174.420 um, after rounding to the site
-grid and to whole rows. The four FIFO banks sit in one row near the west edge of the
-southwest quarter (about 150 x 84 um), each stream's even and odd banks
-mirrored to face a shared pin channel beside the stream ports. Signal
-routing uses M1 to M7.
+band). ``W/2`` is rounded up to the site grid (0.054 um) and ``H/2`` to two
+rows (0.54 um), so that the rows and the notch line up. With the slice of
+section 8.1 this gives the outline below.
+
+==================================  ====================================
+Quantity                            Value
+==================================  ====================================
+``W/2 = 2w + 12 + 10``              391.36 um
+``W/2`` on the site grid            391.392 um
+``H/2 = h + 10 + 40``               173.12 um
+``H/2`` on two-row steps            173.34 um
+Box ``W x H``                       782.784 x 346.680 um (271,376 um2)
+Notch ``W/2 x H/2``                 391.392 x 173.340 um
+Area of the L                       203,532 um2
+==================================  ====================================
+
+Since RTL freeze the box may cover at most 273,400 um2. The core keeps 4
+rows (1.08 um) from the north and south edges of the L and 1.728 um from
+its east and west edges. The slices' west edges stand on a 0.432 um grid,
+common to the sites and the M5 tracks, and their south edges on whole
+rows. Their places in the final-round build of fb6bdc9 are listed below
+(lower-left corners).
+
+=======  =====================  =============================================
+Slot     Corner (um)            Channels
+=======  =====================  =============================================
+S0       1.728, 213.570         10.152 um to S1, 9.990 um to the north edge
+S1       196.560, 213.570       10.152 um to the notch, 9.990 um to the
+                                north edge
+S2       399.600, 40.230        11.880 um to S3, 9.990 um to the notch
+S3       596.160, 40.230        9.990 um to the notch
+=======  =====================  =============================================
+
+The bands of top logic under the two pairs are 40.23 um high. The four
+FIFO banks sit in one row of 174.03 x 84.00 um near the west edge of the
+southwest quarter, starting 19.98 um from the west edge, at the middle
+of the quarter's height. Each stream's even and odd banks are mirrored to
+face a shared pin channel of 19.98 um, which holds the FIFO's write buffer
+and skid registers, and the two pairs stand back to back. Signal nets are
+routed on M2 to M7, and M1 carries only the cells' own pins.
 
 9. Clock Structure
 ==================
@@ -590,10 +637,12 @@ by the project's script, runs from a root buffer at the pin to a split
 inverter in the south band, and from there over seven branches of five
 inverters each. Four branches end at the slot clock gates, and three at
 taps for the top's own registers. The slot branches have nearly equal wire
-length (401 to 409 um), so that the slot arrivals track at both corners.
+length from their first inverter to the slot gate, so that the slot
+arrivals track at both corners. In the final-round build of fb6bdc9 they
+were planned at 397.7 to 405.6 um and routed at 399.3 to 404.5 um.
 The short branches to S1 and S2 carry an out-and-back detour to match the
 long ones to S0 and S3. Each branch starts with an inverter beside the
-split, so that the split drives five equal stubs and no shared wire.
+split, so that the split drives seven equal stubs and no shared wire.
 
 Every trunk net except the three taps is routed at twice the default
 spacing, so that the four slot branches keep their balance whatever
@@ -634,11 +683,14 @@ ps at SS and 299 ps at FF, and the top's registers are padded to the same
 mean. That leaves about 128 ps of the 595 ps limit at SS for the spread
 of the slice flops and of the top's trees around their mean. The trunk
 and slot gate figures are those of the global route of the fifth pass,
-and the slice's are from its timing views. ``flow/rockjumper/clock_plan.csv``
-holds the plan for both corners. Each top gate is planned at the arrival
+and the slice's are from the timing views of the fifth pass's slice. The
+views of the final slice give 221.1 ps at SS and 137.9 ps at FF
+(final-round build of fb6bdc9). Each top gate is planned at the arrival
 that the tree stage of the sixth pass gives it once its pads are sized
 (245 to 414 ps at SS, with placement parasitics), because the pads, not
-the plan, set where its registers land.
+the plan, set where its registers land. ``flow/rockjumper/clock_plan.csv``
+holds the plan for both corners, and *Clock Report* compares it with the
+arrivals of the final-round build of fb6bdc9.
 
 The clock targets are an insertion delay from the ``core_clk`` pin to any
 flip-flop of at most 595 ps, skew of at most 100 ps across the block and 80
