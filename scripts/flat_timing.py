@@ -26,7 +26,7 @@ GATE_ARCS_PER_LIBRARY = 10
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Flat timing of a level with its hardened blocks")
     parser.add_argument("--mode", required=True, choices=["func", "shift"])
-    parser.add_argument("--corner", required=True, choices=["SS", "FF"])
+    parser.add_argument("--corner", required=True, choices=["SS", "TT", "FF"])
     parser.add_argument("--top", default="rockjumper")
     parser.add_argument("--netlist", required=True, help="final netlist of the top")
     parser.add_argument("--spef", required=True, help="SPEF of the top at this corner")
@@ -39,6 +39,8 @@ def parse_arguments():
     parser.add_argument("--references", default="",
                         help="hand-off SDC of the mode, whose port delays the flat run takes")
     parser.add_argument("--out", default="", help="default build/flatsta/TOP_MODE_CORNER")
+    parser.add_argument("--no-drivers", action="store_true",
+                        help="inputs without the SDC's driving cells, as the hand-off timing views are written")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     return parser.parse_args()
@@ -148,6 +150,7 @@ def run_session(arguments, out_dir, libraries, sdc_files, budgets_path):
         "FLAT_SDC": " ".join(os.path.abspath(path) for path in sdc_files),
         "FLAT_LIBERTY": " ".join(libraries),
         "FLAT_BUDGETS": budgets_path,
+        "FLAT_NO_DRIVERS": "1" if arguments.no_drivers else "",
     })
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                os.path.join(PROJECT_DIR, "scripts", "flat_timing.tcl")]

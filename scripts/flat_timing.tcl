@@ -147,8 +147,19 @@ if {$budgets ne ""} {
     proc set_input_delay {args} {}
     proc set_output_delay {args} {}
 }
+# Without the input driving cells when flat_timing.py asks, to measure the
+# clock tree as the hand-off timing views give it
+set no_drivers [expr {[info exists ::env(FLAT_NO_DRIVERS)] && $::env(FLAT_NO_DRIVERS) ne ""}]
+if {$no_drivers} {
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+}
 foreach sdc $::env(FLAT_SDC) {
     source $sdc
+}
+if {$no_drivers} {
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
 }
 if {$budgets ne ""} {
     rename set_input_delay {}
