@@ -134,6 +134,127 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
         puts [format "mean register latency at %s: %s %.1f ps" $corner [get_name $clock] \
                   [mean_clock_arrival [get_name $clock]]]
     }
+
+    # Clock tree paths
+    # write_timing_model picks each clock's earliest and latest register
+    # with a block's own clock tree path added behind the block's clock
+    # pin, but writes the arc without it. Wherever a slice register came
+    # out first or last, the arc ended at the slice's pin: at FF both arcs
+    # of core_clk, and every rx clock arc, which reaches only slice pins.
+    # The arcs are measured again here as the model writes them, without
+    # the derates, with each block's own arcs added, and replaced in the
+    # view. For a clock that reaches no block they must equal the tool's.
+    proc tree_path_arcs {file {replace {}}} {
+        set handle [open $file]
+        set lines [split [read $handle] \n]
+        close $handle
+        if {![regexp {time_unit\s*: "1ps";} [join [lrange $lines 0 20] \n]]} {
+            error "$file is not in ps"
+        }
+        set arcs {}
+        set pin ""
+        set side ""
+        set edge ""
+        set replaced 0
+        set index 0
+        foreach line $lines {
+            if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
+                set side ""
+            } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+                set side [expr {[regexp {^(min|max)_clock_tree_path$} $type -> found] ? $found : ""}]
+            } elseif {$side ne "" && [regexp {cell_(rise|fall)} $line -> edge]} {
+                # the values on a later line are this edge's
+            } elseif {$side ne "" && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail]} {
+                dict set arcs $pin $side $edge $value
+                if {[dict exists $replace $pin $side $edge]} {
+                    lset lines $index [format %s%.5f%s $head [dict get $replace $pin $side $edge] $tail]
+                    incr replaced
+                }
+            }
+            incr index
+        }
+        if {$replaced} {
+            set handle [open $file w]
+            puts -nonewline $handle [join $lines \n]
+            close $handle
+        }
+        return [list $arcs $replaced]
+    }
+
+    set block_arcs {}
+    foreach block_name $block_views {
+        dict set block_arcs $block_name [lindex [tree_path_arcs \
+            $::env(PROJECT_DIR)/build/$block_name/views/${block_name}_$corner.lib] 0]
+    }
+
+    # Latency of the transition that each edge at the clock pin brings to
+    # each register clock pin, flip-flops, SRAM macros and block pins alike
+    unset_timing_derate
+    sta::worst_slack_cmd max
+    set measured {}
+    set through_block {}
+    foreach pin [all_registers -clock_pins] {
+        set block [get_property [$pin instance] ref_name]
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                set internal 0.0
+                if {[dict exists $block_arcs $block]} {
+                    set internal [expr {[dict get $block_arcs $block [$pin port_name] $side $edge] * 1e-12}]
+                }
+                set paths [$vertex path_iterator $edge $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+                        continue
+                    }
+                    set source [expr {$mark eq "^" ? "rise" : "fall"}]
+                    set latency [expr {[$path arrival] - [[sta::find_clock $clock] time $source] + $internal}]
+                    if {[dict exists $measured $clock $side $source]} {
+                        set latency [tcl::mathfunc::$side $latency [dict get $measured $clock $side $source]]
+                    }
+                    dict set measured $clock $side $source $latency
+                    if {[dict exists $block_arcs $block]} {
+                        dict set through_block $clock 1
+                    }
+                }
+                $paths finish
+            }
+        }
+    }
+
+    set model $handoff_dir/${level}_$corner.lib
+    set written [lindex [tree_path_arcs $model] 0]
+    set replace {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set port [get_full_name [lindex [$clock sources] 0]]
+        set old {}
+        set new {}
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                if {![dict exists $measured $name $side $edge] || ![dict exists $written $port $side $edge]} {
+                    error "no $side clock tree path of $name at the $edge edge of $port"
+                }
+                set value [expr {[dict get $measured $name $side $edge] * 1e12}]
+                lappend old [format %.1f [dict get $written $port $side $edge]]
+                lappend new [format %.1f $value]
+                if {[dict exists $through_block $name]} {
+                    dict set replace $port $side $edge $value
+                } elseif {abs($value - [dict get $written $port $side $edge]) > 0.05} {
+                    error "$name reaches no block, but its $side $edge clock tree path measures\
+                           [format %.2f $value] ps against [dict get $written $port $side $edge] ps"
+                }
+            }
+        }
+        puts "clock tree path at $corner: $port min [join [lrange $new 0 1] /] max\
+              [join [lrange $new 2 3] /] ps (rise/fall), written as min [join [lrange $old 0 1] /]\
+              max [join [lrange $old 2 3] /] ps"
+    }
+    set replaced [lindex [tree_path_arcs $model $replace] 1]
+    if {$replaced != 4 * [dict size $through_block]} {
+        error "replaced $replaced clock tree path values in $model, not [expr {4 * [dict size $through_block]}]"
+    }
     exit
 }
 
