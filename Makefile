@@ -458,10 +458,24 @@ $(HANDOFF_TOP) &: $(TOP)/handoff.sha
 	done
 	$(call handoff_sdc,rockjumper)
 
-# Every view read back: LEF against the layout, Liberty in OpenSTA, SDC onto
-# the netlist
+# Flat clock arrivals of each level at each corner, with undriven inputs as
+# the Liberty views are written, against which the check holds the views'
+# clock tree paths. The check reads only the arrivals and fails on a missing
+# or incomplete file, so a slack verdict of these runs does not stop make.
+VIEW_ARRIVALS := $(foreach corner,SS TT FF,build/flatsta/views/rockjumper_slice/$(corner)/results.tsv \
+                                          build/flatsta/views/rockjumper/$(corner)/results.tsv)
+build/flatsta/views/rockjumper_slice/%/results.tsv: $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE_SDC)
+	-python3 scripts/flat_timing.py --mode func --corner $* --top rockjumper_slice \
+	    --netlist $(SLICE)/6_final.v --spef $(SLICE)/6_final.spef --no-drivers --out $(@D)
+build/flatsta/views/rockjumper/%/results.tsv: $(TOP)/6_final.v $(TOP)/6_final.spef $(SLICE)/6_final.v \
+    $(SLICE)/6_final.spef $(HANDOFF_TOP) $(TOP_SDC)
+	-python3 scripts/flat_timing.py --mode func --corner $* $(FLAT_ARGS) \
+	    --references $(HANDOFF)/rockjumper/rockjumper.func.sdc --no-drivers --out $(@D)
+
+# Every view read back: LEF against the layout, Liberty in OpenSTA and
+# against flat clock arrivals, SDC onto the netlist
 .PHONY: handoff
-handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP)
+handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(VIEW_ARRIVALS)
 	for level in rockjumper_slice rockjumper; do \
 	    PROJECT_DIR=$(CURDIR) LEVEL=$$level BUILD_DIR=$(CURDIR)/build/$$level \
 	    ORFS_VARS=$(CURDIR)/build/$$level/orfs_vars.tcl \

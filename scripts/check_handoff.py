@@ -193,7 +193,8 @@ def clock_arcs(path):
             if kind == "rising_edge":
                 outputs[name] = max(outputs.get(name, float("-inf")), max(values))
             elif kind.endswith("_clock_tree_path"):
-                tree[name][kind.split("_")[0]] = max(values)
+                side = kind.split("_")[0]
+                tree[name][side] = min(values) if side == "min" else max(values)
     return outputs, tree
 
 
@@ -230,14 +231,113 @@ def check_liberty(level, views, layout_pins):
             else:
                 note("        %-10s clock tree path %6.1f to %6.1f ps" % (pin, latency["min"], latency["max"]))
 
-    # Clock tree paths that are only a wire to a block's pin (rx_clk[3],
-    # 0.7 ps) keep no order between corners, so only clock-to-output is
-    # ordered.
+    # Clock-to-output is ordered between corners here, and the clock tree
+    # paths are held to flat timing at each corner below.
     for slower, faster in (("slow", "typical"), ("typical", "fast")):
         for name, value in sorted(arcs[faster][0].items()):
             if value >= arcs[slower][0].get(name, float("inf")):
                 fail("clock-to-output of %s is %.1f ps at %s, not below %.1f ps at %s" % (
                     name, value, faster, arcs[slower][0].get(name, float("nan")), slower))
+
+
+# ----------------------------------------------------------------------------
+# Clock tree paths against flat timing
+# ----------------------------------------------------------------------------
+# Each view's min and max clock tree path at the rising edge of a clock pin
+# must lie within TREE_TOLERANCE of the earliest and latest register clock
+# pin (flip-flops and SRAM macros) of flat timing at that corner, run with
+# undriven inputs as the views are written. The views are nominal, so the
+# flat early and late arrivals are divided by the SDC's derates first. The
+# tolerance is derived in Rockjumper-FPP Integration Notes, section 5.3.
+TREE_TOLERANCE = 25.0
+FLAT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+DERATE = re.compile(r"^set_timing_derate -(early|late)\s+([\d.]+)\s+-(cell|net)_delay\s*$")
+
+
+def tree_paths(path):
+    """Rise and fall values of each clock pin's clock tree path arcs."""
+    text = open(path).read()
+    tree = {}
+    for match in re.finditer(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+        name, body = match.groups()
+        for timing in re.finditer(r"timing\(\) \{(.*?)\n      \}", body, re.S):
+            arc = timing.group(1)
+            kind = re.search(r"timing_type : (\w+);", arc).group(1)
+            if kind.endswith("_clock_tree_path"):
+                for edge in ("rise", "fall"):
+                    value = re.search(r'cell_%s\(scalar\) \{\s*values\("([-\d.]+)"\)' % edge, arc)
+                    if value:
+                        tree.setdefault(name, {})[(kind.split("_")[0], edge)] = float(value.group(1))
+    return tree
+
+
+def derates(level):
+    sdc = os.path.join(os.environ["PROJECT_DIR"], "constraints", level + ".interface.sdc")
+    found = {}
+    for line in open(sdc):
+        match = DERATE.match(line.strip())
+        if match:
+            found.setdefault(match.group(1), set()).add(float(match.group(2)))
+    if sorted(found) != ["early", "late"] or any(len(values) != 1 for values in found.values()):
+        fail("%s: no single early and late derate for cells and nets (%s)" % (sdc, found))
+        return None
+    return found["early"].pop(), found["late"].pop()
+
+
+def flat_arrivals(path):
+    """Clock of each clock pin, and the earliest and latest arrival of each clock."""
+    rows = []
+    if os.path.isfile(path):
+        rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+    if not rows or rows[-1][0] != "end":
+        fail("%s is missing or incomplete" % path)
+        return None, None
+    ports, arrivals = {}, {}
+    for row in rows:
+        if row[0] == "clock_port":
+            ports[row[1]] = row[2]
+        elif row[0] in ("register", "macro_clock") and row[2] and row[3] != "-":
+            for clock in row[2].split(","):
+                early, late = arrivals.get(clock, (float("inf"), float("-inf")))
+                arrivals[clock] = (min(early, float(row[3])), max(late, float(row[4])))
+    return ports, arrivals
+
+
+def check_clock_trees(level, views, build_dir):
+    factors = derates(level)
+    if factors is None:
+        return
+    early_derate, late_derate = factors
+    flat_dir = os.path.join(os.path.dirname(build_dir), "flatsta", "views", level)
+    note("clock tree paths against flat timing in %s (tolerance %.0f ps, derates %.2f and %.2f removed)"
+         % (flat_dir, TREE_TOLERANCE, early_derate, late_derate))
+    for corner in CORNERS:
+        view = os.path.join(views, "%s_%s.lib" % (level, corner))
+        flat = os.path.join(flat_dir, FLAT_CORNERS[corner], "results.tsv")
+        ports, arrivals = flat_arrivals(flat)
+        if ports is None:
+            continue
+        tree = tree_paths(view)
+        if sorted(tree) != sorted(ports):
+            fail("%s: clock pins %s in the view, %s in flat timing" % (corner, sorted(tree), sorted(ports)))
+        for pin in sorted(set(tree) & set(ports)):
+            clock = ports[pin]
+            if clock not in arrivals:
+                fail("%s: flat timing has no register of %s" % (corner, clock))
+                continue
+            earliest = arrivals[clock][0] / early_derate
+            latest = arrivals[clock][1] / late_derate
+            low = tree[pin].get(("min", "rise"))
+            high = tree[pin].get(("max", "rise"))
+            if low is None or high is None:
+                fail("%s: %s has no min and max clock tree path at the rising edge" % (corner, pin))
+                continue
+            note("%-7s %-10s view %6.1f to %6.1f ps, flat %6.1f to %6.1f ps" % (
+                corner, pin, low, high, earliest, latest))
+            for side, model, measured in (("min", low, earliest), ("max", high, latest)):
+                if abs(model - measured) > TREE_TOLERANCE:
+                    fail("%s clock tree path of %s at %s is %.1f ps, flat timing %.1f ps (%+.1f ps)" % (
+                        side, pin, corner, model, measured, model - measured))
 
 
 # ----------------------------------------------------------------------------
@@ -280,6 +380,7 @@ def main():
     check_copies(level, build_dir, views)
     layout_pins = check_lef(level, build_dir, views, settings, top_layer) or set()
     check_liberty(level, views, layout_pins)
+    check_clock_trees(level, views, build_dir)
     check_sdc(level, views, settings, block_views)
 
     if failures:
