@@ -55,12 +55,16 @@ session that loads only that corner's libraries, because with several
 corners loaded every model takes the slow corner's clock-to-output. The
 model is made on the routed database with propagated clocks and the
 extracted parasitics, so each clock pin carries the latency of the tree
-behind it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. It
-is made from the functional SDC with ``scan_en`` left free, so that one
-model serves both modes, and without the SDC's input driving cells, which
-the model would otherwise count into every arc. ``VDD`` and ``VSS``
-appear in the models as input pins without timing, not as ``pg_pin``
-groups.
+behind it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+(section 5.3). It is made from the functional SDC with ``scan_en`` left
+free, so that one model serves both modes, and without the SDC's input
+driving cells, which the model would otherwise count into every arc. The
+top's session reads the slice's model of the same corner for each slot.
+``write_timing_model`` leaves the slice's own clock tree out of the top's
+arcs, so that session measures the arcs of every clock that reaches a
+slice again and replaces them. All other arcs are the tool's. ``VDD`` and
+``VSS`` appear in the models as input pins without timing, not as
+``pg_pin`` groups.
 
 The SDC files are written by ``write_sdc`` after the mode's constraints are
 read as the final stage reads them, with both corners, the extracted
@@ -229,10 +233,59 @@ latency that the chip's clock tree must match at the DMA's registers, so
 that the 550 ps stream budgets hold as given. Any difference between the
 chip's arrival at the DMA and this mean is taken from the stream budgets.
 The top's registers are balanced to the slices' flip-flops by the block's
-own tree. The Liberty models carry the latency as the clock tree path
-arcs of each clock pin at each corner, which a chip clock tree tool reads
-as the pin's insertion delay. The same holds for ``apb_clk`` against the
-APB master. The measured latencies are listed in section 9.
+own tree. The same holds for ``apb_clk`` against the APB master. The
+measured mean latencies are listed in section 9.
+
+The Liberty models carry the tree behind each clock pin as its clock tree
+path arcs at each corner, which a chip clock tree tool reads as the pin's
+insertion delay. The ``min_clock_tree_path`` arc is the latency to the
+earliest register clock pin and ``max_clock_tree_path`` to the latest,
+flip-flops and SRAM macros alike. Both are nominal, without the OCV
+derates, and count from an undriven edge at the pin, so the chip's driver
+comes on top. At the top, a register inside a slice is reached through the
+slice's clock pin and the arcs of the slice's own model. The rx clocks
+reach only slice registers.
+
+``make handoff`` holds the rising-edge arcs of every model of both levels
+to flat timing of the same corner, run with undriven inputs. The flat
+early and late arrivals are divided by the derates of 0.95 and 1.05, and
+each model's min and max arc must lie within 25 ps of the earliest and
+latest register clock pin. The tolerance comes from the slices' models.
+Their arcs are single values, written for an ideal edge at the slice pin,
+but the top's routes bring a ramp to each slice pin that slows the
+slice's first clock buffers. At SS the top's models are therefore early by
+up to 6.7 ps on ``core_clk`` (41 ps ramp at the slice pins), 12.4 ps on
+``rx_clk[1]`` (43 ps) and 21.6 ps on ``rx_clk[0]`` (92 ps, the longest
+route), and by less at TT and FF. Where the model and flat timing read
+the same netlist, at the slice and for the top's ``apb_clk``, they agree
+to 0.1 ps. The 25 ps cover the largest ramp effect with 3 ps to spare. A
+layout with slower ramps at the slice pins fails the check, because its
+slice models no longer describe the slices behind the top's routes.
+
+The arcs at the rising edge and the flat arrivals they are held to are
+listed below, in ps, from the run of *Hand-off Clock Tree Paths*, section
+3 (final-round build of fb6bdc9 with the top's Liberty views of
+``7d380fc``).
+
+====================  ===============  ===========  ===========  ===========  ===========  ===========  ===========
+Level                 Pin              SS model     SS flat      TT model     TT flat      FF model     FF flat
+====================  ===============  ===========  ===========  ===========  ===========  ===========  ===========
+``rockjumper``        ``core_clk``     397.0-522.8  403.7-524.4  310.1-409.4  312.5-412.3  261.2-350.6  261.8-352.0
+``rockjumper``        ``rx_clk[0]``    298.8-328.2  318.8-349.8  232.5-252.6  247.8-269.3  195.2-210.8  207.0-224.2
+``rockjumper``        ``rx_clk[1]``    272.0-301.0  283.2-313.4  209.6-229.4  218.4-239.2  174.7-190.0  181.7-198.2
+``rockjumper``        ``rx_clk[2:3]``  212.1-240.1  212.6-240.7  155.3-174.3  155.7-174.8  123.1-137.6  123.5-138.2
+``rockjumper``        ``apb_clk``      59.5-70.3    59.5-70.3    45.4-54.5    45.4-54.5    37.3-45.7    37.3-45.7
+``rockjumper_slice``  ``core_clk``     196.8-280.3  196.7-280.3  148.7-215.7  148.7-215.7  121.1-179.0  121.1-179.0
+``rockjumper_slice``  ``rx_clk``       211.5-239.4  211.5-239.4  154.6-173.6  154.6-173.6  122.4-136.9  122.4-136.9
+====================  ===============  ===========  ===========  ===========  ===========  ===========  ===========
+
+With the SDC's ``BUFx4_ASAP7_75t_R`` at each clock pin, flat timing puts
+the registers later at SS than undriven, by 9 to 11 ps on ``core_clk``,
+18 to 20 ps on ``rx_clk[2:3]`` and ``apb_clk``, and 32 to 36 ps on
+``rx_clk[0]`` and ``rx_clk[1]``, whose pins drive long routes to their
+first buffer. The chip's timing adds its own driver's delay into the
+pin's capacitance. How much of these figures that covers was not
+measured.
 
 6. Resets
 =========
@@ -317,13 +370,14 @@ SDC.
 9. Measured Figures
 ===================
 
-.. begin measured figures: written by scripts/measured_figures.py from final-round build of fb6bdc9
+.. begin measured figures: written by scripts/measured_figures.py from final-round build of fb6bdc9 with the top's Liberty views of 7d380fc
 
-The figures below come from final-round build of fb6bdc9. Sign-off gave
-``rockjumper`` PASS and ``rockjumper_slice`` PASS. Every slack, drop and power
-figure and the Liberty models' clock tree paths include the macros, whose
-views are typical only or whose power is given, and the top's figures also
-rest on the slices' views. Those figures are estimates, marked (e).
+The figures below come from final-round build of fb6bdc9 with the top's
+Liberty views of 7d380fc. Sign-off gave ``rockjumper`` PASS and
+``rockjumper_slice`` PASS. Every slack, drop and power figure and the Liberty
+models' clock tree paths include the macros, whose views are typical only or
+whose power is given, and the top's figures also rest on the slices' views.
+Those figures are estimates, marked (e).
 
 ====================================  ===========================================================  =======================================
 Figure                                Value                                                        Source
@@ -334,9 +388,9 @@ Area of the box, of the L             271376 um2, 203532 um2                    
 Supply straps on M7                   148 ``VDD``, 148 ``VSS``                                     hand-off LEF
 ``core_clk`` mean register latency    472.9 ps at SS, 363.4 ps at TT, 302.6 ps at FF               sign-off of ``rockjumper`` (PASS)
 ``apb_clk`` mean register latency     84.0 ps at SS, 61.3 ps at TT, 48.9 ps at FF                  sign-off of ``rockjumper`` (PASS)
-``core_clk`` clock tree path, SS (e)  200.3 to 522.8 ps                                            hand-off Liberty
-``core_clk`` clock tree path, TT (e)  161.5 to 193.6 ps                                            hand-off Liberty
-``core_clk`` clock tree path, FF (e)  140.1 to 171.6 ps                                            hand-off Liberty
+``core_clk`` clock tree path, SS (e)  397.0 to 522.8 ps                                            hand-off Liberty
+``core_clk`` clock tree path, TT (e)  310.1 to 409.4 ps                                            hand-off Liberty
+``core_clk`` clock tree path, FF (e)  261.2 to 350.6 ps                                            hand-off Liberty
 Insertion delay, latest flip-flop     518.1 ps at SS, 337.5 ps at FF (limit 595 ps, pass)          flat clock report
 Skew across the block                 86.6 ps at SS, 57.2 ps at FF (limit 100 ps, pass)            flat clock report
 Skew within a slice (S0)              51.0 ps at SS, 34.0 ps at FF (limit 80 ps, pass)             flat clock report
