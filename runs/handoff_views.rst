@@ -169,9 +169,15 @@ min and max delay of each path.
 
 - The top's models are early behind long routes to a slice pin, by up to
   21.6 ps on ``rx_clk[0]`` at SS, because the slice's arcs are single
-  values for an ideal edge at its pin. On ``core_clk`` they are within
-  6.7 ps. The 25 ps tolerance covers ``rx_clk[0]`` and is loose for
-  ``core_clk``.
+  values for an ideal edge at its pin. A slice session at SS with the
+  91.5 ps ramp that ``u_slice0/rx_clk`` sees in the top moves the slice's
+  rx registers 21.6 to 21.7 ps later, which is the whole gap. A 40.9 ps
+  ramp on ``core_clk`` moves its registers 10.4 to 11.3 ps, but the top's
+  ``core_clk`` models are early by only 1.6 to 6.7 ps, so some other
+  effect offsets part of it. That was not looked into. The 25 ps
+  tolerance covers ``rx_clk[0]`` and is loose for ``core_clk``. Tree arcs
+  indexed by the input ramp in the slice's views would close the gap, but
+  they would change the slice's views and so every input of the top.
 - Only the rising-edge arcs are checked, because flat timing reports the
   rising edge at each register.
 - ``make handoff`` was not run as a whole, because the build folder holds
