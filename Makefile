@@ -250,7 +250,7 @@ slice_constraints: $(SLICE)/3_place.odb
 # ============================================================================
 .PHONY: top top_synth top_floorplan top_macros top_pins top_pdn top_scan \
         top_global_place top_place top_timing top_check top_cts top_grt top_route \
-        top_eco top_eco_final top_final top_gds
+        top_eco top_eco_final top_close top_final top_gds
 
 top:                top_timing top_check
 top_synth:          $(TOP)/1_synth.v
@@ -267,6 +267,7 @@ top_grt:            $(TOP)/5_1_grt.odb
 top_route:          $(TOP)/5_2_route.odb
 top_eco:            $(TOP)/5_3_eco.odb
 top_eco_final:      $(TOP)/5_4_eco.odb
+top_close:          $(TOP)/5_6_close.odb
 top_final:          $(TOP)/6_final.odb
 top_gds:            $(TOP)/6_final.gds
 
@@ -392,11 +393,23 @@ $(TOP)/5_5_pins.sha: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/rockjumper/supply_pins.
 $(TOP)/5_5_pins.odb: $(TOP)/5_5_pins.sha
 	$(call stage,rockjumper,rockjumper/supply_pins.tcl,5_5_pins)
 
+# Closing round: the last layout change, then a check of each mode that
+# stops the build unless both corners keep their margins
+$(TOP)/5_6_close.sha: $(TOP)/5_5_pins.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_close.tcl \
+    flow/rockjumper/eco_common.tcl flow/rockjumper/close_check.tcl FORCE
+	$(call hash,$@,$^)
+$(TOP)/5_6_close.odb: $(TOP)/5_6_close.sha
+	$(call stage,rockjumper,rockjumper/eco_close.tcl,5_6_close)
+	for mode in func shift; do \
+	    export CHECK_MODE=$$mode; \
+	    $(call stage,rockjumper,rockjumper/close_check.tcl,5_6_check_$$mode) || { rm -f $@; exit 1; }; \
+	done
+
 # Fill, final database, netlist and parasitics
-$(TOP)/6_final.sha: $(TOP)/5_5_pins.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE
+$(TOP)/6_final.sha: $(TOP)/5_6_close.odb $(TOP_SDC) $(TOP_FLOW) flow/final.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/6_final.odb: $(TOP)/6_final.sha
-	export FINAL_INPUT=5_5_pins; $(call stage,rockjumper,final.tcl,6_final)
+	export FINAL_INPUT=5_6_close; $(call stage,rockjumper,final.tcl,6_final)
 
 # GDS with the slice's GDS merged in
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds

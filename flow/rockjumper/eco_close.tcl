@@ -1,0 +1,388 @@
+# ============================================================================
+# eco_close.tcl
+# Closing round on the routed top
+# ============================================================================
+
+# The last stage that changes the layout. It repairs setup, hold and slew on
+# extracted parasitics at both corners, reroutes only the nets that it
+# changed, and repeats until the design is within its targets or the rounds
+# run out. The stage's mode checks (close_check.tcl) then decide the build.
+source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/rockjumper/eco_common.tcl
+read_stage 5_5_pins
+apply_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# The final round marks registers, gates and clock cells dont_touch, and
+# insert_buffer then refuses every load pin on a register (RSZ-3017). Only
+# the clock network's cells stay marked.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(trunk_|clkbuf|clkload|cts)} [$inst getName]]
+        || [regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend clock_cells $inst
+        $inst setDoNotTouch 1
+    }
+}
+puts "Clock cells kept: [llength $clock_cells]"
+
+# ----------------------------------------------------------------------------
+# Parasitics and reroute
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_read {name} {
+    global build_dir
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $build_dir/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+
+# Only the nets of added cells lose their wires; every other wire stays as
+# it is, so that the timing of untouched paths does not move. The router
+# also flags a few hundred markers in the untouched layout that sign-off's
+# DRC passes (460 on the release's final round, mostly EOL keep-outs; Ninth
+# Pass, section 3) and cannot clear them all, so only a marker that
+# involves a rerouted net fails the round.
+proc reroute_changed_nets {drc_report} {
+    global eco_masters
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $eco_masters [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Nets rerouted: [dict size $nets]"
+    global_route -end_incremental
+    file delete -force $drc_report
+    # A pin beside a new cell can lose its access with its old wire still in
+    # place (DRT-1231 in earlier rounds, on cells that were not changed).
+    # The nets of every cell within 3 um of a new one are then routed again
+    # too, once.
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set block [ord::get_db_block]
+        set reach 3000
+        foreach inst [$block getInsts] {
+            if {[dict exists $eco_masters [$inst getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                set near [$other getBBox]
+                if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+                    || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach
+                    || [[$other getMaster] isBlock]} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+                        dict set nets [$net getName] $net
+                        if {[$net getWire] ne "NULL"} {
+                            odb::dbWire_destroy [$net getWire]
+                        }
+                    }
+                }
+            }
+        }
+        puts "DRT-1231: nets rerouted with the neighbours of the new cells: [dict size $nets]"
+        file delete -force $drc_report
+        detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1
+    }
+
+    set markers 0
+    set own {}
+    if {[file exists $drc_report]} {
+        set report [open $drc_report]
+        set type ""
+        foreach line [split [read $report] \n] {
+            if {[regexp {violation type: (.*)} $line -> type]} {
+                incr markers
+            } elseif {[regexp {srcs: (.*)} $line -> sources]} {
+                foreach source $sources {
+                    if {[dict exists $nets [lindex [split $source :] end]]} {
+                        lappend own "$type ($sources)"
+                        break
+                    }
+                }
+            }
+        }
+        close $report
+    }
+    puts "Closing round detailed route: $markers markers, [llength $own] on rerouted nets"
+    if {[llength $own]} {
+        error "the closing round's route leaves markers on rerouted nets: [join $own {; }]"
+    }
+}
+
+extract_and_read 5_6_close
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
+slack_summary "Before the closing round"
+report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# The mode checks want 5 ps of setup and hold at both corners. Repair aims
+# higher, so that the reroute of the changed nets cannot take a repaired
+# endpoint below the check.
+set setup_target 10.0
+set hold_target  10.0
+set hold_guard   20.0
+set setup_guard  40.0
+set delay_cell   BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+# A cell of the same size with another threshold has the same pins, so a
+# swap needs no routing.
+proc flavour_cell {inst step} {
+    set name [get_property $inst ref_name]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $name]} {
+        return ""
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
+        return ""
+    }
+    set order {SL L R}
+    set index [expr {[lsearch $order $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set cell [get_lib_cells -quiet */$stem[lindex $order $index]]
+    if {![llength $cell] || [get_property [lindex $cell 0] dont_use]} {
+        return ""
+    }
+    return [get_name [lindex $cell 0]]
+}
+
+# Cells of the data paths to the endpoints within a slack, launching
+# register and endpoint excluded. Every path is read before any swap, since
+# a path end read after a timing update aborts the tool.
+proc path_cells {kind corner limit} {
+    set names {}
+    set path_ends [find_timing_paths -path_delay $kind -corner $corner -group_path_count 500 \
+                       -endpoint_path_count 1 -slack_max $limit]
+    foreach path_end $path_ends {
+        foreach pin [lrange [[$path_end path] pins] 1 end] {
+            set inst [$pin instance]
+            set name [get_full_name $inst]
+            if {$name eq "" || $name in $names} {
+                continue
+            }
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|rockjumper_slice|fakeram)} [get_property $inst ref_name]]} {
+                break
+            }
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Faster cells on setup paths, where the output keeps hold_guard of hold
+# slack
+proc swap_for_setup {} {
+    global setup_target hold_guard clock_cells
+    set changed 0
+    foreach name [path_cells max slow $setup_target] {
+        set inst [get_cells $name]
+        if {[sta::sta_to_db_inst $inst] in $clock_cells} {
+            continue
+        }
+        set output [lindex [get_pins -of_objects $inst -filter "direction==output"] 0]
+        if {[get_property $output slack_min] < $hold_guard} {
+            continue
+        }
+        set cell [flavour_cell $inst -1]
+        if {$cell ne ""} {
+            replace_cell $inst $cell
+            incr changed
+        }
+    }
+    return $changed
+}
+
+# Slower cells on hold paths, where the output keeps setup_guard of setup
+# slack
+proc swap_for_hold {} {
+    global hold_target setup_guard clock_cells
+    set changed 0
+    set names {}
+    foreach corner {fast slow} {
+        foreach name [path_cells min $corner $hold_target] {
+            if {$name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    foreach name $names {
+        set inst [get_cells $name]
+        if {[sta::sta_to_db_inst $inst] in $clock_cells} {
+            continue
+        }
+        set output [lindex [get_pins -of_objects $inst -filter "direction==output"] 0]
+        if {[get_property $output slack_max] < $setup_guard} {
+            continue
+        }
+        set cell [flavour_cell $inst 1]
+        if {$cell ne ""} {
+            replace_cell $inst $cell
+            incr changed
+        }
+    }
+    return $changed
+}
+
+# Faster drivers of pins over the slew limit
+proc swap_for_slew {} {
+    global clock_cells
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set changed 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [$driver instance]
+            if {[sta::sta_to_db_inst $inst] in $clock_cells} {
+                continue
+            }
+            set cell [flavour_cell $inst -1]
+            if {$cell ne ""} {
+                replace_cell $inst $cell
+                incr changed
+            }
+        }
+    }
+    return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+# Endpoints still under the hold target at either corner get a delay cell
+# in front of them, beside the endpoint, where their setup slack at SS
+# leaves room for it. insert_buffer cannot split a net in front of a
+# macro's pin (RSZ-3017), so a macro's data pin, which has its net to
+# itself, is buffered at the net's driver instead.
+proc insert_hold_buffers {} {
+    global hold_target setup_guard delay_cell buffer_count
+    set found {}
+    foreach corner {fast slow} {
+        set path_ends [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                           -endpoint_path_count 1 -slack_max $hold_target]
+        foreach path_end $path_ends {
+            set name [get_full_name [[$path_end path] pin]]
+            if {![dict exists $found $name]} {
+                dict set found $name [expr {[$path_end slack] * 1e12}]
+            }
+        }
+    }
+    set inserted 0
+    dict for {name slack} $found {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            puts "hold endpoint $name ($slack ps): an output port, left to the check"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set db_pin [sta::sta_to_db_pin $pin]
+        set box [$db_pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        # A BUFx2 of the R flavour adds about 10 ps at FF and 30 ps at SS
+        # on a short net.
+        set count [expr {min(4, int(ceil(($hold_target - $slack) / 10.0)))}]
+        if {$setup < $setup_guard + 30.0 * $count} {
+            set count [expr {int(($setup - $setup_guard) / 30.0)}]
+        }
+        if {$count < 1} {
+            puts [format "hold endpoint %s (%.1f ps): setup slack %.1f ps, no buffer" $name $slack $setup]
+            continue
+        }
+        incr buffer_count
+        set buffer close_hold_$buffer_count
+        if {[[[$db_pin getInst] getMaster] isBlock]} {
+            set net [get_nets -of_objects $pin]
+            set loads [get_pins -of_objects $net -filter "direction==input"]
+            if {[llength $loads] != 1} {
+                puts "hold endpoint $name ($slack ps): a macro pin on a shared net, left to the check"
+                continue
+            }
+            insert_buffer -buffer_cell $delay_cell -net $net -location [list [expr {$x - 2.0}] $y] \
+                -buffer_name $buffer -net_name ${buffer}_net
+        } else {
+            insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
+                -buffer_name $buffer -net_name ${buffer}_net
+        }
+        # Further cells of the chain go in front of the first
+        for {set link 1} {$link < $count} {incr link} {
+            incr buffer_count
+            set next close_hold_$buffer_count
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $buffer/A] \
+                -location [list $x $y] -buffer_name $next -net_name ${next}_net
+            set buffer $next
+        }
+        puts [format "hold endpoint %s (%.1f ps, setup %.1f ps): %d delay cells" $name $slack $setup $count]
+        incr inserted $count
+    }
+    return $inserted
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+set buffer_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    set swapped [swap_for_setup]
+    incr swapped [swap_for_slew]
+    incr swapped [swap_for_hold]
+    puts "Round $round: $swapped threshold swaps"
+
+    lock_placed_cells
+    global_route -start_incremental
+    set inserted [insert_hold_buffers]
+    set touched [legalize_changed_cells]
+    puts "Round $round: $inserted hold buffers, $touched cells added or changed"
+    if {!$inserted} {
+        global_route -end_incremental
+        break
+    }
+    reroute_changed_nets $build_dir/5_6_close_drc.rpt
+    extract_and_read 5_6_close
+    slack_summary "Closing round $round, extracted"
+}
+
+check_antennas -report_file $build_dir/5_6_close_antenna.rpt
+global_connect
+write_stage 5_6_close
+slack_summary "After the closing round"
+report_check_types -max_slew -max_capacitance -violators
