@@ -21,6 +21,15 @@ THRESHOLDS = ["RVT", "LVT", "SLVT"]
 MACROS = ["fakeram7_256x32", "fakeram_256x128", "fakeram7_256x256"]
 GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
 GATE_ARCS_PER_LIBRARY = 10
+NET_SAMPLES = 60
+
+# Hand-off constraints that are right only while the slice is a timing view.
+# Each is named in *Rockjumper-FPP Integration Notes*, section 2.
+VIEW_ONLY = {
+    "slice_reset_budget": re.compile(
+        r"^set_max_delay -ignore_clock_latency -from \[get_ports \{core_rst_n\}\] "
+        r"-to \[list( \[get_pins \{u_slice\d+/core_rst_n\}\])+\] [0-9.]+$"),
+}
 
 
 def parse_arguments():
@@ -38,6 +47,9 @@ def parse_arguments():
     parser.add_argument("--sdc", default="", help="default constraints/TOP.MODE.sdc")
     parser.add_argument("--references", default="",
                         help="hand-off SDC of the mode, whose port delays the flat run takes")
+    parser.add_argument("--handoff", default="", help="hand-off SDC of the mode, read whole in place of --sdc")
+    parser.add_argument("--view-only", nargs="*", default=[], choices=sorted(VIEW_ONLY),
+                        help="hand-off constraints that hold only for a block's timing view, removed by name")
     parser.add_argument("--out", default="", help="default build/flatsta/TOP_MODE_CORNER")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
@@ -98,9 +110,10 @@ def strip_gate_conditions(path, library_dir, failures):
 # ----------------------------------------------------------------------------
 # The port budgets count from the register nearest the mean clock arrival at
 # the top's own registers. Timed flat, the SDC's at_mean_arrival also takes
-# the slices' flip-flops into that mean and names another register, so the
-# flat run takes every port delay from the hand-off SDC of the mode, which
-# the hierarchical analysis wrote, and the rest from the source SDC.
+# the slices' flip-flops into that mean and names another register, so with
+# --references the flat run takes every port delay from the hand-off SDC of
+# the mode, which the hierarchical analysis wrote, and the rest from the
+# source SDC.
 DELAY = re.compile(r"^set_(input|output)_delay .*-clock \[get_clocks \{([^}]+)\}\]")
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]+)\}\]")
 
@@ -130,9 +143,109 @@ def write_budgets(path, out_dir, failures):
 
 
 # ----------------------------------------------------------------------------
+# Whole hand-off SDC
+# ----------------------------------------------------------------------------
+# write_sdc continues a command over lines ending in a backslash.
+def sdc_commands(path):
+    commands = []
+    current = []
+    with open(path) as handle:
+        for line in handle:
+            if not current and (not line.strip() or line.startswith("#")):
+                continue
+            current.append(line)
+            if not line.rstrip().endswith("\\"):
+                commands.append(current)
+                current = []
+    if current:
+        commands.append(current)
+    return commands
+
+
+def flat_command(lines):
+    return re.sub(r"\s+", " ", " ".join(line.rstrip().rstrip("\\") for line in lines)).strip()
+
+
+def write_handoff(path, names, out_dir, failures):
+    commands = sdc_commands(path)
+    kept = []
+    removed = {name: [] for name in names}
+    for lines in commands:
+        text = flat_command(lines)
+        matches = [name for name in names if VIEW_ONLY[name].match(text)]
+        if matches:
+            removed[matches[0]].append(text)
+        else:
+            kept.extend(lines)
+    for name in names:
+        if len(removed[name]) != 1:
+            failures.append("%s: %d commands match %s, expected 1" % (path, len(removed[name]), name))
+        else:
+            print("  removed %s: %s" % (name, removed[name][0][:120]))
+    if not any(line.startswith("create_clock") for line in kept):
+        failures.append("%s: no clock" % path)
+    target = os.path.join(out_dir, "handoff.sdc")
+    with open(target, "w") as handle:
+        handle.writelines(kept)
+    return target, len(commands)
+
+
+# ----------------------------------------------------------------------------
+# Net capacitance
+# ----------------------------------------------------------------------------
+# A sample of each SPEF's internal nets (no port among their connections),
+# whose total capacitance the session must read back once per instance.
+def sample_nets(path, failures):
+    scale = None
+    names = {}
+    totals = []
+    section = ""
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                unit = line.split()
+                scale = float(unit[1]) * {"PF": 1e3, "FF": 1.0}.get(unit[2].upper(), float("nan"))
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                totals.append([words[1], float(words[2]), True])
+                section = "net"
+            elif section == "names" and line.startswith("*"):
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+            elif section == "net" and line.startswith("*P "):
+                totals[-1][2] = False
+    if scale is None or scale != scale:
+        failures.append("%s: no usable *C_UNIT" % path)
+        return []
+    internal = [(names.get(key, key), total * scale) for key, total, inside in totals
+                if inside and re.match(r"^[A-Za-z0-9_/]+$", names.get(key, key))]
+    if len(internal) < NET_SAMPLES:
+        failures.append("%s: %d internal nets to sample" % (path, len(internal)))
+        return []
+    step = len(internal) // NET_SAMPLES
+    return internal[::step][:NET_SAMPLES]
+
+
+def write_net_samples(arguments, out_dir, failures):
+    rows = [("", name, total) for name, total in sample_nets(arguments.spef, failures)]
+    if arguments.block:
+        block_nets = sample_nets(arguments.block_spef, failures)
+        for instance in arguments.instances:
+            rows += [(instance, name, total) for name, total in block_nets]
+    path = os.path.join(out_dir, "net_samples.tsv")
+    with open(path, "w") as handle:
+        for instance, name, total in rows:
+            handle.write("%s\t%s\t%.4f\n" % (instance, name, total))
+    return path, len(rows)
+
+
+# ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
-def run_session(arguments, out_dir, libraries, sdc_files, budgets_path):
+def run_session(arguments, out_dir, libraries, sdc_files, budgets_path, samples_path):
     environment = dict(os.environ)
     environment.update({
         "FLAT_PROJECT": PROJECT_DIR,
@@ -148,6 +261,7 @@ def run_session(arguments, out_dir, libraries, sdc_files, budgets_path):
         "FLAT_SDC": " ".join(os.path.abspath(path) for path in sdc_files),
         "FLAT_LIBERTY": " ".join(libraries),
         "FLAT_BUDGETS": budgets_path,
+        "FLAT_NET_SAMPLES": samples_path,
     })
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                os.path.join(PROJECT_DIR, "scripts", "flat_timing.tcl")]
@@ -220,10 +334,14 @@ def main():
             os.remove(os.path.join(out_dir, stale))
 
     # Crossings that lie inside the blocks, which only the flat run sees
-    sdc_files = [sdc]
+    sdc_files = [arguments.handoff or sdc]
     flat_sdc = os.path.join(PROJECT_DIR, "constraints", "%s.flat.sdc" % arguments.top)
     if arguments.block and not arguments.sdc:
         sdc_files.append(flat_sdc)
+    if arguments.handoff and (arguments.sdc or arguments.references):
+        failures.append("--handoff is read whole, without --sdc or --references")
+    if arguments.view_only and not arguments.handoff:
+        failures.append("--view-only given without --handoff")
 
     inputs = [arguments.netlist, arguments.spef] + sdc_files
     if arguments.references:
@@ -255,7 +373,23 @@ def main():
             return 1
         print("  %d port delays from %s" % (delays, arguments.references))
 
-    code, seconds, log_path = run_session(arguments, out_dir, libraries, sdc_files, budgets_path)
+    if arguments.handoff:
+        sdc_files[0], commands = write_handoff(arguments.handoff, arguments.view_only, out_dir, failures)
+        if failures:
+            for failure in failures:
+                print("  " + failure)
+            print("FAIL %s: %s with the hand-off SDC" % (name, count(failures)))
+            return 1
+        print("  %d commands from %s, %d removed" % (commands, arguments.handoff, len(arguments.view_only)))
+
+    samples_path, samples = write_net_samples(arguments, out_dir, failures)
+    if failures:
+        for failure in failures:
+            print("  " + failure)
+        print("FAIL %s: %s with the parasitics" % (name, count(failures)))
+        return 1
+
+    code, seconds, log_path = run_session(arguments, out_dir, libraries, sdc_files, budgets_path, samples_path)
     rows = read_results(os.path.join(out_dir, "results.tsv"))
     if code != 0:
         failures.append("sta ended with %s after %.0f s (see %s)" % (code, seconds, log_path))
@@ -266,6 +400,8 @@ def main():
     paths = {"setup": [], "hold": []}
     block_instances = []
     open_ports = set()
+    net_rows = 0
+    net_misses = 0
     for row in rows:
         try:
             kind = row[0]
@@ -280,7 +416,7 @@ def main():
                 block_instances.append(row[1])
             elif kind == "open_port":
                 open_ports.add(row[1])
-            elif kind in ("missing_instance", "parse_error", "missing_block_clock"):
+            elif kind in ("missing_instance", "parse_error", "missing_block_clock", "missing_net"):
                 failures.append(" ".join(row))
             elif kind == "unlinked" and len([f for f in failures if f.startswith("unlinked")]) < 10:
                 failures.append(" ".join(row))
@@ -288,11 +424,19 @@ def main():
                 failures.append("unannotated driver " + row[1])
             elif kind == "untimed" and len([f for f in failures if f.startswith("untimed")]) < 10:
                 failures.append("untimed endpoint " + row[1])
+            elif kind == "net_cap":
+                net_rows += 1
+                expected, read = float(row[2]), float(row[3])
+                if abs(read - expected) > 0.01 + 0.001 * expected and net_misses < 10:
+                    failures.append("net %s reads %.3f fF, SPEF %.3f fF" % (row[1], read, expected))
+                    net_misses += 1
             elif kind == "joined" and not float(row[3]) > float(row[2]) + 1e-3:
                 failures.append("block side of %s not joined to the top (%s fF, %s fF)" % tuple(row[1:4]))
         except (IndexError, KeyError, ValueError):
             failures.append("unreadable result row: " + " ".join(row))
     judge_log(log_path, open_ports, failures)
+    if net_rows != samples:
+        failures.append("%d of %d sampled nets read back" % (net_rows, samples))
 
     if "unconstrained_count" not in values:
         failures.append("no unconstrained_count in results")

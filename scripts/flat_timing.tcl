@@ -167,11 +167,32 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
+# Timing is updated ahead of the second read. Without an update since the
+# first read, this sta adds each block's second read (-path) onto the
+# first and doubles the wire capacitance of every block net. The source
+# SDC's at_mean_arrival makes that update, whereas the hand-off SDC names
+# its reference pins and updates nothing (-171 ps at SS inside every
+# slice).
+sta::worst_slack_cmd max
 read_parasitics $::env(FLAT_TOP_SPEF)
 foreach path $block_paths {
     read_parasitics $::env(FLAT_BLOCK_SPEF) $path
 }
 sta::worst_slack_cmd max
+
+# Sampled nets against their SPEF totals, each read exactly once
+set samples [open $::env(FLAT_NET_SAMPLES)]
+foreach line [split [read -nonewline $samples] \n] {
+    lassign [split $line \t] instance name total
+    set full [expr {$instance eq "" ? $name : "$instance/$name"}]
+    set net [get_nets -quiet $full]
+    if {$net eq ""} {
+        emit missing_net $full
+        continue
+    }
+    emit net_cap $full $total [format %.4f [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]]
+}
+close $samples
 
 # ----------------------------------------------------------------------------
 # Annotation
