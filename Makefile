@@ -501,11 +501,14 @@ ci:
 # Every level from a clean checkout to GDS, then the signoff command at each
 # level and the project's own checks of the targets that it does not
 # measure. Every step runs; the last line counts them.
-# Flat timing takes the port budgets from the top's hand-off SDC of each
-# mode, which names the top's own register for the mean clock arrival. The
-# source SDC, read flat, takes the slices' flip-flops into that mean too,
-# and moved the core_clk budgets 20.9 ps earlier in the release rebuild.
+# Flat timing reads the top's hand-off SDC of each mode whole, so that the
+# constraints handed to the chip are the ones timed. Its budgets name the
+# top's own register for the mean clock arrival, whereas the source SDC,
+# read flat, takes the slices' flip-flops into that mean too. The slices'
+# 700 ps reset budget holds only where the slice is its timing view and is
+# removed by name.
 FINAL_NETLISTS := $(TOP)/6_final.v $(SLICE)/6_final.v
+flat_sdc  = --handoff $(HANDOFF)/rockjumper/rockjumper.$(1).sdc --view-only slice_reset_budget
 FLAT_ARGS = --netlist $(TOP)/6_final.v --spef $(TOP)/6_final.spef \
             --block rockjumper_slice --block-netlist $(SLICE)/6_final.v \
             --block-spef $(SLICE)/6_final.spef \
@@ -517,10 +520,10 @@ CHECK_STEPS := \
     "python3 scripts/scan_shift.py rockjumper $(TOP)/6_final.v $(SLICE)/6_final.v" \
     "python3 scripts/fourstate.py rockjumper" \
     "python3 scripts/fourstate.py rockjumper_slice" \
-    "python3 scripts/flat_timing.py --mode func --corner SS $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.func.sdc" \
-    "python3 scripts/flat_timing.py --mode func --corner FF $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.func.sdc" \
-    "python3 scripts/flat_timing.py --mode shift --corner SS $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.shift.sdc" \
-    "python3 scripts/flat_timing.py --mode shift --corner FF $(FLAT_ARGS) --references $(HANDOFF)/rockjumper/rockjumper.shift.sdc" \
+    "python3 scripts/flat_timing.py --mode func --corner SS $(FLAT_ARGS) $(call flat_sdc,func)" \
+    "python3 scripts/flat_timing.py --mode func --corner FF $(FLAT_ARGS) $(call flat_sdc,func)" \
+    "python3 scripts/flat_timing.py --mode shift --corner SS $(FLAT_ARGS) $(call flat_sdc,shift)" \
+    "python3 scripts/flat_timing.py --mode shift --corner FF $(FLAT_ARGS) $(call flat_sdc,shift)" \
     "python3 scripts/clock_report.py --ss build/flatsta/rockjumper_func_SS/results.tsv --ff build/flatsta/rockjumper_func_FF/results.tsv --plan flow/rockjumper/clock_plan.csv --out build/flatsta/clock_report.txt" \
     "python3 scripts/slvt_share.py --slice $(SLICE)/6_final.v --top $(TOP)/6_final.v" \
     "$(OPENROAD) -python -no_init -no_splash -exit scripts/utilization.py --slice $(SLICE)/6_final.odb --top $(TOP)/6_final.odb" \

@@ -68,6 +68,22 @@ parasitics and propagated clocks. Each budget of a clock with registers
 at the level therefore names the register clock pin (``-reference_pin``)
 whose arrival is nearest the mean of that clock's registers.
 
+The top's SDC is written with the slices as their timing views, and one of
+its constraints holds only there. The slice reset budget
+(``set_max_delay -ignore_clock_latency 700`` from ``core_rst_n`` to
+``u_slice0/core_rst_n`` to ``u_slice3/core_rst_n``) limits the top's part
+of the reset path, so that it and the part inside the slice's timing view
+stay within the 1.0 ns of section 6 together. In an analysis that reads the slices' netlists
+these pins are hierarchical and no endpoint, so the command is rejected
+with a warning, and the whole reset path is held to the 1.0 ns instead. A
+chip that times the block flat must leave this one command out.
+
+The project's flat timing reads the top's hand-off SDC of each mode whole,
+less the slice reset budget, together with the slices' crossings of
+section 8, on the final netlists and SPEF of both levels at SS and FF. The
+check fails when the slice reset budget is not found in the SDC exactly
+once. Its figures are those of section 9.
+
 The slice's LEF and Liberty are the views on which the top was built and
 judged by sign-off. Its abstract covers the occupied area with one obstruction a
 layer, up to M6.
@@ -310,9 +326,10 @@ Reset inputs                                both              asynchronous asser
 ==========================================  ================  ====================================
 
 For flat timing of both levels together, the slices' crossings appear
-between the top's clock names and need the same bounds. The constraints
-folder holds them in the top's flat SDC, which is read after the mode's
-SDC.
+between the top's clock names and need the same bounds. The hand-off SDC
+does not carry them, because the slices' timing views hide these paths.
+The constraints folder holds them in the top's flat SDC, which is read
+after the mode's hand-off SDC.
 
 9. Measured Figures
 ===================

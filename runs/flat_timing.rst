@@ -22,7 +22,8 @@ all three thresholds and the three fakeram views.
 The session follows sign-off's own timing run: parasitics, the budget
 procedures, ``::clock_tree_built``, the mode's SDC from the project root,
 propagated clocks, on-chip variation with recovery, removal and clock
-gating checks, and the parasitics read again after the SDC. The ICG's
+gating checks, and the parasitics read again after the SDC, with timing
+updated just before that read (*Hand-off SDC, Read Flat*). The ICG's
 ``GCLK`` arcs carry a ``when`` condition on ``ENA`` and ``SE``, which makes
 OpenSTA pass no clock through a gate whose test enable is held at 1 in
 shift mode. The script writes a copy of the sequential library without

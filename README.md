@@ -45,8 +45,10 @@ closed the release's three misses: it resizes cells on the stream outputs'
 paths, moves one hold buffer that broke the slew limit, adds a `VDD` and a
 `VSS` M7 strap over each slice's middle, and routes every signal net again
 on its kept guides (`runs/eighth_pass.rst`, sections 1 to 4). Flat timing
-now takes its port budgets from the top's hand-off SDC, so that it counts
-them from the same reference register as sign-off.
+reads the top's hand-off SDC of each mode whole, so that the constraints
+handed to the chip are the ones timed, and its budgets count from the same
+reference register as sign-off. The slices' reset budget, right
+only for the slice's timing view, is left out (`runs/handoff_sdc.rst`).
 
 Stage `5_5_pins` makes the final round's straps supply pins of the
 layout, so that the hand-off LEF offers the chip the feed points that
