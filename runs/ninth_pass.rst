@@ -57,3 +57,45 @@ margin); the final round resized 67 cells and moved none for slew.
 
 Release 1.1 therefore does not rebuild to SIGNOFF PASS. The pending rows
 name this run.
+
+2. Repeatability of the Top's Flow
+==================================
+
+The top was built a second time on this machine from the release 1.0
+rebuild's slice (copied whole, so that ``make`` kept it) in a build folder
+of its own, at the same 12 threads, and each stage's database was compared
+byte for byte with the rebuild's. Synthesis, the floorplan, macro and pin
+placement, the grid, the scan swap, global placement and detailed
+placement wrote identical databases. The tree stage (``4_cts``) did not.
+Its log agreed with the rebuild's up to the mirroring step::
+
+    [INFO DPL-0020] Mirrored 21851 instances      (1.0 rebuild)
+    [INFO DPL-0020] Mirrored 21850 instances      (second build)
+
+and its register latencies then differed by 0.1 ps.
+
+Two more runs of the tree stage from the rebuild's ``3_place.odb``, with a
+database written after each of its commands, were identical up to and
+including the detailed placement after timing repair, and differed after
+``optimize_mirroring`` in the orientation of eight cells and nothing else:
+the stacked trunk pads ``trunk_pad_sw_direct_2`` to ``_4`` and
+``trunk_pad_se_direct_2`` to ``_6``, each a column of buffers at one x that
+drive one another. Run alone on the saved database from before the step,
+the mirroring gave the same result in four runs at 12 and 1 threads, so
+the order in which it visits these cells depends on the session's memory
+layout rather than on the database. With the trunk's cells held in place
+(``FIRM``) during the step, three runs gave the same result.
+
+The tree stage now holds the trunk's cells during mirroring. The trunk is
+planned and balanced as placed, so its orientation was never the
+mirroring's to change. The slice's tree stage also mirrors, and its
+rebuild has repeated exactly; it is left as it is.
+
+With that change, two more runs of the tree stage and of global route,
+each from the 1.0 rebuild's ``3_place.odb`` at 12 threads, wrote identical
+``4_cts.odb`` and identical ``5_1_grt.odb`` (global route at SS -20.3 ps on
+13 endpoints, hold at FF +5.7 ps, both runs). Detailed route and the ECO
+rounds were not run twice, so their repeatability is not shown. The
+rebuild of ``52c984d`` already differed at global route, which a
+different mirroring of the trunk pads in its tree stage explains; whether
+it also differed later for another reason is not known.

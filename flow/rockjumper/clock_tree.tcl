@@ -696,7 +696,20 @@ slack_summary "Before timing repair"
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
+# Mirroring set the stacked trunk pads differently in two runs from one
+# database and one thread count, and nothing else (runs/ninth_pass.rst,
+# section 2), so the trunk keeps its orientation.
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match trunk_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
 optimize_mirroring
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 estimate_parasitics -placement
