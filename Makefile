@@ -396,7 +396,7 @@ $(TOP)/5_5_pins.odb: $(TOP)/5_5_pins.sha
 # Closing round: the last layout change, then a check of each mode that
 # stops the build unless both corners keep their margins
 $(TOP)/5_6_close.sha: $(TOP)/5_5_pins.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_close.tcl \
-    flow/rockjumper/eco_common.tcl flow/rockjumper/close_check.tcl FORCE
+    flow/rockjumper/eco_common.tcl flow/rockjumper/close_check.tcl flow/extract_spef.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_6_close.odb: $(TOP)/5_6_close.sha
 	$(call stage,rockjumper,rockjumper/eco_close.tcl,5_6_close)

@@ -34,14 +34,16 @@ puts "Clock cells kept: [llength $clock_cells]"
 # ----------------------------------------------------------------------------
 # Parasitics and reroute
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-
-proc extract_and_read {name} {
+# Extraction in this session would drop the router's patches from the
+# database that it still routes and writes, so a saved stage is extracted
+# in a session of its own.
+proc extract_and_read {input output} {
     global build_dir
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $build_dir/$name.spef
+    exec env EXTRACT_INPUT=$input EXTRACT_OUTPUT=$output \
+        openroad -no_init -no_splash -threads [thread_count] -exit \
+        $::env(PROJECT_DIR)/flow/extract_spef.tcl >@ stdout 2>@ stderr
     foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/$name.spef
+        read_spef -corner $corner $build_dir/$output.spef
     }
 }
 
@@ -136,7 +138,7 @@ proc reroute_changed_nets {drc_report} {
     }
 }
 
-extract_and_read 5_6_close
+extract_and_read 5_5_pins 5_6_close
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -288,11 +290,9 @@ proc swap_for_slew {} {
 # ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
-# Endpoints still under the hold target at either corner get a delay cell
-# in front of them, beside the endpoint, where their setup slack at SS
-# leaves room for it. insert_buffer cannot split a net in front of a
-# macro's pin (RSZ-3017), so a macro's data pin, which has its net to
-# itself, is buffered at the net's driver instead.
+# Endpoints still under the hold target at either corner get a chain of
+# delay cells in front of them, beside the endpoint, as long as their setup
+# slack at SS leaves room for it.
 proc insert_hold_buffers {} {
     global hold_target setup_guard delay_cell buffer_count
     set found {}
@@ -301,13 +301,15 @@ proc insert_hold_buffers {} {
                            -endpoint_path_count 1 -slack_max $hold_target]
         foreach path_end $path_ends {
             set name [get_full_name [[$path_end path] pin]]
-            if {![dict exists $found $name]} {
-                dict set found $name [expr {[$path_end slack] * 1e12}]
+            set slack [expr {[$path_end slack] * 1e12}]
+            if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 0]} {
+                dict set found $name [list $slack $corner]
             }
         }
     }
     set inserted 0
-    dict for {name slack} $found {
+    dict for {name worst} $found {
+        lassign $worst slack corner
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
             puts "hold endpoint $name ($slack ps): an output port, left to the check"
@@ -320,7 +322,8 @@ proc insert_hold_buffers {} {
         set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
         # A BUFx2 of the R flavour adds about 10 ps at FF and 30 ps at SS
         # on a short net.
-        set count [expr {min(4, int(ceil(($hold_target - $slack) / 10.0)))}]
+        set step [expr {$corner eq "fast" ? 10.0 : 30.0}]
+        set count [expr {min(4, int(ceil(($hold_target - $slack) / $step)))}]
         if {$setup < $setup_guard + 30.0 * $count} {
             set count [expr {int(($setup - $setup_guard) / 30.0)}]
         }
@@ -328,28 +331,32 @@ proc insert_hold_buffers {} {
             puts [format "hold endpoint %s (%.1f ps): setup slack %.1f ps, no buffer" $name $slack $setup]
             continue
         }
-        incr buffer_count
-        set buffer close_hold_$buffer_count
+        # A macro's or slice's pin lies on its edge, so its cell is placed
+        # just outside
         if {[[[$db_pin getInst] getMaster] isBlock]} {
-            set net [get_nets -of_objects $pin]
-            set loads [get_pins -of_objects $net -filter "direction==input"]
-            if {[llength $loads] != 1} {
-                puts "hold endpoint $name ($slack ps): a macro pin on a shared net, left to the check"
-                continue
-            }
-            insert_buffer -buffer_cell $delay_cell -net $net -location [list [expr {$x - 2.0}] $y] \
-                -buffer_name $buffer -net_name ${buffer}_net
-        } else {
-            insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
-                -buffer_name $buffer -net_name ${buffer}_net
+            set x [expr {$x - 2.0}]
         }
-        # Further cells of the chain go in front of the first
-        for {set link 1} {$link < $count} {incr link} {
-            incr buffer_count
-            set next close_hold_$buffer_count
-            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $buffer/A] \
-                -location [list $x $y] -buffer_name $next -net_name ${next}_net
-            set buffer $next
+        incr buffer_count
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
+            -buffer_name close_hold_$buffer_count -net_name close_hold_${buffer_count}_net
+        # insert_buffer puts the cell in its load's module and appends a
+        # number to its name, and on an empty load list it only warns
+        # (RSZ-3015). Each cell of the chain is therefore found as the driver
+        # of the pin behind it, and the next one goes in front of its input.
+        set load $pin
+        for {set link 0} {$link < $count} {incr link} {
+            set driver [lindex [get_pins -of_objects [get_nets -of_objects $load] \
+                                    -filter "direction==output"] 0]
+            set cell [$driver instance]
+            if {![string match *close_hold_* [get_full_name $cell]]} {
+                error "no delay cell in front of [get_full_name $load]"
+            }
+            set load [get_pins -of_objects $cell -filter "direction==input"]
+            if {$link + 1 < $count} {
+                incr buffer_count
+                insert_buffer -buffer_cell $delay_cell -load_pins $load -location [list $x $y] \
+                    -buffer_name close_hold_$buffer_count -net_name close_hold_${buffer_count}_net
+            }
         }
         puts [format "hold endpoint %s (%.1f ps, setup %.1f ps): %d delay cells" $name $slack $setup $count]
         incr inserted $count
@@ -377,7 +384,9 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     reroute_changed_nets $build_dir/5_6_close_drc.rpt
-    extract_and_read 5_6_close
+    global_connect
+    write_stage 5_6_close
+    extract_and_read 5_6_close 5_6_close
     slack_summary "Closing round $round, extracted"
 }
 
