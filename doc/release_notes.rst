@@ -7,7 +7,39 @@
 Release Notes
 ========================
 
-1. Release 1.1
+1. After Release 1.1
+====================
+
+No release has been made since 1.1, because release 1.1 does not rebuild
+to SIGNOFF PASS (section 2). The changes below are on the main branch and
+are to make release 1.2 once one ``make signoff SIGNOFF_ARGS=--record``
+of a commit rebuilds both levels from an empty build folder and passes.
+
+==============================  ==============================================
+Change                          Effect
+==============================  ==============================================
+Closing round ``5_6_close``     the last layout change repairs hold with delay
+and its mode checks             cells, setup, slew and hold with threshold
+                                swaps, reroutes only the nets of new cells,
+                                and the build stops unless both modes keep
+                                5 ps of setup and hold at SS and FF
+Tree stage holds the trunk      the stage that first differed between two
+through mirroring               builds from one database now repeats, and so
+                                does global route after it
+Top Liberty tree paths          FF ``core_clk`` 261.2 to 350.6 ps against
+                                registers at 261.8 to 352.0 ps (was 140.1 to
+                                171.6 ps); ``make handoff`` holds every view
+                                to flat arrivals within 25 ps
+Flat timing reads the whole     the slices' nets are read once (the hand-off
+hand-off SDC                    SDC read flat gave -171.18 ps from nets at
+                                twice their capacitance); figures unchanged
+Specification sections 8, 9     the final outline and trunk lengths
+==============================  ==============================================
+
+The records are *Ninth Pass*, *Hand-off Clock Tree Paths* and *Hand-off
+SDC, Read Flat*. The RTL, the constraints and the slice are unchanged.
+
+2. Release 1.1
 ==============
 
 Release 1.1 of Rockjumper-FPP is the commit tagged ``v1.1``. Both levels
@@ -38,7 +70,7 @@ modes on the same endpoints (*Ninth Pass*, section 1). The top's layout
 differed from the 1.0 rebuild's from global route on, with the same
 inputs.
 
-2. Changes from Release 1.0
+3. Changes from Release 1.0
 ===========================
 
 The RTL, the constraints, the slice and the top's flow up to its setup
@@ -60,7 +92,7 @@ round's straps are supply pins  points that sign-off's drop assumes (148 M7
                                 pins of each net, was 144)
 ==============================  ==============================================
 
-3. Sign-off Results
+4. Sign-off Results
 ===================
 
 The verdict of each sign-off run and of the project's own checks is listed
@@ -78,7 +110,7 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run. ``signoff/pending`` is empty.
 
-4. Known Weaknesses
+5. Known Weaknesses
 ===================
 
 The weaknesses below are known. None is a sign-off item.
@@ -94,13 +126,13 @@ The weaknesses below are known. None is a sign-off item.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-5. Not Run
+6. Not Run
 ==========
 
 The items below were not run for this release, or run only in part.
 
 - A rebuild of the release commit from an empty build folder that passes
-  (section 1).
+  (section 2).
 - Antenna checks, because the kit has no antenna rules.
 - Glitch power, because the activity comes from a simulation without cell
   delays. The macros' power and IR figures rest on given macro power and on
@@ -108,7 +140,7 @@ The items below were not run for this release, or run only in part.
 - An ATPG run. The scan chains are only shifted through by the scan shift
   check.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of Rockjumper-FPP is the commit tagged ``v1.0``. Its figures
@@ -122,10 +154,10 @@ sign-off runs read as written. The flow reads none of them.
 
 The release is **not signed off**. The slice passes ``signoff``. The top
 misses three of its items by small amounts, and the project's flat timing
-check misses on 22 stream outputs (section 6.3). The hand-off views are
+check misses on 22 stream outputs (section 7.3). The hand-off views are
 those of this layout.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release contains the items below. The hand-off views are built from
@@ -148,7 +180,7 @@ Run records and pictures        ``runs/``
 Hand-off views of both levels   ``build/handoff/`` after ``make handoff``
 ==============================  ==============================================
 
-6.2 Sign-off Results
+7.2 Sign-off Results
 --------------------
 
 The verdict of each sign-off run and of the project's own checks is listed
@@ -166,7 +198,7 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run.
 
-6.3 Listed Misses
+7.3 Listed Misses
 -----------------
 
 Each miss below is a row of ``signoff/pending``, with its cause in
@@ -208,7 +240,7 @@ The weaknesses below are known and not rows of the pending list.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-6.4 Not Run
+7.4 Not Run
 -----------
 
 The items below were not run for this release, or run only in part.
@@ -220,11 +252,11 @@ The items below were not run for this release, or run only in part.
   typical-only SRAM views, and are estimates.
 - An ATPG run. The scan chains are only shifted through by the scan shift
   check.
-- The bench check of the APB access phase (section 6.5) was run by
+- The bench check of the APB access phase (section 7.5) was run by
   ``signoff``'s bench, coverage and mutants checks only, not by its
   gate-level simulation.
 
-6.5 After the Release
+7.5 After the Release
 ---------------------
 
 The testbench check of every APB access phase against *Rockjumper-FPP

@@ -99,3 +99,101 @@ rounds were not run twice, so their repeatability is not shown. The
 rebuild of ``52c984d`` already differed at global route, which a
 different mirroring of the trunk pads in its tree stage explains; whether
 it also differed later for another reason is not known.
+
+3. The Failing Endpoints
+========================
+
+The rebuild's two misses are SRAM data pins of the low FIFO at FF. The
+same endpoint of the release build (``5_4_eco``, +30.85 ps there) shows
+why this class of pin sits at the edge of hold::
+
+    282.22 ^ u_low_fifo/buffer_word[36]$_DFF_P_/CLK   (buffer gate's tree)
+    339.78 v u_low_fifo/buffer_word[36]$_DFF_P_/QN
+    368.24 v u_low_fifo/hold18820/Y (BUFx2_ASAP7_75t_R)
+    396.24 ^ u_low_fifo/g_bank[1].u_bank/u_macro/wd_in[36]
+    340.08 ^ u_low_fifo/g_bank[1].u_bank/u_macro/clk  (FIFO gate's tree)
+     50.00   library hold time
+    -32.69   clock reconvergence pessimism
+
+The write registers hang on the low FIFO's buffer gate and the banks on
+its FIFO gate and a bank buffer of their own, so the bank's clock comes
+58 ps later at FF. The view is typical only, so its 50 ps hold applies at
+every corner. The release's worst hold endpoint at FF (+10.32 ps) is
+``wd_in[212]`` of the same bank. Setup at these pins has 466 to 560 ps
+of slack at SS, so delay in front of them costs nothing.
+
+These pins can be repaired. A probe on the release's ``5_2_route``
+database with 40 ps more hold asked at the four SRAM clock pins met it
+with 72 buffers::
+
+    [INFO RSZ-0046] Found 728 endpoints with hold violations.
+        final |  0 |  72 |  0 | +0.1% |  0.011 |  0.000 | .../wd_in[162]
+    [INFO RSZ-0032] Inserted 72 hold buffers.
+
+What the rebuild lacked was a repair after the last reroute: the hold
+round left these two endpoints outside its margin (RSZ-0064), and the
+setup round and the final round do not repair hold. They need no margin
+of their own at the check, only a stage that repairs them late. The
+closing round below does, with delay cells right in front of the pin.
+
+4. Closing Round
+================
+
+Stage ``5_6_close`` (``flow/rockjumper/eco_close.tcl``) follows the supply
+pins and is the last to change the layout. On parasitics extracted from
+the saved database it swaps thresholds (faster on setup paths within
+10 ps whose outputs keep 20 ps of hold, slower on hold paths within 10 ps
+whose outputs keep 40 ps of setup, faster at drivers over the slew limit),
+then puts a chain of ``BUFx2_ASAP7_75t_R`` in front of every endpoint
+still under 10 ps of hold at either corner, one cell for each 10 ps
+missing at FF or 30 ps at SS and at most four, as long as the endpoint's
+setup slack keeps 40 ps. Only the nets of new cells lose their wires and
+are routed again. The round repeats on the new parasitics, at most three
+times. Two checks, one for each mode (``flow/rockjumper/close_check.tcl``),
+then read the stage as sign-off does, with the mode's own SDC, and stop
+the build unless setup and hold keep 5 ps at SS and FF and no pin breaks
+its slew or capacitance limit. The flow's extracted report has read
+within 1 ps of sign-off's at the top (+16.5 against +16.2 ps of setup and
++10.3 against +10.3 ps of hold on the release, -14.2 against -14.22 ps
+on the rebuild), and flat timing's hold about 3 ps under it, so 5 ps
+covers both.
+
+The check was run once on a bad input, the release's ``5_2_route``
+database before any ECO round, and stopped with::
+
+    Error: close_check.tcl, 55 closing check func: setup at slow -17.73 ps
+    (axis_low_tdata[25]); hold at slow -36.41 ps (u_slice0/rx_word[49]);
+    hold at fast -11.94 ps (u_readout_collector/bus_data_q[1059]$_DFF_P_/D);
+    21 slew violations
+
+Writing the round met five tool behaviours, each seen here:
+
+- The final round marks registers, clock gates and clock cells
+  ``dont_touch``, and ``insert_buffer`` then refuses every load pin on a
+  register (RSZ-3017) and every net that drives one (RSZ-3003). The round
+  clears the marks and keeps them on the clock network only.
+- ``insert_buffer`` puts the new cell in its load's module and appends a
+  number to its name, and on an empty load list it only warns (RSZ-3015).
+  A chain built by the given names lost 44 of its links so. Each link is
+  now found as the driver of the pin behind it, and a missing one stops
+  the stage.
+- ``extract_parasitics`` rewrites the wires of the database that it reads
+  and drops the router's patches. The first trial's ``5_6_close``
+  database, extracted in the stage's own session, had no ``RECT`` patch in
+  its DEF against 65,568 in ``5_5_pins``, and an incremental route after
+  such an extraction stood at 659,378 markers at 30% of its first pass
+  (stopped). Extraction now runs in a session of its own on the saved
+  database (``flow/extract_spef.tcl``).
+- An incremental detailed route sweeps the whole die in its first two
+  iterations, however few nets it routes: 36 nets took 14 minutes for
+  the first pass at 10 threads beside other runs, where the final round's
+  reroute of every net on its kept guides took 10.5 and 11.7 minutes for
+  its first two. Routing only the changed nets keeps every other wire, but
+  saves little time.
+- The router flags markers in a layout that sign-off's DRC passes.
+  ``drt::check_drc`` on the release's ``5_4_eco`` gave 460 in 699 s (317
+  ``Lef58EolKeepOut``, 76 ``Metal Spacing``, 28 ``Lef58SpacingEndOfLine``,
+  26 ``Corner Spacing``, 13 ``Min Width``), and an incremental route cannot
+  clear them all. The round therefore fails only on a marker that involves
+  a rerouted net, ends its route after six iterations, and leaves the rest
+  to sign-off's DRC.

@@ -79,3 +79,6 @@ release_top_final,rockjumper,final,-0.3,-0.3,10.3,,0,108831
 eighth_top_final_round_incremental,rockjumper,final round,9.3,0.0,10.3,,709,
 eighth_top_final_round,rockjumper,final round,16.5,0.0,10.3,,0,
 eighth_top_final,rockjumper,final,16.2,0.0,10.3,,0,108832
+ninth_tree_held_trunk,rockjumper,tree,-1.6,-1.6,13.8,,,108129
+ninth_grt_held_trunk,rockjumper,global route,-20.3,-49.4,5.7,0,,
+ninth_close_check_on_5_2_route,rockjumper,closing check,-17.7,,-36.4,,,

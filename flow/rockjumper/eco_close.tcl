@@ -77,14 +77,14 @@ proc reroute_changed_nets {drc_report} {
     file delete -force $drc_report
     # A pin beside a new cell can lose its access with its old wire still in
     # place (DRT-1231 in earlier rounds, on cells that were not changed).
-    # The nets of every cell within 3 um of a new one are then routed again
+    # The nets of every cell within 1 um of a new one are then routed again
     # too, once.
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
             error $message
         }
         set block [ord::get_db_block]
-        set reach 3000
+        set reach 1000
         foreach inst [$block getInsts] {
             if {[dict exists $eco_masters [$inst getName]]} {
                 continue
@@ -369,14 +369,23 @@ proc insert_hold_buffers {} {
 # ----------------------------------------------------------------------------
 set buffer_count 0
 for {set round 1} {$round <= 3} {incr round} {
-    set swapped [swap_for_setup]
-    incr swapped [swap_for_slew]
-    incr swapped [swap_for_hold]
-    puts "Round $round: $swapped threshold swaps"
-
     lock_placed_cells
     global_route -start_incremental
     set inserted [insert_hold_buffers]
+    # A delay cell legalized flush against a register took the access of
+    # the register's SE pin, which the incremental route then could not
+    # reach (DRT-1231 on u_readout_collector/bus_data_q[928]'s SE, beside
+    # the cell in front of its D; Ninth Pass, section 4). New cells keep two
+    # sites clear on each side.
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $eco_masters [$inst getName]]} {
+            lappend new_cells [$inst getName]
+        }
+    }
+    if {[llength $new_cells]} {
+        set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
+    }
     set touched [legalize_changed_cells]
     puts "Round $round: $inserted hold buffers, $touched cells added or changed"
     if {!$inserted} {
@@ -388,6 +397,18 @@ for {set round 1} {$round <= 3} {incr round} {
     write_stage 5_6_close
     extract_and_read 5_6_close 5_6_close
     slack_summary "Closing round $round, extracted"
+}
+
+# Threshold swaps keep every pin where it is, so they come after the
+# routes and need none.
+for {set round 1} {$round <= 3} {incr round} {
+    set swapped [swap_for_setup]
+    incr swapped [swap_for_slew]
+    incr swapped [swap_for_hold]
+    puts "Swap round $round: $swapped threshold swaps"
+    if {!$swapped} {
+        break
+    }
 }
 
 check_antennas -report_file $build_dir/5_6_close_antenna.rpt
