@@ -47,8 +47,13 @@ proc extract_and_read {input output} {
     }
 }
 
-# Only the nets of added cells lose their wires; every other wire stays as
-# it is, so that the timing of untouched paths does not move. The router
+# Only the nets of added cells, and the other nets of the registers that
+# they feed, lose their wires; every other wire stays as it is, so that
+# the timing of untouched paths does not move. With a register's D net
+# rerouted and its other wires kept, the router stopped on the register's
+# SE pin (DRT-1231, also with a single delay cell placed clear of the
+# register), and with all of its nets but the clock rerouted it did not
+# (Ninth Pass, section 6). The router
 # also flags a few hundred markers in the untouched layout that sign-off's
 # DRC passes (460 on the release's final round, mostly EOL keep-outs; Ninth
 # Pass, section 3) and cannot clear them all, so only a marker that
@@ -62,8 +67,26 @@ proc reroute_changed_nets {drc_report} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            dict set nets [$net getName] $net
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                if {[dict exists $eco_masters [$register getName]]
+                    && ![[$register getMaster] isBlock]} {
+                    foreach other [$register getITerms] {
+                        set other_net [$other getNet]
+                        if {$other_net ne "NULL" && ![$other_net isSpecial]
+                            && [$other_net getSigType] ne "CLOCK"
+                            && [$other getSigType] ne "CLOCK"} {
+                            dict set nets [$other_net getName] $other_net
+                        }
+                    }
+                }
             }
         }
     }
@@ -369,23 +392,14 @@ proc insert_hold_buffers {} {
 # ----------------------------------------------------------------------------
 set buffer_count 0
 for {set round 1} {$round <= 3} {incr round} {
+    set swapped [swap_for_setup]
+    incr swapped [swap_for_slew]
+    incr swapped [swap_for_hold]
+    puts "Round $round: $swapped threshold swaps"
+
     lock_placed_cells
     global_route -start_incremental
     set inserted [insert_hold_buffers]
-    # A delay cell legalized flush against a register took the access of
-    # the register's SE pin, which the incremental route then could not
-    # reach (DRT-1231 on u_readout_collector/bus_data_q[928]'s SE, beside
-    # the cell in front of its D; Ninth Pass, section 4). New cells keep two
-    # sites clear on each side.
-    set new_cells {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $eco_masters [$inst getName]]} {
-            lappend new_cells [$inst getName]
-        }
-    }
-    if {[llength $new_cells]} {
-        set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
-    }
     set touched [legalize_changed_cells]
     puts "Round $round: $inserted hold buffers, $touched cells added or changed"
     if {!$inserted} {
@@ -399,17 +413,12 @@ for {set round 1} {$round <= 3} {incr round} {
     slack_summary "Closing round $round, extracted"
 }
 
-# Threshold swaps keep every pin where it is, so they come after the
-# routes and need none.
-for {set round 1} {$round <= 3} {incr round} {
-    set swapped [swap_for_setup]
-    incr swapped [swap_for_slew]
-    incr swapped [swap_for_hold]
-    puts "Swap round $round: $swapped threshold swaps"
-    if {!$swapped} {
-        break
-    }
-}
+# Threshold swaps keep every pin where it is and need no route, so a last
+# pass takes what the reroute moved.
+set swapped [swap_for_setup]
+incr swapped [swap_for_slew]
+incr swapped [swap_for_hold]
+puts "Last pass: $swapped threshold swaps"
 
 check_antennas -report_file $build_dir/5_6_close_antenna.rpt
 global_connect
