@@ -48,11 +48,20 @@ repair_design -slew_margin 20 -cap_margin 10
 # the round's buffers, keep 25 ps.
 set rx_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 set_clock_uncertainty -hold 28 $rx_clocks
+# The FIFO banks' data pins take 30 ps more. Their view is typical only,
+# their clock comes 58 ps after the write registers' at FF, and the
+# reroute after this round moved the worst of them from the margin to
+# +10.3 ps in the release and to -14.5 ps in the rebuild of 52c984d, the
+# only misses of that build. Setup there has 466 ps or more at SS, and a
+# probe with 40 ps more met it with 72 buffers (Ninth Pass, section 3).
+set bank_clocks [get_pins -hierarchical */u_macro/clk]
+set_clock_uncertainty -hold 38 $bank_clocks
 repair_timing -hold -hold_margin 25
 # Hold buffers on long nets can break the slew limit again: one pin stayed
 # at 368 ps at SS after the second pass's round (limit 320 ps).
 repair_design -slew_margin 20 -cap_margin 10
 set_clock_uncertainty -hold 8 $rx_clocks
+set_clock_uncertainty -hold 8 $bank_clocks
 set touched [legalize_changed_cells]
 puts "Cells added or resized in the hold round: $touched"
 

@@ -8,9 +8,8 @@
 # to each slot gate, just south of the slice's clock pin, and one to each of
 # three regions of the top's own registers (the band under S0 and S1, the
 # band under S2 and S3, and the southwest quarter). Each branch starts with a
-# stage beside the
-# split, so that the split drives five equal stubs and no shared Steiner
-# tree (which put 17 ps between branches). The slot branches are drawn with
+# stage beside the split, so that the split drives seven equal stubs and no
+# shared Steiner tree (which put 17 ps between branches). The slot branches are drawn with
 # equal length, so the short ones (S1, S2) carry an out-and-back detour. The
 # other stage points are spaced evenly along each branch, except that a
 # detour's turn always takes a point, because a wire between points on either
