@@ -53,11 +53,11 @@ proc extract_and_read {input output} {
 # rerouted and its other wires kept, the router stopped on the register's
 # SE pin (DRT-1231, also with a single delay cell placed clear of the
 # register), and with all of its nets but the clock rerouted it did not
-# (Ninth Pass, section 6). The router
-# also flags a few hundred markers in the untouched layout that sign-off's
-# DRC passes (460 on the release's final round, mostly EOL keep-outs; Ninth
-# Pass, section 3) and cannot clear them all, so only a marker that
-# involves a rerouted net fails the round.
+# (Ninth Pass, section 6).
+# The router also flags a few hundred markers in the untouched layout that
+# sign-off's DRC passes (460 on the release's final round, mostly EOL
+# keep-outs; Ninth Pass, section 4) and cannot clear them all, so only a
+# marker that involves a rerouted net fails the round.
 proc reroute_changed_nets {drc_report} {
     global eco_masters
     set nets [dict create]
@@ -98,10 +98,9 @@ proc reroute_changed_nets {drc_report} {
     puts "Nets rerouted: [dict size $nets]"
     global_route -end_incremental
     file delete -force $drc_report
-    # A pin beside a new cell can lose its access with its old wire still in
-    # place (DRT-1231 in earlier rounds, on cells that were not changed).
-    # The nets of every cell within 1 um of a new one are then routed again
-    # too, once.
+    # Should a pin near a new cell still lose its access (DRT-1231), the
+    # nets of every cell within 1 um of a new one are routed again too,
+    # once.
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
             error $message
