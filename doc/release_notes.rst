@@ -23,6 +23,9 @@ and its mode checks             cells, setup, slew and hold with threshold
                                 swaps, reroutes only the nets of new cells,
                                 and the build stops unless both modes keep
                                 5 ps of setup and hold at SS and FF
+Hold round: FIFO bank data      30 ps more hold margin at the pins that the
+pins                            rebuild of ``52c984d`` missed (-14.22 ps at
+                                FF); not yet run in a full build
 Tree stage holds the trunk      the stage that first differed between two
 through mirroring               builds from one database now repeats, and so
                                 does global route after it

@@ -141,17 +141,19 @@ closing round below does, with delay cells right in front of the pin.
 
 Stage ``5_6_close`` (``flow/rockjumper/eco_close.tcl``) follows the supply
 pins and is the last to change the layout. On parasitics extracted from
-the saved database it swaps thresholds (faster on setup paths within
-10 ps whose outputs keep 20 ps of hold, slower on hold paths within 10 ps
-whose outputs keep 40 ps of setup, faster at drivers over the slew limit),
-then puts a chain of ``BUFx2_ASAP7_75t_R`` in front of every endpoint
-still under 10 ps of hold at either corner, one cell for each 10 ps
-missing at FF or 30 ps at SS and at most four, as long as the endpoint's
-setup slack keeps 40 ps. Only the nets of new cells lose their wires and
-are routed again. The round repeats on the new parasitics, at most three
-times. Two checks, one for each mode (``flow/rockjumper/close_check.tcl``),
-then read the stage as sign-off does, with the mode's own SDC, and stop
-the build unless setup and hold keep 5 ps at SS and FF and no pin breaks
+the saved database each round first swaps thresholds, which moves no pin:
+faster on setup paths within 10 ps whose outputs keep 20 ps of hold,
+slower on hold paths within 10 ps whose outputs keep 40 ps of setup,
+faster at drivers over the slew limit. It then puts a chain of
+``BUFx2_ASAP7_75t_R`` in front of every endpoint still under 10 ps of
+hold at either corner, one cell for each 10 ps missing at FF or 30 ps at
+SS and at most four, as long as the endpoint's setup slack keeps 40 ps.
+The nets of new cells, and the other nets of the registers that they feed
+(clock aside), lose their wires and are routed again, and every other wire
+stays. The round repeats on the new parasitics, at most three times, and
+a last pass of swaps follows the routes. Two checks, one for each mode
+(``flow/rockjumper/close_check.tcl``), then read the stage as sign-off
+does, with the mode's own SDC, and stop the build unless setup and hold keep 5 ps at SS and FF and no pin breaks
 its slew or capacitance limit. The flow's extracted report has read
 within 1 ps of sign-off's at the top (+16.5 against +16.2 ps of setup and
 +10.3 against +10.3 ps of hold on the release, -14.2 against -14.22 ps
@@ -166,7 +168,7 @@ database before any ECO round, and stopped with::
     hold at fast -11.94 ps (u_readout_collector/bus_data_q[1059]$_DFF_P_/D);
     21 slew violations
 
-Writing the round met five tool behaviours, each seen here:
+Writing the round met six tool behaviours, each seen here:
 
 - The final round marks registers, clock gates and clock cells
   ``dont_touch``, and ``insert_buffer`` then refuses every load pin on a
@@ -184,6 +186,20 @@ Writing the round met five tool behaviours, each seen here:
   such an extraction stood at 659,378 markers at 30% of its first pass
   (stopped). Extraction now runs in a session of its own on the saved
   database (``flow/extract_spef.tcl``).
+- Rerouting a register's ``D`` net with the register's other wires kept
+  can leave its ``SE`` pin unreachable, and the route stops when it needs
+  that pin::
+
+      [ERROR DRT-1231] Pin u_readout_collector/bus_data_q\[928\]$_DFF_P_/SE
+      does not have access point
+
+  Section 6 traces it. Each earlier DRT-1231 whose pin the records name
+  was on an ``SE`` pin too. The round therefore reroutes every non-clock
+  net of a register that a new cell feeds, and should the error still
+  come, the nets of every cell within 1 um of a new one once more. On the
+  raw route of section 6 the error still came, on a register that shares
+  a rerouted ``SE`` net, so the rule narrows the problem but does not
+  solve it.
 - An incremental detailed route sweeps the whole die in its first two
   iterations, however few nets it routes: 36 nets took 14 minutes for
   the first pass at 10 threads beside other runs, where the final round's
@@ -197,3 +213,137 @@ Writing the round met five tool behaviours, each seen here:
   clear them all. The round therefore fails only on a marker that involves
   a rerouted net, ends its route after six iterations, and leaves the rest
   to sign-off's DRC.
+
+5. Trial on the Release Layout
+==============================
+
+The closing round and the hand-off and flat-timing changes were tried in
+a copy of the release 1.0 rebuild's build folder, at a commit
+(``55f6334``) that is this pass's work less the tree stage's change, so
+that ``make`` kept every stage up to ``5_5_pins`` and ran only the closing
+round, the final stage, the GDS, the hand-off views, the top's sign-off
+and ``make checks`` (04:32 to 05:50 UTC, beside other runs). It is a
+trial, not a rebuild. On this layout the round inserted nothing and
+swapped nothing, so its later changes (the padding and the order of the
+swaps) do not act here. Its mode checks read::
+
+    func setup slow: 16.16 ps at axis_high_tdata[46]
+    func hold fast: 10.32 ps at u_low_fifo/g_bank[1].u_bank/u_macro/wd_in[212]
+    CLOSING CHECK PASS func
+    shift setup slow: 27.72 ps at u_slice3/core_rst_n
+    shift hold fast: 24.63 ps at u_frame_sequencer/cfg_angle_a[2]$_SDFF_PP0_/SI
+    CLOSING CHECK PASS shift
+
+The first try of the same trial, with extraction still in the round's own
+session, was stopped once the patches were seen missing (section 4).
+
+===================================  ==================================
+Run                                  Result
+===================================  ==================================
+``signoff``, ``rockjumper``          SIGNOFF FAIL, 28 passed; ``slack``
+                                     and ``record`` fail only on the
+                                     pending rows of section 1, under
+                                     which nothing fails here
+``signoff``, ``rockjumper_slice``    SIGNOFF PASS, 29 passed
+``make checks``                      12 of 12 pass
+===================================  ==================================
+
+Every figure equals the release 1.1 record: setup at SS +16.155 ps
+(``axis_high_tdata[46]``), hold at FF +10.324 ps (``wd_in[212]``), worst
+slew 317 of 320 ps, drop 1.4924% on ``VDD`` and 1.4086% on ``VSS``, flat
+``func`` setup +15.46 ps at SS and hold +7.24 ps at FF, with flat timing
+reading the whole hand-off SDC.
+
+6. Closing Round on a Raw Route
+===============================
+
+To see the round repair, it was run on the release 1.0 rebuild's
+``5_2_route`` database, the first detailed route before any ECO round
+(setup at SS -17.7 ps on 4 endpoints, hold -36.4 ps at SS and -11.9 ps on
+40 endpoints at FF, 21 slew pins over), as the round stood at
+``7a58cc6`` (swaps after the routes, two sites of padding beside each new
+cell, only the new cells' nets rerouted). It put 384 delay cells in front of 339 endpoints (287 register ``D`` pins,
+37 ``SI`` pins, rx pins of the slices and one SRAM data pin) and rerouted
+their 721 nets. The route stopped 60% into its first pass::
+
+    [ERROR DRT-1231] Pin u_readout_collector/bus_data_q\[928\]$_DFF_P_/SE
+    does not have access point
+
+Its fallback rerouted the nets of every cell within 1 um of a new one as
+well (5,510 nets). That route read 5,889 markers after its first pass and
+1,467 after its second, and stopped in its third on another register::
+
+    [ERROR DRT-1231] Pin u_low_fifo/out_word\[0\]\[40\]$_DFFE_PP_/SE
+    does not have access point
+    Error: eco_close.tcl, 400 DRT-1231
+
+So the stage failed and the build would stop there, as it must, but the
+round did not close this input. An earlier try with the threshold swaps
+first (110 swaps, 367 cells) and no padding stopped on the same pin, and
+its fallback, over 10,441 nets, was killed for memory beside the trial's
+sign-off.
+
+One delay cell is enough to bring the error back. In front of
+``bus_data_q[928]/D`` alone, with the same padding, it was legalized into
+the row above the register, over its pins (cell at x 534.816 to 535.086
+um, register 534.438 to 535.788 um, its ``SE`` pin 534.649 to 535.688
+um), and the route stopped on the same ``SE`` pin 60% into its first
+pass. Asked for a place in the register's own row, the cell went 0.432 um
+east of it (536.220 to 536.490 um), touching nothing, and the route still
+stopped on that pin at the same point. So the cell's place is not the
+cause: rerouting the register's ``D`` net alone, with the register's other
+wires kept, leaves its ``SE`` pin unreachable once the router needs it.
+The padding that the round then had therefore does not prevent the
+error. With every net of the register but its clock rerouted as well
+(``D``, ``SI``, ``SE`` and ``QN``), the same single cell passed that point
+and ended the route's first pass without the error (241 markers, nearly
+all of the kind that the untouched layout shows); the run was then
+stopped to free the machine for the rerun below. The round takes that
+rule since ``983c161``.
+
+The raw route was then closed again with that rule (110 swaps, 367 delay
+cells, 1,358 nets rerouted, 06:59 UTC). The route passed the point where
+the first try had stopped and ended its first pass with 2,471 markers,
+but stopped in its third on the register of the first try's fallback::
+
+    [ERROR DRT-1231] Pin u_low_fifo/out_word\[0\]\[40\]$_DFFE_PP_/SE
+    does not have access point
+
+No new cell feeds that register. Its ``SE`` net is shared with registers
+whose nets the rule rerouted, so the router had to reconnect its pin.
+The cause is therefore not a register beside a new cell as such: in an
+incremental route, an ``SDFHx1`` pin that keeps its old wire and has to
+be reconnected can be left with no access point, and that was not solved
+here. FALLBACK_RESULT
+
+7. Open Items
+=============
+
+- A rebuild of this commit from an empty build folder has not been run.
+  It is the release record that is missing, and it should start the next
+  session: the 1.0 rebuild took 5 h 35 min and the rebuild of
+  ``52c984d`` 5 h 27 min with sign-off, and the closing round adds about
+  8 minutes when it changes nothing and, by the runs above, 40 minutes or
+  more for each round that routes. The pending rows of section 1 stay
+  until that run decides them.
+- The hold round's 30 ps more at the FIFO banks' data pins has not run
+  in a full build; its effect rests on the probe of section 3.
+- The repeatability of detailed route and of the ECO rounds after it was
+  not tested (about 50 minutes a run at 12 threads).
+- The closing round's incremental route stops on DRT-1231 at an
+  ``SE`` pin of an untouched scan register when it must reconnect that
+  pin (section 6). With one delay cell and the rule it passed its first
+  pass (the run was stopped there), with hundreds it did not, and then
+  the stage stops the build. The cause inside the router's
+  pin access was not found. A full reroute on kept guides, as the ECO
+  rounds do, has never met it, and is the fallback to try next.
+- The closing round's incremental route costs two full router passes.
+  Routing only the changed nets keeps every other wire, but it does not
+  shorten the ECO rounds, which still route every net again on their kept
+  guides; they were not changed.
+- The hold round's margins (25 ps, 20 ps more on the rx inputs) are those
+  of the record, which has not been measured at lower margins, so its
+  7,834 hold buffers stay.
+- The closing round's walk along a timing path repeats the setup round's
+  (``eco_setup.tcl``), since moving it into the shared file would change
+  the inputs of the ECO rounds.

@@ -27,7 +27,47 @@ on `slack` and `record`: hold at FF -14.22 ps in both modes on two
 endpoints, a low FIFO register into its SRAM's data pin, and `make checks`
 10 of 12 on the same endpoints (`runs/ninth_pass.rst`, section 1). The
 top's layout did not repeat, from global route on, the build that
-release 1.1's record came from. `signoff/pending` lists these misses with that run.
+release 1.1's record came from. `signoff/pending` lists these misses
+with that run.
+
+The work since release 1.1 is aimed at a flow that ends clean whatever
+route it takes, and that repeats (`runs/ninth_pass.rst`):
+
+- Stage `5_6_close` (`flow/rockjumper/eco_close.tcl`) is the last to
+  change the layout. It repairs hold with delay cells in front of the
+  endpoints still under 10 ps, setup, slew and hold with threshold swaps,
+  and routes again only the nets of new cells and of the registers that
+  they feed. A check of each mode's own
+  SDC at SS and FF (`flow/rockjumper/close_check.tcl`) then stops the
+  build unless setup and hold keep 5 ps and no pin breaks a slew or
+  capacitance limit.
+- The hold round gives the FIFO banks' data pins 30 ps more hold margin.
+  Two of them were the rebuild's only misses: their view is typical only,
+  their clock comes 58 ps after the write registers', and setup there has
+  466 ps or more to spare.
+- The tree stage holds the trunk's cells through `optimize_mirroring`,
+  which set eight stacked trunk pads differently in two builds from one
+  database. With them held, the tree stage and global route repeat.
+- The top's hand-off Liberty views carry clock tree paths that include
+  the slices' own trees, and `make handoff` holds every view of both
+  levels to flat arrivals (`runs/handoff_views.rst`).
+- Flat timing reads the top's hand-off SDC of each mode whole, and reads
+  each slice's parasitics once (`runs/handoff_sdc.rst`).
+
+A trial of this work in the release 1.0 rebuild's build folder, which
+kept every stage up to the supply pins and ran the closing round and the
+stages after it, gave SIGNOFF FAIL for the top only because nothing
+failed under the two pending rows of the rebuild of `52c984d`; all other
+28 checks passed with the release's figures, and `make checks` passed 12
+of 12 (`runs/ninth_pass.rst`, section 5). The closing round changed
+nothing on that layout. On the 1.0 rebuild's first detailed route, before
+any ECO round, the round put in 367 delay cells, but its incremental
+route stopped on DRT-1231 at an `SE` pin of an untouched scan register,
+and the stage failed, as it must (`runs/ninth_pass.rst`, section 6). So
+the round ends a build clean or stops it, but it cannot yet repair a
+route that misses on hundreds of endpoints. A rebuild of this commit
+from an empty build folder has not been run. It is the next step, and
+the pending rows stay until it decides them.
 
 The figures below are those of release 1.1's record. One `make signoff
 SIGNOFF_ARGS=--record` of commit `fb6bdc9` gave SIGNOFF PASS for the slice
@@ -45,10 +85,9 @@ closed the release's three misses: it resizes cells on the stream outputs'
 paths, moves one hold buffer that broke the slew limit, adds a `VDD` and a
 `VSS` M7 strap over each slice's middle, and routes every signal net again
 on its kept guides (`runs/eighth_pass.rst`, sections 1 to 4). Flat timing
-reads the top's hand-off SDC of each mode whole, so that the constraints
-handed to the chip are the ones timed, and its budgets count from the same
-reference register as sign-off. The slices' reset budget, right
-only for the slice's timing view, is left out (`runs/handoff_sdc.rst`).
+counts its budgets from the same reference register as sign-off, and
+leaves out the slices' reset budget, which holds only for the slice's
+timing view (`runs/handoff_sdc.rst`).
 
 Stage `5_5_pins` makes the final round's straps supply pins of the
 layout, so that the hand-off LEF offers the chip the feed points that
@@ -134,8 +173,8 @@ PASS counts as signed off.
 | `make signoff SIGNOFF_ARGS=--record` | the same, with both sign-off runs writing their figures to `runs/signoff.csv`, for a rebuild whose figures become the record |
 | `make checks` | the project's own checks on the final databases: scan shift, four-state reset, flat timing in both modes at SS and FF, the clock report, SLVT share, utilization and channels, idle power |
 | `make slice_gds slice_views` | the slice to GDS and its views for the top (LEF, Liberty per corner in a session each, register latency) |
-| `make top_gds` | the top to GDS on the slice's views |
-| `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back and checked |
+| `make top_gds` | the top to GDS on the slice's views, through the closing round and its check of each mode (`make top_close`) |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back and checked, with every Liberty view's clock tree paths held to undriven flat arrivals at its corner |
 | `make formal` | the accumulator proof, and the run that must fail with forwarding cut |
 | `make formal_fifo` | the stream FIFO against its module from before the registered pop |
 | `make formal_mutants` | surviving mutants of the top against the real RTL, with the runs that must fail |
