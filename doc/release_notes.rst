@@ -42,6 +42,15 @@ Specification sections 8, 9     the final outline and trunk lengths
 The records are *Ninth Pass*, *Hand-off Clock Tree Paths* and *Hand-off
 SDC, Read Flat*. The RTL, the constraints and the slice are unchanged.
 
+A trial in the release 1.0 rebuild's build folder, which ran only the
+closing round and the stages after it, passed every sign-off check of both
+levels except the two pending rows (nothing fails under them on that
+layout), ``make checks`` 12 of 12 and ``make handoff`` (*Ninth Pass*,
+section 5). It is a trial, not a release record. On the first detailed
+route of that build the closing round's incremental route stopped on
+DRT-1231 at an untouched scan register's ``SE`` pin, and the stage failed
+(*Ninth Pass*, section 6). That is known and open.
+
 2. Release 1.1
 ==============
 

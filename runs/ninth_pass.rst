@@ -252,7 +252,9 @@ Every figure equals the release 1.1 record: setup at SS +16.155 ps
 (``axis_high_tdata[46]``), hold at FF +10.324 ps (``wd_in[212]``), worst
 slew 317 of 320 ps, drop 1.4924% on ``VDD`` and 1.4086% on ``VSS``, flat
 ``func`` setup +15.46 ps at SS and hold +7.24 ps at FF, with flat timing
-reading the whole hand-off SDC.
+reading the whole hand-off SDC. ``make handoff`` in the same folder,
+with the new tree-path check against undriven flat arrivals at SS, TT and
+FF, gave ``HANDOFF PASS`` for both levels.
 
 6. Closing Round on a Raw Route
 ===============================
@@ -314,7 +316,10 @@ whose nets the rule rerouted, so the router had to reconnect its pin.
 The cause is therefore not a register beside a new cell as such: in an
 incremental route, an ``SDFHx1`` pin that keeps its old wire and has to
 be reconnected can be left with no access point, and that was not solved
-here. FALLBACK_RESULT
+here. The fallback then rerouted the nets of every cell within 1 um of
+a new one as well (5,235 nets) and stopped in its third pass on the same
+pin (``Error: eco_close.tcl, 414 DRT-1231``, 07:48 UTC), so the stage
+failed.
 
 7. Open Items
 =============

@@ -82,3 +82,6 @@ eighth_top_final,rockjumper,final,16.2,0.0,10.3,,0,108832
 ninth_tree_held_trunk,rockjumper,tree,-1.6,-1.6,13.8,,,108129
 ninth_grt_held_trunk,rockjumper,global route,-20.3,-49.4,5.7,0,,
 ninth_close_check_on_5_2_route,rockjumper,closing check,-17.7,,-36.4,,,
+ninth_trial_close_release_layout,rockjumper,closing round,16.2,0.0,10.3,,,
+ninth_trial_final,rockjumper,final,16.2,0.0,10.3,,0,108832
+ninth_close_raw_route,rockjumper,closing round (stopped on DRT-1231),,,,,,
