@@ -98,41 +98,25 @@ proc reroute_changed_nets {drc_report} {
     puts "Nets rerouted: [dict size $nets]"
     global_route -end_incremental
     file delete -force $drc_report
-    # Should a pin near a new cell still lose its access (DRT-1231), the
-    # nets of every cell within 1 um of a new one are routed again too,
-    # once.
+    # Should an untouched pin still lose its access (DRT-1231), every
+    # signal net is routed again on its kept guides, as the ECO rounds do:
+    # rerouting the nets within 1 um of the new cells stopped on the same
+    # pin twice (Ninth Pass, section 6), and no full reroute has met it.
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]} {
         if {![string match *DRT-1231* $message]} {
             error $message
         }
-        set block [ord::get_db_block]
-        set reach 1000
-        foreach inst [$block getInsts] {
-            if {[dict exists $eco_masters [$inst getName]]} {
-                continue
-            }
-            set box [$inst getBBox]
-            foreach other [$block getInsts] {
-                set near [$other getBBox]
-                if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
-                    || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach
-                    || [[$other getMaster] isBlock]} {
-                    continue
-                }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-                        dict set nets [$net getName] $net
-                        if {[$net getWire] ne "NULL"} {
-                            odb::dbWire_destroy [$net getWire]
-                        }
-                    }
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial]} {
+                dict set nets [$net getName] $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
                 }
             }
         }
-        puts "DRT-1231: nets rerouted with the neighbours of the new cells: [dict size $nets]"
+        puts "DRT-1231: every signal net rerouted on its kept guides: [dict size $nets]"
         file delete -force $drc_report
-        detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1
+        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     }
 
     set markers 0
