@@ -195,11 +195,14 @@ Writing the round met six tool behaviours, each seen here:
 
   Section 6 traces it. Each earlier DRT-1231 whose pin the records name
   was on an ``SE`` pin too. The round therefore reroutes every non-clock
-  net of a register that a new cell feeds, and should the error still
-  come, the nets of every cell within 1 um of a new one once more. On the
-  raw route of section 6 the error still came, on a register that shares
-  a rerouted ``SE`` net, so the rule narrows the problem but does not
-  solve it.
+  net of a register that a new cell feeds. On the raw route of section 6
+  the error still came, on a register that shares a rerouted ``SE`` net,
+  so the rule narrows the problem but does not solve it. The fallback
+  that was tried there, the nets of every cell within 1 um of a new one
+  routed again, stopped on the same pin. Since ``6a964c3`` the round
+  falls back instead to routing every signal net again on its
+  kept guides, as the ECO rounds do, which has never met the error; that
+  fallback has not run in this stage yet.
 - An incremental detailed route sweeps the whole die in its first two
   iterations, however few nets it routes: 36 nets took 14 minutes for
   the first pass at 10 threads beside other runs, where the final round's
@@ -338,10 +341,11 @@ failed.
 - The closing round's incremental route stops on DRT-1231 at an
   ``SE`` pin of an untouched scan register when it must reconnect that
   pin (section 6). With one delay cell and the rule it passed its first
-  pass (the run was stopped there), with hundreds it did not, and then
-  the stage stops the build. The cause inside the router's
-  pin access was not found. A full reroute on kept guides, as the ECO
-  rounds do, has never met it, and is the fallback to try next.
+  pass (the run was stopped there), with hundreds it did not. The cause
+  inside the router's pin access was not found. The round now falls back
+  to a full reroute on kept guides, as the ECO rounds do, which has never
+  met it; that fallback is untried in this stage and costs 27 to 50
+  minutes, and should it fail, the stage stops the build.
 - The closing round's incremental route costs two full router passes.
   Routing only the changed nets keeps every other wire, but it does not
   shorten the ECO rounds, which still route every net again on their kept

@@ -65,7 +65,9 @@ any ECO round, the round put in 367 delay cells, but its incremental
 route stopped on DRT-1231 at an `SE` pin of an untouched scan register,
 and the stage failed, as it must (`runs/ninth_pass.rst`, section 6). So
 the round ends a build clean or stops it, but it cannot yet repair a
-route that misses on hundreds of endpoints. A rebuild of this commit
+route that misses on hundreds of endpoints. On that error it now routes
+every signal net again on its kept guides, as the ECO rounds do, which
+has not yet run in this stage. A rebuild of this commit
 from an empty build folder has not been run. It is the next step, and
 the pending rows stay until it decides them.
 
