@@ -221,8 +221,9 @@ Writing the round met six tool behaviours, each seen here:
 ==============================
 
 The closing round and the hand-off and flat-timing changes were tried in
-a copy of the release 1.0 rebuild's build folder, at a commit
-(``55f6334``) that is this pass's work less the tree stage's change, so
+a copy of the release 1.0 rebuild's build folder, at ``70e7a1c`` with
+``764bdd3`` applied (this pass's work up to then, less the tree stage's
+change), so
 that ``make`` kept every stage up to ``5_5_pins`` and ran only the closing
 round, the final stage, the GDS, the hand-off views, the top's sign-off
 and ``make checks`` (04:32 to 05:50 UTC, beside other runs). It is a
