@@ -197,7 +197,11 @@ def write_handoff(path, names, out_dir, failures):
 # ----------------------------------------------------------------------------
 # A sample of each SPEF's internal nets (no port among their connections),
 # whose total capacitance the session must read back once per instance.
-def sample_nets(path, failures):
+# A top net that reaches a pin of a hardened block is left out too: read
+# flat, it is joined to the block's net behind that pin, so its wire
+# capacitance rightly includes the block's side (the joined check holds
+# one such net per block, the one behind its clock pin).
+def sample_nets(path, failures, block=""):
     scale = None
     names = {}
     totals = []
@@ -219,6 +223,8 @@ def sample_nets(path, failures):
                     names[words[0]] = words[1]
             elif section == "net" and line.startswith("*P "):
                 totals[-1][2] = False
+            elif section == "net" and block and line.startswith("*I ") and line.split()[-2:] == ["*D", block]:
+                totals[-1][2] = False
     if scale is None or scale != scale:
         failures.append("%s: no usable *C_UNIT" % path)
         return []
@@ -232,7 +238,7 @@ def sample_nets(path, failures):
 
 
 def write_net_samples(arguments, out_dir, failures):
-    rows = [("", name, total) for name, total in sample_nets(arguments.spef, failures)]
+    rows = [("", name, total) for name, total in sample_nets(arguments.spef, failures, arguments.block)]
     if arguments.block:
         block_nets = sample_nets(arguments.block_spef, failures)
         for instance in arguments.instances:
