@@ -85,3 +85,11 @@ ninth_close_check_on_5_2_route,rockjumper,closing check,-17.7,,-36.4,,,
 ninth_trial_close_release_layout,rockjumper,closing round,16.2,0.0,10.3,,,
 ninth_trial_final,rockjumper,final,16.2,0.0,10.3,,0,108832
 ninth_close_raw_route,rockjumper,closing round (stopped on DRT-1231),,,,,,
+tenth_rebuild_5f3f3fb_grt,rockjumper,global route,-20.3,-49.4,-4.2,0,,
+tenth_rebuild_5f3f3fb_route,rockjumper,detailed route,-10.1,-26.3,-36.4,,,
+tenth_rebuild_5f3f3fb_eco,rockjumper,ECO round,-11.3,,-56.9,,,
+tenth_rebuild_5f3f3fb_hold_round,rockjumper,hold round,-28.3,,5.9,,,
+tenth_rebuild_5f3f3fb_setup_round,rockjumper,setup round,11.7,0.0,5.9,,,
+tenth_rebuild_5f3f3fb_final_round,rockjumper,final round,25.0,0.0,6.7,,,
+tenth_rebuild_5f3f3fb_close,rockjumper,closing round,25.1,0.0,10.8,,0,
+tenth_rebuild_5f3f3fb_signoff,rockjumper,sign-off,24.9,0.0,10.8,,0,
