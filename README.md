@@ -27,8 +27,8 @@ on `slack` and `record`: hold at FF -14.22 ps in both modes on two
 endpoints, a low FIFO register into its SRAM's data pin, and `make checks`
 10 of 12 on the same endpoints (`runs/ninth_pass.rst`, section 1). The
 top's layout did not repeat, from global route on, the build that
-release 1.1's record came from. `signoff/pending` lists these misses
-with that run.
+release 1.1's record came from. `signoff/pending` listed these misses
+until `5f3f3fb`, whose rebuild from empty passed both levels (below).
 
 The work since release 1.1 is aimed at a flow that ends clean whatever
 route it takes, and that repeats (`runs/ninth_pass.rst`):
@@ -54,22 +54,18 @@ route it takes, and that repeats (`runs/ninth_pass.rst`):
 - Flat timing reads the top's hand-off SDC of each mode whole, and reads
   each slice's parasitics once (`runs/handoff_sdc.rst`).
 
-A trial of this work in the release 1.0 rebuild's build folder, which
-kept every stage up to the supply pins and ran the closing round and the
-stages after it, gave SIGNOFF FAIL for the top only because nothing
-failed under the two pending rows of the rebuild of `52c984d`; all other
-28 checks passed with the release's figures, and `make checks` passed 12
-of 12 (`runs/ninth_pass.rst`, section 5). The closing round changed
-nothing on that layout. On the 1.0 rebuild's first detailed route, before
-any ECO round, the round put in 367 delay cells, but its incremental
-route stopped on DRT-1231 at an `SE` pin of an untouched scan register,
-and the stage failed, as it must (`runs/ninth_pass.rst`, section 6). So
-the round ends a build clean or stops it, but it cannot yet repair a
-route that misses on hundreds of endpoints. On that error it now routes
-every signal net again on its kept guides, as the ECO rounds do, which
-has not yet run in this stage. A rebuild of this commit
-from an empty build folder has not been run. It is the next step, and
-the pending rows stay until it decides them.
+One `make signoff SIGNOFF_ARGS=--record` of commit `5f3f3fb` from an
+empty build folder (28 December, 08:24 to 12:57 UTC) gave SIGNOFF PASS
+for the slice (28 checks, every figure equal to the record) and for the
+top (29 checks: setup +24.9 ps at SS, hold +10.8 ps at FF), the first
+from-empty rebuild to pass both levels. Its closing round put in two
+delay cells and its incremental route ended clean. `make checks` passed
+8 of 12: the four flat timing runs passed their timing but failed on a
+sampled net that the flat read rightly joins to a slice net, a fault of
+the check that `f6debbb` fixes (`runs/tenth_pass.rst`, sections 1 and
+2). That run is therefore not a release. The rebuild of `f6debbb` from
+an empty build folder was started at 14:56 UTC on 28 December and is the
+candidate for release 1.2.
 
 The figures below are those of release 1.1's record. One `make signoff
 SIGNOFF_ARGS=--record` of commit `fb6bdc9` gave SIGNOFF PASS for the slice
