@@ -2,19 +2,19 @@ name,figure,value
 rockjumper,bench_cycles,69473
 rockjumper,bench_readout_beats_per_kcycle,1000
 rockjumper,bench_rx_words_lost,0
-rockjumper,cell_area_um2,6336.64
+rockjumper,cell_area_um2,6494.62
 rockjumper,core_area_um2,268494
 rockjumper,die_area_um2,271376
 rockjumper,excepted_endpoints,3020
 rockjumper,exceptions,16
-rockjumper,hold_slack_ns,0.010324
+rockjumper,hold_slack_ns,0.010806
 rockjumper,max_delays_ns,1.7
 rockjumper,period_ns,1
-rockjumper,power_mw,236.779
-rockjumper,setup_slack_ns,0.016155
+rockjumper,power_mw,237.012
+rockjumper,setup_slack_ns,0.024872
 rockjumper,synth_cells,29392
 rockjumper,timed_endpoints,35654
-rockjumper,wire_length_um,802138
+rockjumper,wire_length_um,806174
 rockjumper_slice,bench_cycles,69473
 rockjumper_slice,bench_readout_beats_per_kcycle,1000
 rockjumper_slice,bench_rx_words_lost,0
