@@ -269,34 +269,39 @@ each model's min and max arc must lie within 25 ps of the earliest and
 latest register clock pin. The tolerance comes from the slices' models.
 Their arcs are single values, written for an ideal edge at the slice pin,
 but the top's routes bring a ramp to each slice pin that slows the
-slice's first clock buffers. At SS the top's models are therefore early by
-up to 6.7 ps on ``core_clk`` (41 ps ramp at the slice pins), 12.4 ps on
+slice's first clock buffers. At SS the top's models were therefore early
+by up to 6.7 ps on ``core_clk`` (41 ps ramp at the slice pins), 12.4 ps on
 ``rx_clk[1]`` (43 ps) and 21.6 ps on ``rx_clk[0]`` (92 ps, the longest
-route), and by less at TT and FF. Where the model and flat timing read
-the same netlist, at the slice and for the top's ``apb_clk``, they agree
-to 0.1 ps. The 25 ps cover the largest ramp effect with 3 ps to spare. A
+route) in the run of *Hand-off Clock Tree Paths*, section 3, and by less
+at TT and FF. In the release build they are early by up to 6.7 ps,
+12.6 ps and 18.5 ps on those pins (the table below). Where the model and
+flat timing read the same netlist, at the slice and for the top's
+``apb_clk``, they agree to 0.1 ps. The 25 ps cover the largest ramp
+effect seen, 21.6 ps, with 3 ps to spare. A
 layout with slower ramps at the slice pins fails the check, because its
 slice models no longer describe the slices behind the top's routes.
 
 The arcs at the rising edge and the flat arrivals they are held to are
-listed below, in ps, from the run of *Hand-off Clock Tree Paths*, section
-3 (final-round build of fb6bdc9 with the top's Liberty views of
-``7d380fc``).
+listed below, in ps, from ``make handoff`` on the release build of
+``f6debbb`` (*Tenth Pass*, section 3). ``scripts/views_table.py`` wrote
+the table from that run's check logs.
 
 ====================  ===============  ===========  ===========  ===========  ===========  ===========  ===========
 Level                 Pin              SS model     SS flat      TT model     TT flat      FF model     FF flat
 ====================  ===============  ===========  ===========  ===========  ===========  ===========  ===========
-``rockjumper``        ``core_clk``     397.0-522.8  403.7-524.4  310.1-409.4  312.5-412.3  261.2-350.6  261.8-352.0
-``rockjumper``        ``rx_clk[0]``    298.8-328.2  318.8-349.8  232.5-252.6  247.8-269.3  195.2-210.8  207.0-224.2
-``rockjumper``        ``rx_clk[1]``    272.0-301.0  283.2-313.4  209.6-229.4  218.4-239.2  174.7-190.0  181.7-198.2
-``rockjumper``        ``rx_clk[2:3]``  212.1-240.1  212.6-240.7  155.3-174.3  155.7-174.8  123.1-137.6  123.5-138.2
-``rockjumper``        ``apb_clk``      59.5-70.3    59.5-70.3    45.4-54.5    45.4-54.5    37.3-45.7    37.3-45.7
+``rockjumper``        ``apb_clk``      59.8-70.8    59.8-70.8    45.7-55.0    45.7-55.0    37.7-46.2    37.7-46.2
+``rockjumper``        ``core_clk``     397.7-533.3  404.4-533.3  310.8-416.6  313.2-416.6  262.0-351.3  262.6-352.7
+``rockjumper``        ``rx_clk[0]``    292.9-322.2  309.4-340.7  226.5-246.6  239.3-261.0  189.2-204.9  199.2-216.6
+``rockjumper``        ``rx_clk[1]``    272.3-301.3  283.6-313.9  209.9-229.7  218.8-239.6  175.0-190.3  182.1-198.5
+``rockjumper``        ``rx_clk[2]``    212.1-240.1  212.6-240.7  155.3-174.3  155.8-174.8  123.1-137.6  123.5-138.2
+``rockjumper``        ``rx_clk[3]``    212.1-240.1  212.6-240.7  155.3-174.3  155.7-174.8  123.1-137.6  123.5-138.2
 ``rockjumper_slice``  ``core_clk``     196.8-280.3  196.7-280.3  148.7-215.7  148.7-215.7  121.1-179.0  121.1-179.0
 ``rockjumper_slice``  ``rx_clk``       211.5-239.4  211.5-239.4  154.6-173.6  154.6-173.6  122.4-136.9  122.4-136.9
 ====================  ===============  ===========  ===========  ===========  ===========  ===========  ===========
 
-With the SDC's ``BUFx4_ASAP7_75t_R`` at each clock pin, flat timing puts
-the registers later at SS than undriven, by 9 to 11 ps on ``core_clk``,
+In the run of *Hand-off Clock Tree Paths*, section 3, with the SDC's
+``BUFx4_ASAP7_75t_R`` at each clock pin, flat timing put the registers
+later at SS than undriven, by 9 to 11 ps on ``core_clk``,
 18 to 20 ps on ``rx_clk[2:3]`` and ``apb_clk``, and 32 to 36 ps on
 ``rx_clk[0]`` and ``rx_clk[1]``, whose pins drive long routes to their
 first buffer. The chip's timing adds its own driver's delay into the
@@ -387,14 +392,13 @@ after the mode's hand-off SDC.
 9. Measured Figures
 ===================
 
-.. begin measured figures: written by scripts/measured_figures.py from final-round build of fb6bdc9 with the top's Liberty views of 7d380fc
+.. begin measured figures: written by scripts/measured_figures.py from release build of f6debbb
 
-The figures below come from final-round build of fb6bdc9 with the top's
-Liberty views of 7d380fc. Sign-off gave ``rockjumper`` PASS and
-``rockjumper_slice`` PASS. Every slack, drop and power figure and the Liberty
-models' clock tree paths include the macros, whose views are typical only or
-whose power is given, and the top's figures also rest on the slices' views.
-Those figures are estimates, marked (e).
+The figures below come from release build of f6debbb. Sign-off gave
+``rockjumper`` PASS and ``rockjumper_slice`` PASS. Every slack, drop and power
+figure and the Liberty models' clock tree paths include the macros, whose
+views are typical only or whose power is given, and the top's figures also
+rest on the slices' views. Those figures are estimates, marked (e).
 
 ====================================  ===========================================================  =======================================
 Figure                                Value                                                        Source
@@ -403,26 +407,26 @@ Outline box ``W x H``                 782.784 x 346.680 um                      
 Notch ``W/2 x H/2``                   391.392 x 173.340 um                                         sign-off of ``rockjumper`` (PASS)
 Area of the box, of the L             271376 um2, 203532 um2                                       sign-off of ``rockjumper`` (PASS)
 Supply straps on M7                   148 ``VDD``, 148 ``VSS``                                     hand-off LEF
-``core_clk`` mean register latency    472.9 ps at SS, 363.4 ps at TT, 302.6 ps at FF               sign-off of ``rockjumper`` (PASS)
-``apb_clk`` mean register latency     84.0 ps at SS, 61.3 ps at TT, 48.9 ps at FF                  sign-off of ``rockjumper`` (PASS)
-``core_clk`` clock tree path, SS (e)  397.0 to 522.8 ps                                            hand-off Liberty
-``core_clk`` clock tree path, TT (e)  310.1 to 409.4 ps                                            hand-off Liberty
-``core_clk`` clock tree path, FF (e)  261.2 to 350.6 ps                                            hand-off Liberty
-Insertion delay, latest flip-flop     518.1 ps at SS, 337.5 ps at FF (limit 595 ps, pass)          flat clock report
-Skew across the block                 86.6 ps at SS, 57.2 ps at FF (limit 100 ps, pass)            flat clock report
+``core_clk`` mean register latency    474.9 ps at SS, 365.1 ps at TT, 304.3 ps at FF               sign-off of ``rockjumper`` (PASS)
+``apb_clk`` mean register latency     84.7 ps at SS, 61.8 ps at TT, 49.3 ps at FF                  sign-off of ``rockjumper`` (PASS)
+``core_clk`` clock tree path, SS (e)  397.7 to 533.3 ps                                            hand-off Liberty
+``core_clk`` clock tree path, TT (e)  310.8 to 416.6 ps                                            hand-off Liberty
+``core_clk`` clock tree path, FF (e)  262.0 to 351.3 ps                                            hand-off Liberty
+Insertion delay, latest flip-flop     526.4 ps at SS, 344.4 ps at FF (limit 595 ps, pass)          flat clock report
+Skew across the block                 94.1 ps at SS, 63.1 ps at FF (limit 100 ps, pass)            flat clock report
 Skew within a slice (S0)              51.0 ps at SS, 34.0 ps at FF (limit 80 ps, pass)             flat clock report
-Slice clock pin spread                12.1 ps at SS, 11.3 ps at FF (limit 25 ps, pass)             flat clock report
-Setup slack, sign-off (e)             +16.2 ps (worst of both modes at SS and FF)                  sign-off of ``rockjumper`` (PASS)
-Hold slack, sign-off (e)              +10.3 ps (worst of both modes at SS and FF)                  sign-off of ``rockjumper`` (PASS)
-Flat timing, ``func``, SS (e)         setup 15.46 ps, hold 17.22 ps (PASS)                         own check
-Flat timing, ``func``, FF (e)         setup 153.48 ps, hold 7.24 ps (PASS)                         own check
-Flat timing, ``shift``, SS (e)        setup 69.60 ps, hold 17.22 ps (PASS)                         own check
-Flat timing, ``shift``, FF (e)        setup 403.20 ps, hold 7.24 ps (PASS)                         own check
+Slice clock pin spread                14.0 ps at SS, 11.1 ps at FF (limit 25 ps, pass)             flat clock report
+Setup slack, sign-off (e)             +24.9 ps (worst of both modes at SS and FF)                  sign-off of ``rockjumper`` (PASS)
+Hold slack, sign-off (e)              +10.8 ps (worst of both modes at SS and FF)                  sign-off of ``rockjumper`` (PASS)
+Flat timing, ``func``, SS (e)         setup 25.10 ps, hold 17.83 ps (PASS)                         own check
+Flat timing, ``func``, FF (e)         setup 164.58 ps, hold 5.27 ps (PASS)                         own check
+Flat timing, ``shift``, SS (e)        setup 83.52 ps, hold 17.83 ps (PASS)                         own check
+Flat timing, ``shift``, FF (e)        setup 356.99 ps, hold 5.27 ps (PASS)                         own check
 IR drop, slice (e)                    0.437% ``VDD``, 0.435% ``VSS``                               sign-off of ``rockjumper_slice`` (PASS)
 IR drop, top (e)                      1.492% ``VDD``, 1.409% ``VSS``                               sign-off of ``rockjumper`` (PASS)
-Power, top sign-off workload (e)      236.78 mW                                                    sign-off of ``rockjumper`` (PASS)
+Power, top sign-off workload (e)      237.01 mW                                                    sign-off of ``rockjumper`` (PASS)
 Power, slice sign-off workload (e)    45.53 mW (35.16 mW in macros)                                sign-off of ``rockjumper_slice`` (PASS)
-Standard-cell idle power              idle/workload 0.064 (4.129 of 64.613 mW, limit 0.15) (PASS)  own check
+Standard-cell idle power              idle/workload 0.064 (4.139 of 64.863 mW, limit 0.15) (PASS)  own check
 ====================================  ===========================================================  =======================================
 
 .. end measured figures
