@@ -93,3 +93,7 @@ tenth_rebuild_5f3f3fb_setup_round,rockjumper,setup round,11.7,0.0,5.9,,,
 tenth_rebuild_5f3f3fb_final_round,rockjumper,final round,25.0,0.0,6.7,,,
 tenth_rebuild_5f3f3fb_close,rockjumper,closing round,25.1,0.0,10.8,,0,
 tenth_rebuild_5f3f3fb_signoff,rockjumper,sign-off,24.9,0.0,10.8,,0,
+tenth_release_f6debbb_grt,rockjumper,global route,-20.3,-49.4,-4.2,0,,
+tenth_release_f6debbb_route,rockjumper,detailed route,-10.1,-26.3,-36.4,,,
+tenth_release_f6debbb_close,rockjumper,closing round,25.1,0.0,10.8,,0,
+tenth_release_f6debbb_signoff,rockjumper,sign-off,24.9,0.0,10.8,,0,

@@ -56,8 +56,7 @@ closing round, after        +25.1            +38.2        +10.8
   repeat. The ninth pass's run stopped after global route, and the
   earlier full builds had a different tree (the trunk not held) and so a
   different global route. This is therefore the first detailed route of
-  this global route, and no earlier run says whether it repeats;
-  section 3 does.
+  this global route; section 3 shows that it repeats.
 - The hold round put in 9,943 hold buffers (RSZ-0064), against 7,858 in
   the rebuild of ``52c984d``; the 30 ps of added margin on the FIFO
   banks' data pins accounts for part of the difference, and the rest was
@@ -116,9 +115,56 @@ section 4).
 3. The Release Commit Rebuilt from Empty
 ========================================
 
-``make signoff SIGNOFF_ARGS=--record`` of ``f6debbb``, the commit of
-section 2, was started in a fresh clone with an empty build folder at
-14:56:35 UTC on 28 December. Its result is recorded here when it ends.
+``make signoff SIGNOFF_ARGS=--record`` of ``f6debbb`` was run in a fresh
+clone, with an empty build folder and nothing beside the checkout, from
+14:56:35 to 19:27:41 UTC on 28 December (4 h 31 min 6 s), at the flow's 12
+threads. It ended ``signoff: 3 passed, 0 failed``:
+
+- Slice: ``SIGNOFF PASS rockjumper_slice: 28 passed``, every recorded
+  figure equal to the record.
+- Top: ``SIGNOFF PASS rockjumper: 29 passed``, with the figures of
+  section 1: setup at SS +24.872 ps (``u_high_fifo/popped_lane[4]`` to
+  ``axis_high_tdata[149]``), hold at FF +10.806 ps, worst slew 318 ps
+  against 320 ps, drop 1.492% on ``VDD`` and 1.409% on ``VSS``, wire
+  806,174 um, power 237.0 mW.
+- ``make checks``: ``checks: 12 passed, 0 failed``. Flat timing passed in
+  both modes at SS and FF with the whole hand-off SDC of each mode and
+  only the slice reset budget removed (func setup +25.10 ps at SS, hold
+  +5.27 ps at FF; shift setup +83.52 ps at SS, hold +5.27 ps at FF);
+  clock report insertion 526.4 ps, block skew 94.1 ps, pin spread
+  14.0 ps; SLVT 11.64%; utilization 53.11%; idle power 0.064; scan shift
+  and four-state at both levels.
+- Times: top synthesis done at 15:23, placement 15:33, tree 15:35,
+  global route 15:46, detailed route 16:13, ECO, hold and setup rounds 17:16, final round 17:46, closing
+  round 18:12, final 18:14; then the top's sign-off beside ``make
+  checks`` (12 of 12 at 19:10) until 19:27.
+
+The build repeated the rebuild of ``5f3f3fb`` (section 1) exactly. Every
+stage database of both levels, from ``1_synth.odb`` to ``6_final.odb``,
+has the same MD5 sum in the two build folders; the final SPEF files
+differ only in their ``*DATE`` line, and the final GDS files only in the
+date fields of their library and structure records (compared with those
+fields set to zero). Every ``slack_summary`` block of the top's stage logs
+is equal, so the table of section 1 holds for this build too. The two
+builds ran from commits that differ only in ``scripts/flat_timing.py``,
+which no stage reads. With the trunk held in the tree stage
+(*Ninth Pass*, section 3), the whole flow repeats at 12 threads, detailed
+route and the ECO, hold, setup, final and closing rounds included, and
+both builds wrote the same ``runs/signoff.csv``. The earlier rebuilds
+differed from global route on, after a tree whose trunk pads the
+mirroring had set differently; these two builds show no other source of
+difference.
+
+``make handoff`` was run in the same build folder after the top's
+hand-off SDC had been written by ``make checks``, beside the top's
+sign-off, from 18:23 to 18:34 UTC. It ended ``HANDOFF PASS
+rockjumper_slice`` and ``HANDOFF PASS rockjumper``: every view written and
+read back, both SDC files read back onto the netlist, and every Liberty
+model's rising-edge clock tree paths within 25 ps of the undriven flat
+arrivals at its corner (the table of *Rockjumper-FPP Integration Notes*,
+section 5.3). The top's FF model gives ``core_clk`` 262.0 to 351.3 ps
+against flat 262.6 to 352.7 ps; ``rx_clk[0]`` is the farthest, 16.5 to
+18.5 ps early at SS (292.9 to 322.2 ps against 309.4 to 340.7 ps).
 
 4. The Closing Round's Fallback on the Raw Route
 ================================================
@@ -189,8 +235,6 @@ no pending row whose reason starts with ``tool:``.
   and did not occur with two (section 1).
 - The fallback's full reroute was not seen to end in this stage
   (section 4).
-- Whether detailed route and the rounds after it repeat from one global
-  route: not known before the rebuild of section 3.
 - The hold round put in 9,943 hold buffers (section 1). Whether a lower
   margin away from the FIFO banks' data pins would hold at FF after the
   final reroute was not tried.
