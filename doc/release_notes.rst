@@ -7,51 +7,119 @@
 Release Notes
 ========================
 
-1. After Release 1.1
-====================
+1. Release 1.2
+==============
 
-No release has been made since 1.1, because release 1.1 does not rebuild
-to SIGNOFF PASS (section 2). The changes below are on the main branch and
-are to make release 1.2 once one ``make signoff SIGNOFF_ARGS=--record``
-of a commit rebuilds both levels from an empty build folder and passes.
+Release 1.2 of Rockjumper-FPP is signed off by one ``make signoff
+SIGNOFF_ARGS=--record`` of commit ``f6debbb``, run in a fresh clone with
+an empty build folder and nothing beside the checkout, from 14:56:35 to
+19:27:41 UTC on 28 December (4 h 31 min, 12 threads; *Tenth Pass*,
+section 3).
+It ended ``signoff: 3 passed, 0 failed``: SIGNOFF PASS for
+``rockjumper_slice`` (28 checks) and for ``rockjumper`` (29 checks), and
+``make checks`` 12 of 12. ``make handoff`` ran in the same build folder
+once the layout was complete, beside the top's sign-off (18:23 to 18:34
+UTC), and passed at both levels. The release commit differs from
+``f6debbb`` in documents, run records and ``scripts/views_table.py``,
+which writes a table of the integration notes; among the records are the
+files that the run wrote or that were generated from it: the sign-off
+record (``runs/signoff.csv``), the clock report, section 9 of the
+integration notes and the layout picture. The flow reads none of them.
+
+This is the first release whose record is a rebuild from an empty build
+folder. The layout differs from release 1.1's: the top's tree stage now
+repeats, and the stages after it follow from that tree.
+
+2. Changes from Release 1.1
+===========================
+
+The RTL, the constraints' intent and the slice are those of release 1.1.
 
 ==============================  ==============================================
 Change                          Effect
 ==============================  ==============================================
 Closing round ``5_6_close``     the last layout change repairs hold with delay
 and its mode checks             cells, setup, slew and hold with threshold
-                                swaps, reroutes only the nets of new cells,
+                                swaps, reroutes only the nets that it changed,
                                 and the build stops unless both modes keep
-                                5 ps of setup and hold at SS and FF
-Hold round: FIFO bank data      30 ps more hold margin at the pins that the
-pins                            rebuild of ``52c984d`` missed (-14.22 ps at
-                                FF); not yet run in a full build
+                                5 ps of setup and hold at SS and FF; in the
+                                release build it put in 2 delay cells and
+                                took hold at FF from +6.7 to +10.8 ps
+Hold round: FIFO bank data      30 ps more hold margin at the SRAM data pins
+pins                            that the rebuild of ``52c984d`` missed
+                                (-14.22 ps at FF)
 Tree stage holds the trunk      the stage that first differed between two
 through mirroring               builds from one database now repeats, and so
                                 does global route after it
-Top Liberty tree paths          FF ``core_clk`` 261.2 to 350.6 ps against
-                                registers at 261.8 to 352.0 ps (was 140.1 to
-                                171.6 ps); ``make handoff`` holds every view
-                                to flat arrivals within 25 ps
+Top Liberty tree paths          FF ``core_clk`` 262.0 to 351.3 ps against
+                                registers at 262.6 to 352.7 ps (release 1.1:
+                                140.1 to 171.6 ps, rising edge); ``make
+                                handoff`` holds every view of both levels to
+                                flat arrivals within 25 ps
 Flat timing reads the whole     the slices' nets are read once (the hand-off
 hand-off SDC                    SDC read flat gave -171.18 ps from nets at
-                                twice their capacitance); figures unchanged
+                                twice their capacitance); the net sample
+                                leaves out top nets that reach a slice pin
 Specification sections 8, 9     the final outline and trunk lengths
 ==============================  ==============================================
 
-The records are *Ninth Pass*, *Hand-off Clock Tree Paths* and *Hand-off
-SDC, Read Flat*. The RTL, the constraints and the slice are unchanged.
+The records are *Ninth Pass*, *Tenth Pass*, *Hand-off Clock Tree Paths*
+and *Hand-off SDC, Read Flat*.
 
-A trial in the release 1.0 rebuild's build folder, which ran only the
-closing round and the stages after it, passed every sign-off check of both
-levels except the two pending rows (nothing fails under them on that
-layout), ``make checks`` 12 of 12 and ``make handoff`` (*Ninth Pass*,
-section 5). It is a trial, not a release record. On the first detailed
-route of that build the closing round's incremental route stopped on
-DRT-1231 at an untouched scan register's ``SE`` pin, and the stage failed
-(*Ninth Pass*, section 6). That is known and open.
+3. Sign-off Results of Release 1.2
+==================================
 
-2. Release 1.1
+===================================  ==============  =========================
+Run                                  Verdict         Failing
+===================================  ==============  =========================
+``signoff``, ``rockjumper_slice``    SIGNOFF PASS    none (28 checks pass)
+``signoff``, ``rockjumper``          SIGNOFF PASS    none (29 checks pass)
+``make checks``                      12 of 12 pass   none
+``make handoff``                     pass            none
+===================================  ==============  =========================
+
+The main figures are those of *Rockjumper-FPP Integration Notes*, section
+9, which is generated from this run. ``signoff/pending`` is empty.
+
+4. Known Weaknesses of Release 1.2
+==================================
+
+The weaknesses below are known. None is a sign-off item.
+
+- The worst slew pin at SS is 318 ps against the 320 ps limit
+  (``hold30522/A``, the input of a hold buffer).
+- The skew across the block is 94.1 ps at SS against the 100 ps limit.
+- Flat timing at FF holds +5.27 ps from ``u_slice3/u_readout/readout_data[348]``
+  into ``u_readout_collector/bus_data_q[1500]``, a path that sign-off
+  times through the slice's view, where the top's worst hold at FF is
+  +10.8 ps.
+- The hold round adds 9,943 hold buffers (7,858 in the rebuild of
+  ``52c984d``). Whether less margin away from the FIFO banks' data pins
+  would hold at FF after the final reroute was not tried.
+- The top's ``rx_clk[0]`` and ``rx_clk[1]`` Liberty models are early by
+  up to 18.5 ps and 12.6 ps at SS, within the check's 25 ps, because the
+  slice's arcs are single values for an ideal edge at its pin. Only the
+  rising-edge arcs are checked.
+- When the closing round must put in hundreds of delay cells, its
+  incremental route stops on DRT-1231 at an untouched register's ``SE``
+  pin; the cause is not found (*Tenth Pass*, sections 4 and 6). The
+  release build needed two delay cells.
+- Mutants 21 and 107 of the top survive, each observable only in
+  behaviour that the documents leave open (``runs/mutants.rst``).
+
+5. Not Run for Release 1.2
+==========================
+
+- Antenna checks, because the kit has no antenna rules.
+- Glitch power, because the activity comes from a simulation without cell
+  delays. The macros' power and IR figures rest on given macro power and on
+  typical-only SRAM views, and are estimates.
+- An ATPG run. The scan chains are only shifted through by the scan shift
+  check.
+- The closing round's full-reroute fallback, taken on DRT-1231, has not
+  run to its end in this stage (*Tenth Pass*, section 4).
+
+6. Release 1.1
 ==============
 
 Release 1.1 of Rockjumper-FPP is the commit tagged ``v1.1``. Both levels
@@ -82,7 +150,7 @@ modes on the same endpoints (*Ninth Pass*, section 1). The top's layout
 differed from the 1.0 rebuild's from global route on, with the same
 inputs.
 
-3. Changes from Release 1.0
+7. Changes from Release 1.0
 ===========================
 
 The RTL, the constraints, the slice and the top's flow up to its setup
@@ -104,8 +172,8 @@ round's straps are supply pins  points that sign-off's drop assumes (148 M7
                                 pins of each net, was 144)
 ==============================  ==============================================
 
-4. Sign-off Results
-===================
+8. Sign-off Results of Release 1.1
+==================================
 
 The verdict of each sign-off run and of the project's own checks is listed
 below.
@@ -122,8 +190,8 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run. ``signoff/pending`` is empty.
 
-5. Known Weaknesses
-===================
+9. Known Weaknesses of Release 1.1
+==================================
 
 The weaknesses below are known. None is a sign-off item.
 
@@ -138,13 +206,13 @@ The weaknesses below are known. None is a sign-off item.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-6. Not Run
-==========
+10. Not Run for Release 1.1
+===========================
 
 The items below were not run for this release, or run only in part.
 
 - A rebuild of the release commit from an empty build folder that passes
-  (section 2).
+  (section 6).
 - Antenna checks, because the kit has no antenna rules.
 - Glitch power, because the activity comes from a simulation without cell
   delays. The macros' power and IR figures rest on given macro power and on
@@ -152,8 +220,8 @@ The items below were not run for this release, or run only in part.
 - An ATPG run. The scan chains are only shifted through by the scan shift
   check.
 
-7. Release 1.0
-==============
+11. Release 1.0
+===============
 
 Release 1.0 of Rockjumper-FPP is the commit tagged ``v1.0``. Its figures
 come from one ``make signoff SIGNOFF_ARGS=--record`` of commit ``c47e7a1``
@@ -166,11 +234,11 @@ sign-off runs read as written. The flow reads none of them.
 
 The release is **not signed off**. The slice passes ``signoff``. The top
 misses three of its items by small amounts, and the project's flat timing
-check misses on 22 stream outputs (section 7.3). The hand-off views are
+check misses on 22 stream outputs (section 11.3). The hand-off views are
 those of this layout.
 
-7.1 Contents
-------------
+11.1 Contents
+-------------
 
 The release contains the items below. The hand-off views are built from
 the release commit by ``make signoff`` followed by ``make handoff``, and are
@@ -192,8 +260,8 @@ Run records and pictures        ``runs/``
 Hand-off views of both levels   ``build/handoff/`` after ``make handoff``
 ==============================  ==============================================
 
-7.2 Sign-off Results
---------------------
+11.2 Sign-off Results
+---------------------
 
 The verdict of each sign-off run and of the project's own checks is listed
 below.
@@ -210,8 +278,8 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run.
 
-7.3 Listed Misses
------------------
+11.3 Listed Misses
+------------------
 
 Each miss below is a row of ``signoff/pending``, with its cause in
 *Seventh Pass*.
@@ -252,8 +320,8 @@ The weaknesses below are known and not rows of the pending list.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-7.4 Not Run
------------
+11.4 Not Run
+------------
 
 The items below were not run for this release, or run only in part.
 
@@ -264,12 +332,12 @@ The items below were not run for this release, or run only in part.
   typical-only SRAM views, and are estimates.
 - An ATPG run. The scan chains are only shifted through by the scan shift
   check.
-- The bench check of the APB access phase (section 7.5) was run by
+- The bench check of the APB access phase (section 11.5) was run by
   ``signoff``'s bench, coverage and mutants checks only, not by its
   gate-level simulation.
 
-7.5 After the Release
----------------------
+11.5 After the Release
+----------------------
 
 The testbench check of every APB access phase against *Rockjumper-FPP
 Interfaces*, section 5, landed after the release commit. ``signoff run
