@@ -235,6 +235,9 @@ no pending row whose reason starts with ``tool:``.
   and did not occur with two (section 1).
 - The fallback's full reroute was not seen to end in this stage
   (section 4).
+- The ECO, hold and final rounds still route every signal net again on
+  its kept guides; with the closing round they took 2 h of the release
+  build's 4 h 31 min (16:13 to 18:12 UTC, section 3).
 - The hold round put in 9,943 hold buffers (section 1). Whether a lower
   margin away from the FIFO banks' data pins would hold at FF after the
   final reroute was not tried.

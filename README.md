@@ -32,7 +32,8 @@ both levels: HANDOFF PASS at both. The release commit differs from
 which writes a table of the integration notes; among the records are the
 files that the run wrote or that were generated from it
 (`runs/signoff.csv`, the clock report, section 9 of the integration
-notes and the layout picture). The flow reads none of them. `signoff/pending` is empty.
+notes and the layout picture). The flow reads none of them.
+`signoff/pending` is empty.
 
 The rebuild repeated, database for database, the from-empty rebuild of
 `5f3f3fb` run earlier that day: every stage database of both levels, from
@@ -74,7 +75,11 @@ Open: when the closing round must put in hundreds of delay cells, its
 incremental route stops on DRT-1231 at an untouched register's `SE` pin;
 its fallback, a full reroute, starts but has not been seen to end in the
 stage (`runs/tenth_pass.rst`, sections 4 and 6). The release build
-needed two delay cells and met no such error.
+needed two delay cells and met no such error. The ECO, hold and final
+rounds still route every signal net again on its kept guides; with the
+closing round they took 2 h of the release build's 4 h 31 min (16:13 to
+18:12 UTC). The hold round put in 9,943 hold buffers, and whether less
+margin away from the FIFO banks' data pins would hold was not tried.
 
 The final round (`flow/rockjumper/eco_final.tcl`) resizes cells on the
 stream outputs' paths, moves hold buffers that break the slew limit, adds
