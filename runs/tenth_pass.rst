@@ -166,6 +166,11 @@ section 5.3). The top's FF model gives ``core_clk`` 262.0 to 351.3 ps
 against flat 262.6 to 352.7 ps; ``rx_clk[0]`` is the farthest, 16.5 to
 18.5 ps early at SS (292.9 to 322.2 ps against 309.4 to 340.7 ps).
 
+``.ci/run``, in a fresh clone with an empty ``HOME`` and an empty
+environment, ended ``ci: 6 passed, 0 failed`` for ``f6debbb`` (15:01 to
+15:22 UTC) and for ``031311c``, the commit of this release's records
+(19:38 to 19:57 UTC).
+
 4. The Closing Round's Fallback on the Raw Route
 ================================================
 
