@@ -322,7 +322,9 @@ Reset              Minimum   Timing at the pin
 ``core_rst_n``     50 ns     asynchronous, 1.0 ns to the synchronizers, no
                              hold relation
 ``rx_rst_n[3:0]``  20 ns     asynchronous, 1.0 ns to the slice's
-                             synchronizers, no hold relation
+                             synchronizers, no hold relation, and
+                             ``rx_clk[i]`` must run while ``rx_rst_n[i]``
+                             is low, for at least the minimum length
 ``apb_rst_n``      50 ns     asynchronous, 1.0 ns to the synchronizer, no
                              hold relation
 =================  ========  =================================================

@@ -84,9 +84,12 @@ cfg_length                  in     7             staged ``L - 1``
 cfg_frames                  in     12            staged ``N - 1``
 cfg_angle_a                 in     2             staged angle code of chip A
 cfg_angle_b                 in     2             staged angle code of chip B
-cfg_apply                   in     1             one-cycle pulse: commit the
-                                                 ``cfg_`` values at window
-                                                 ``cfg_apply_window``
+cfg_apply                   in     1             one-cycle pulse: take the ``cfg_``
+                                                 values of this cycle and commit
+                                                 them at window
+                                                 ``cfg_apply_window``; a later
+                                                 pulse before that window starts
+                                                 replaces it
 cfg_apply_window            in     16            target window
 seq_restart                 in     1             one-cycle pulse: restart alignment
 seq_read_start              in     1             one-cycle pulse: read the oldest
@@ -96,7 +99,7 @@ status_restart              out    1      0      one-cycle pulse: own restart
 status_rx_reset             out    1      0      rx domain in reset, as seen in core
 status_next_window          out    16     0      number of the next window to start
 status_closed               out    1      0      a closed window awaits readout
-status_closed_window        out    16     0      number of that window
+status_closed_window        out    16     0      number of the oldest closed window
 status_closed_length        out    7      0      its ``L - 1``
 status_incomplete           out    1      0      it lost a frame
 status_bad_config           out    1      0      90 or 270 degrees with a short frame
@@ -109,6 +112,10 @@ scan_en                     in     1             scan shift enable
 scan_in                     in     5             chains 0 to 3 core, 4 rx
 scan_out                    out    5      X
 ==========================  =====  =====  =====  ====================================
+
+The slice's clock must run for at least 8 cycles after each ``cfg_apply``,
+``seq_restart`` or ``seq_read_start`` pulse, and may stop only while
+``rx_active`` and ``status_busy`` are low.
 
 2.1 Readout handshake
 ---------------------
@@ -142,8 +149,8 @@ core domain is in reset, or while the slice is disabled, are discarded.
 Both streams follow AXI4-Stream. ``tvalid`` stays high until the beat is
 accepted, and ``tdata``, ``tlast`` and ``tuser`` are stable while it waits.
 The two streams carry the same image at the same time but are independent:
-a stall on one stream stops it alone until its FIFO is nearly full, and
-the collector then stops both.
+a stall on one stream stops it alone until its FIFO holds at least 500
+beats, and the collector then stops both.
 
 5. APB Port
 ===========
@@ -227,13 +234,17 @@ The angle codes 0 to 3 stand for 0, 90, 180 and 270 degrees, with the
 direction given in *Rockjumper-FPP Specification* (section 2.2).
 
 ``CONFIG`` and ``ANGLE`` are staged and take effect only through ``APPLY``.
-The sequencer sends the staged values with a target window to every slice,
-and ``APPLIED`` holds that window, with the pending bit set until every
-present slice has started it. A slice is present while it is enabled and
-its rx domain is out of reset. Setting an ``ENABLE`` bit restarts every
-slice, and so does the release of the rx reset of an enabled slice. A
-restart commits a pending configuration from window 0 and clears
-``APPLIED``.
+Until the first ``APPLY`` after a core reset, the reset values of
+``CONFIG`` and ``ANGLE`` are in force. The sequencer sends the staged
+values with a target window to every slice, and ``APPLIED`` holds that
+window, with the pending bit set until every present slice has started it.
+A slice is present while it is enabled and its rx domain is out of reset.
+With no slice present the bit stays set until the next restart.
+
+Changing an ``ENABLE`` bit from 0 to 1 restarts every slice, and so does
+the release of the rx reset of an enabled slice. A write that sets no new
+bit restarts nothing. A restart commits a pending configuration from
+window 0 and clears ``APPLIED``.
 
 ``IMAGE`` and ``IMAGES`` change when the last word of an image leaves the
 readout collector. The beat then still has to pass the stream FIFOs, so on
@@ -246,8 +257,9 @@ with ``L`` below 128.
 
 An ``OVERRUN`` register counts one for every frame that its slice drops and
 stops at 0xFFFF. The matching bit of ``EVENTS`` is set with each count, and
-the restart bits are set when a slice reports its own restart. ``EVENTS``
-bits stay set until a 1 is written to them.
+the restart bits are set when a slice reports its own restart. The
+release of ``core_rst_n`` sets none. ``EVENTS`` bits stay set until a 1
+is written to them.
 
 7. Ordering Rules
 =================
@@ -290,6 +302,12 @@ commit                                 changes the staged value. ``APPLY``
                                        window.
 Two ``APPLY`` writes before the first  The second replaces the first, with a
 target window                          new target.
+Second ``APPLY`` once a slice has      The second waits until every present
+started the first target window        slice has started that window, and is
+                                       then sent with a new target.
+Core reset after a read's              The read completes either with the
+acknowledge                            register's value or with
+                                       ``apb_pslverr`` and 0.
 Readout against held frames            Frames of the next window stay in the
                                        ring while their buffer waits for
                                        readout, and are read once the
@@ -298,8 +316,9 @@ Readout against held frames            Frames of the next window stay in the
 Slice disabled during a readout        The collector fills the slice's
                                        remaining words with zeros and sets
                                        its ``IMAGE.absent`` bit.
-rx reset of one slice                  The slice is absent until release;
-                                       on release all slices restart.
+rx reset of slice ``i``                The slice is absent until release;
+                                       on release, if slice ``i`` is
+                                       enabled, all slices restart.
 Enable of one slice while others run   All slices restart.
 ``OVERRUN`` write in the cycle of a    The drop is kept, so the count restarts
 dropped frame                          at 1.

@@ -200,11 +200,14 @@ writes.
 
 At each frame start the slice decides, once for the whole frame, whether it
 is accepted. Let ``U`` be the number of written but unread positions per
-chip. The frame is accepted if ``U + L <= 128``, or if ``L`` is 128, the
-reader is not held (section 3.6) and ``U <= 96``. In the second case the
-unread positions are the later bands of the previous frame. The writer
-reaches the first of them no sooner than 32 groups (384 cycles) after the
-frame start, while a reader that is not held frees a band in about 160
+chip. The frame is accepted if ``U + L <= 128``, or if ``L`` is 128,
+``U <= 96`` and the reader cannot stop before it has read every unread
+position. That holds when the reader is not held (section 3.6), no
+accepted frame waits in the descriptor FIFO, so that every unread position
+belongs to the frame being read, and at most one window close is queued in
+the reader, with a closed-window entry free for it (section 3.8). The
+writer reaches the first unread position no sooner than 32 groups (384
+cycles) after the frame start, while the reader frees a band in about 160
 cycles, so it stays ahead. The descriptor FIFO must also have two free
 entries for a frame that is not the last of its window, so that one entry
 stays free for a close-only descriptor. Otherwise the frame is dropped
@@ -311,6 +314,9 @@ waits for readout with its incomplete and empty flags. On request the
 readout port reads the ``2L`` words of the buffer in address order (chip A
 then chip B), one per cycle while the top requests, and frees the buffer
 after the last word. A window with no accepted frame is read as zeros.
+Up to four closed windows wait for readout, in order, which covers one for
+each buffer. A further close waits in the reader, and the operations
+behind it wait with it.
 
 4. Top
 ======
@@ -342,7 +348,7 @@ clock_gate (four)   slot clock gates on the core clock trunk
 A slice is present while it is enabled and its rx domain is out of reset.
 Readout of a window starts when every present slice has closed it. The
 collector then takes ``2L`` words from each slice in the order S0 to S3. It
-requests one word at a time with ``readout_ready`` and issues a request only
+requests one word per cycle with ``readout_ready`` and issues a request only
 while both stream FIFOs have room for every word requested and not yet
 received. A slice that is absent when the image starts, or becomes absent
 during it, is replaced by zero words for the rest of its share, so every
@@ -374,8 +380,20 @@ start at most one window during the few cycles of status latency, because
 frames are at least 12 cycles apart, so no slice has started window ``t``
 when the apply arrives. If no slice is enabled, the configuration is
 committed at the next restart and applies from window 0. ``APPLIED`` gives
-the target window and whether the apply is still pending. A second
-``APPLY`` while one is pending replaces it.
+the target window and whether the apply is still pending.
+
+A second ``APPLY`` before any present slice has started window ``t``
+replaces the first. Window ``t`` then keeps the configuration that was in
+force before both, and the second applies from its own target. A slice
+commits at the window boundary ahead of window ``t``, and returns to the
+earlier configuration if the second apply arrives before window ``t``
+starts. Once a present slice has started window ``t``, a second ``APPLY``
+waits until every present slice has started it, and is then sent with a
+new target. The sequencer sees a slice start a window about 4 cycles late,
+and its apply reaches the slices about 5 cycles after that. A second
+``APPLY`` that is sent within that interval of the leading slice's start of
+window ``t`` leaves window ``t`` with the first configuration in the
+slices that had started it and the earlier one in the others.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -422,8 +440,11 @@ core_rst_n      50 ns       clears every core register of the top and the
                             pointers; on release all slices restart
 rx_rst_n[i]     20 ns       clears slice i's rx domain; the core side drops
                             the frame in progress, clears the FIFO and
-                            treats the slice as absent; on release all
-                            slices restart (section 5.4)
+                            treats the slice as absent; on release, if
+                            slice i is enabled, all slices restart
+                            (section 5.4); ``rx_clk[i]`` must run while
+                            ``rx_rst_n[i]`` is low, for at least the
+                            minimum length
 apb_rst_n       50 ns       clears the APB side of the bridge; the core side
                             abandons a held request and ignores requests
                             until the APB side has been out of reset for one
@@ -448,7 +469,10 @@ to all slices whenever any slice reports one of the first three events.
 A restart drops the frame in progress, clears the link FIFO's core side
 view, the word count, the frame and window numbering, the descriptors and
 the closed windows, and commits any pending configuration. A readout in
-progress completes.
+progress completes with its windows' data. From the enable of a slice, or
+the end of an enabled slice's rx reset, until the restart that it causes
+reaches the sequencer, the sequencer starts no image, so no image holds
+windows that the restart drops.
 
 After a restart the first valid word on each link is word 0 of frame 0.
 The links must therefore be idle from the reset release, or from the start
@@ -485,7 +509,9 @@ side's reset state into the other, and the reset inputs.
 The APB side starts no transfer in the cycle in which its reset state
 falls, so the request toggle and the reset state never change on the same
 ``apb_clk`` edge. Through their separate synchronizers they could otherwise
-arrive a core cycle apart (section 10.4).
+arrive a core cycle apart (section 10.4). The core side's held response
+changes only together with its acknowledge toggle, a core reset included,
+so the APB side samples it stable.
 
 6. Rates and Limits
 ===================

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_route.tcl
-# Slew and hold repair on extracted parasitics
+# Slew, setup and hold repair on extracted parasitics
 # ============================================================================
 
 source $::env(PROJECT_DIR)/flow/common.tcl
@@ -39,8 +39,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Setup is repaired here as well, since detailed routing can lose 20 ps
+# against global route on the core reset's path through the scan bypass
+# into the accumulator's synchronous resets.
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold
 detailed_placement
 foreach inst $unlocked {

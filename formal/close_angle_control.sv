@@ -28,6 +28,7 @@ module close_angle_control #(
   input logic         desc_pop,
   input logic [7:0]   freed,
   input logic         reader_held,
+  input logic [2:0]   reader_closes,
   input logic         reader_active,
   input logic         buffer_claim,
   input logic [3:0]   buffer_claim_mask,
@@ -240,6 +241,7 @@ module close_angle_control #(
       assert (u_real.apply_window_q == u_mutant.apply_window_q);
       assert (u_real.buffer_busy == u_mutant.buffer_busy);
       assert (u_real.cleared_q == u_mutant.cleared_q);
+      assert (u_real.committed_early == u_mutant.committed_early);
       assert (u_real.closed_count == u_mutant.closed_count);
       assert (u_real.closed_read == u_mutant.closed_read);
       assert (u_real.closed_write == u_mutant.closed_write);
@@ -268,6 +270,11 @@ module close_angle_control #(
       assert (u_real.pending_angle_b == u_mutant.pending_angle_b);
       assert (u_real.pending_frames == u_mutant.pending_frames);
       assert (u_real.pending_length == u_mutant.pending_length);
+      assert (u_real.prior_angle_a == u_mutant.prior_angle_a);
+      assert (u_real.prior_angle_b == u_mutant.prior_angle_b);
+      assert (u_real.prior_frames == u_mutant.prior_frames);
+      assert (u_real.prior_length == u_mutant.prior_length);
+      assert (u_real.prior_mode == u_mutant.prior_mode);
       assert (u_real.pending_mode == u_mutant.pending_mode);
       assert (u_real.pending_target == u_mutant.pending_target);
       assert (u_real.push == u_mutant.push);
@@ -302,7 +309,7 @@ module close_angle_control #(
         assert (u_real.desc_memory[i][10:0] == u_mutant.desc_memory[i][10:0]);
         assert (u_real.desc_memory[i][19] || u_real.desc_memory[i][11] == u_mutant.desc_memory[i][11]);
       end
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < 4; e++) begin
         assert (u_real.closed_window[e] == u_mutant.closed_window[e]);
         assert (u_real.closed_length[e] == u_mutant.closed_length[e]);
         assert (u_real.closed_incomplete[e] == u_mutant.closed_incomplete[e]);

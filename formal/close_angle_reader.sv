@@ -47,6 +47,7 @@ module close_angle_reader #(
   output logic         close_bad_config,
   output logic [3:0]   close_mask,
   output logic         held,
+  output logic [2:0]   closes_queued,
   output logic         active
 );
 

@@ -39,8 +39,11 @@ from rockjumper_model import (ACCUMULATE, CONCATENATE, REG_ANGLE, REG_APPLY, REG
                               REG_ENABLE, SLICES, Configuration, Rockjumper, ShareCalculator,
                               frame_words, hash_beat, hash_beats)
 
-SERIAL_STRIDE = 4096
-SUBSET_LIMIT = 3
+SERIAL_STRIDE    = 4096
+SUBSET_LIMIT     = 3
+RING_HOLD_FRAMES = (28, 10)
+FULL_TILE_FRAMES = 10
+FULL_TILE_EPOCHS = 4
 
 
 # ----------------------------------------------------------------------------
@@ -151,6 +154,30 @@ def runs():
         config(ACCUMULATE, 64, 1, [0, 2, 0, 2, 0, 0, 2, 2]),
         config(ACCUMULATE, 64, 1, [2, 2, 2, 2, 2, 2, 2, 2]),
     ], [Epoch([0, 1, 2, 3, 4, 5, 6, 7, 8], 64)])
+
+    table["apply_replace"] = Run(14, [
+        config(ACCUMULATE, 128, 1, [0, 1, 2, 3, 0, 1, 2, 3]),
+        config(ACCUMULATE, 128, 1, [2, 3, 0, 1, 2, 3, 0, 1]),
+        config(ACCUMULATE, 128, 1, [1, 0, 3, 2, 1, 0, 3, 2]),
+    ], [Epoch([0, 1, 2], 6, subsets=False)])
+
+    table["ring_hold"] = Run(15, [
+        config(ACCUMULATE, 32, 4, [0, 2, 2, 0, 2, 0, 0, 2]),
+        config(ACCUMULATE, 32, 1, [2, 0, 0, 2, 0, 2, 2, 0]),
+    ], [Epoch([0], RING_HOLD_FRAMES[0], subsets=False), Epoch([1], RING_HOLD_FRAMES[1], subsets=False)])
+
+    table["enable_restart"] = Run(16, [
+        config(ACCUMULATE, 64, 1, [0, 2, 2, 0, 2, 0, 0, 2]),
+    ], [Epoch([0], 5, subsets=False, beats=True), Epoch([0], 2, subsets=False)])
+
+    table["full_tile"] = Run(17, [
+        config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 2, 0, 0, 2]),
+        config(ACCUMULATE, 128, 1, [2, 0, 0, 2, 0, 2, 2, 0]),
+    ], [Epoch([0, 1], FULL_TILE_FRAMES, subsets=True) for _ in range(FULL_TILE_EPOCHS)])
+
+    table["apb_read_reset"] = Run(18, [
+        config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 2, 0, 0, 2]),
+    ], [Epoch([0], 2)])
 
     return table
 

@@ -192,9 +192,13 @@ module apb_bridge (
   // Access and acknowledge
   always_ff @(posedge clk) begin
     if (hold) begin
+      // The response changes only with the toggle, since the APB side may
+      // still be sampling the last one.
       acknowledge_toggle <= request_seen;
-      response_error <= 1'b1;
-      response_rdata <= 32'd0;
+      if (request_seen != acknowledge_toggle) begin
+        response_error <= 1'b1;
+        response_rdata <= 32'd0;
+      end
       core_busy <= 1'b0;
       bus_valid <= 1'b0;
     end else begin

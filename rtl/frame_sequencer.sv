@@ -91,6 +91,7 @@ module frame_sequencer (
   logic             apply_event_q;
   logic [15:0]      apply_target;
   logic [3:0]       started;
+  logic [3:0]       target_begun;
   logic             all_started;
 
   // Image start
@@ -99,6 +100,8 @@ module frame_sequencer (
   logic [1:0]       first;
   logic             last_valid_q;
   logic [15:0]      last_window_q;
+  logic [3:0]       rx_reset_last_q;
+  logic [3:0]       restart_due;
 
   // Clocks
   logic [3:0]       enable_last_q;
@@ -253,7 +256,11 @@ module frame_sequencer (
   // Target window
   // Right after a restart every slice is before window 0, so the target is 1.
   // With no slice enabled the slices commit at the next restart, from window 0.
-  assign apply_issue = apply_wait_q & ~restart_event_q;
+  // Once a slice has started the pending target window, a second apply waits
+  // until every present slice has started it, so that the window has the
+  // same configuration in every slice. Before that, the second one replaces
+  // the first in every slice.
+  assign apply_issue = apply_wait_q & ~restart_event_q & ~(apply_pending & |target_begun & ~all_started);
 
   always_comb begin
     if (guard) begin
@@ -267,6 +274,7 @@ module frame_sequencer (
 
   for (genvar i = 0; i < 4; i++) begin : g_started
     assign started[i] = ~present[i] | after(next_window_q[i], applied_window);
+    assign target_begun[i] = present[i] & after(next_window_q[i], applied_window);
   end
 
   assign all_started = (|present) & (&started);
@@ -308,7 +316,23 @@ module frame_sequencer (
     assign ready[i] = ~present[i] | (closed_q[i] & ~(last_valid_q & (closed_window_q[i] == last_window_q)));
   end
 
-  assign decide = ~image_request & ~guard & ~restart_event_q & (|present) & (&ready);
+  // A newly enabled slice, or an enabled one whose rx reset ends, causes a
+  // restart that reaches here some cycles later. Until then the closed
+  // windows that the slices show are about to be dropped.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_reset_last_q <= 4'd0;
+      restart_due <= 4'd0;
+    end else begin
+      rx_reset_last_q <= rx_reset_q;
+      restart_due <= (restart_due & ~{4{restart_event_q}})
+                   | (enable & ~enable_last_q)
+                   | (enable & rx_reset_last_q & ~rx_reset_q);
+    end
+  end
+
+  assign decide = ~image_request & ~guard & ~restart_event_q & ~|(restart_due & present)
+                & (|present) & (&ready);
 
   assign first[0] = ~present[0] & (present[1] | ~present[2]);
   assign first[1] = ~present[0] & ~present[1];

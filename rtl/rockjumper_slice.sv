@@ -97,6 +97,7 @@ module rockjumper_slice #(
   logic         desc_pop;
   logic [7:0]   freed;
   logic         reader_held;
+  logic [2:0]   reader_closes;
   logic         reader_active;
   logic [3:0]   buffer_busy;
   logic         buffer_claim;
@@ -272,6 +273,7 @@ module rockjumper_slice #(
     .close_bad_config  (close_bad_config),
     .close_mask        (close_mask),
     .held              (reader_held),
+    .closes_queued     (reader_closes),
     .active            (reader_active)
   );
 
@@ -386,6 +388,7 @@ module rockjumper_slice #(
     .desc_pop             (desc_pop),
     .freed                (freed),
     .reader_held          (reader_held),
+    .reader_closes        (reader_closes),
     .reader_active        (reader_active),
     .buffer_claim         (buffer_claim),
     .buffer_claim_mask    (buffer_claim_mask),

@@ -48,6 +48,7 @@ module rotation_reader (
   output logic [3:0]   close_mask,
 
   output logic         held,
+  output logic [2:0]   closes_queued,
   output logic         active
 );
 
@@ -538,6 +539,19 @@ module rotation_reader (
       close_empty <= queue_empty[queue_read];
       close_bad_config <= queue_bad_config[queue_read];
       close_mask <= queue_mask[queue_read];
+    end
+  end
+
+  // Closes issued and not yet pushed: markers and the last reads of last frames
+  logic close_load;
+
+  assign close_load = issue ? frame_done & frame_last : marker_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      closes_queued <= 3'd0;
+    end else begin
+      closes_queued <= closes_queued + 3'(close_load) - 3'(close_push);
     end
   end
 

@@ -57,6 +57,7 @@ module slice_control (
 
   input  logic [7:0]  freed,
   input  logic        reader_held,
+  input  logic [2:0]  reader_closes,
   input  logic        reader_active,
   input  logic        buffer_claim,
   input  logic [3:0]  buffer_claim_mask,
@@ -188,6 +189,14 @@ module slice_control (
   assign commit = pending & ~apply_q & (frame_in_window == 12'd0) & ~frame_open & ~frame_start
                 & target_reached;
 
+  logic        prior_mode;
+  logic [6:0]  prior_length;
+  logic [11:0] prior_frames;
+  logic [1:0]  prior_angle_a;
+  logic [1:0]  prior_angle_b;
+  logic        committed_early;
+  logic        withdraw;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
@@ -195,6 +204,31 @@ module slice_control (
       pending <= ~restart;
     end else if (restart || commit) begin
       pending <= 1'b0;
+    end
+  end
+
+  // A commit lands one window boundary ahead of its target window. A new
+  // apply in that gap withdraws it, so the target window keeps the values
+  // that were in force before, as for an apply that is still pending.
+  assign withdraw = apply_q & ~restart & committed_early & ~frame_open & ~frame_start;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      committed_early <= 1'b0;
+    end else if (commit) begin
+      committed_early <= 1'b1;
+    end else if (apply_q || frame_start) begin
+      committed_early <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      prior_mode <= mode;
+      prior_length <= frame_length;
+      prior_frames <= frames;
+      prior_angle_a <= angle_a;
+      prior_angle_b <= angle_b;
     end
   end
 
@@ -228,6 +262,12 @@ module slice_control (
       frames <= pending_frames;
       angle_a <= pending_angle_a;
       angle_b <= pending_angle_b;
+    end else if (withdraw) begin
+      mode <= prior_mode;
+      frame_length <= prior_length;
+      frames <= prior_frames;
+      angle_a <= prior_angle_a;
+      angle_b <= prior_angle_b;
     end
   end
 
@@ -257,6 +297,7 @@ module slice_control (
   logic        accepted_any;
   logic        dropped_any;
   logic        fits;
+  logic        reader_clear;
   logic        entries_free;
   logic        accept;
   logic        first;
@@ -284,12 +325,16 @@ module slice_control (
   // A non-last frame keeps one entry free for its window's close-only
   // descriptor, in case the window's last frame is dropped.
   assign entries_free = {1'b0, desc_count} + 7'(push) + (last ? 7'd1 : 7'd2) <= 7'd32;
-  // A full tile may also start over the previous one once its first band is
-  // read and the reader is not held. The writer reaches the next unread band
-  // at least 32 groups (384 cycles) after the frame start, and the reader
-  // frees a band in at most about 160 cycles.
+  // A full tile may also start over unread positions, at most 96 of them, if
+  // they all belong to the frame being read and no close ahead of the reader
+  // can wait for a closed-window entry. The reader can then not stop before
+  // it has read them, and the writer reaches the first of them at least 32
+  // groups (384 cycles) after the frame start, while the reader frees a band
+  // in at most about 160 cycles.
+  assign reader_clear = (desc_count == 6'd0) & ~held_q
+                      & ((reader_closes == 3'd0) | ((reader_closes == 3'd1) & close_room));
   assign fits = ({2'b00, frame_start_length} < room)
-              | ((frame_start_length == 7'd127) & ~held_q & (unread <= 8'd96));
+              | ((frame_start_length == 7'd127) & reader_clear & (unread <= 8'd96));
   assign accept = fits & entries_free & (run_count == 16'd0);
   assign first = ~accepted_any;
 
@@ -496,26 +541,26 @@ module slice_control (
   // Closed windows
   // --------------------------------------------------------------------------
 
-  logic [15:0] closed_window [2];
-  logic [6:0]  closed_length [2];
-  logic        closed_incomplete [2];
-  logic        closed_empty [2];
-  logic        closed_bad_config [2];
-  logic [3:0]  closed_mask [2];
-  logic        closed_write;
-  logic        closed_read;
-  logic [1:0]  closed_count;
-  logic [1:0]  closed_count_next;
-  logic        closed_read_next;
+  logic [15:0] closed_window [4];
+  logic [6:0]  closed_length [4];
+  logic        closed_incomplete [4];
+  logic        closed_empty [4];
+  logic        closed_bad_config [4];
+  logic [3:0]  closed_mask [4];
+  logic [1:0]  closed_write;
+  logic [1:0]  closed_read;
+  logic [2:0]  closed_count;
+  logic [2:0]  closed_count_next;
+  logic [1:0]  closed_read_next;
   logic        closed_push;
 
   assign closed_push = close_push & ~restart;
-  assign close_room = closed_count != 2'd2;
-  assign readout_start = seq_read_start_q & (closed_count != 2'd0) & ~readout_active & ~restart;
+  assign close_room = closed_count != 3'd4;
+  assign readout_start = seq_read_start_q & (closed_count != 3'd0) & ~readout_active & ~restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < 4; e++) begin
         closed_window[e] <= 16'd0;
         closed_length[e] <= 7'd0;
         closed_incomplete[e] <= 1'b0;
@@ -533,17 +578,17 @@ module slice_control (
     end
   end
 
-  assign closed_count_next = closed_count + 2'(closed_push) - 2'(readout_start);
-  assign closed_read_next = closed_read ^ readout_start;
+  assign closed_count_next = closed_count + 3'(closed_push) - 3'(readout_start);
+  assign closed_read_next = closed_read + 2'(readout_start);
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      closed_write <= 1'b0;
-      closed_read <= 1'b0;
-      closed_count <= 2'd0;
+      closed_write <= 2'd0;
+      closed_read <= 2'd0;
+      closed_count <= 3'd0;
     end else begin
       if (closed_push) begin
-        closed_write <= ~closed_write;
+        closed_write <= closed_write + 2'd1;
       end
       closed_read <= closed_read_next;
       closed_count <= closed_count_next;
@@ -566,7 +611,7 @@ module slice_control (
   assign head_bypass = closed_push & (closed_write == closed_read_next);
 
   assign busy = link_valid | frame_start | push | (desc_count != 6'd0) | (run_count != 16'd0)
-              | writer_active | reader_active | acc_busy | (closed_count != 2'd0)
+              | writer_active | reader_active | acc_busy | (closed_count != 3'd0)
               | readout_active | readout_in_flight | restart | (link_cleared & enable_q)
               | apply_q | seq_restart_q | seq_read_start_q;
 
@@ -580,7 +625,7 @@ module slice_control (
       status_busy <= busy;
       status_restart <= own_restart;
       status_overrun <= overrun;
-      status_closed <= ~restart & (closed_count_next != 2'd0);
+      status_closed <= ~restart & (closed_count_next != 3'd0);
     end
   end
 

@@ -85,6 +85,21 @@ plusargs = ["+test=apb_first_cycle",
             "+test=apb_first_cycle +sync_skew=6"]
 
 # ----------------------------------------------------------------------------
+# Directed runs beside the main bench
+# ----------------------------------------------------------------------------
+# The main bench holds the twelve runs that the bench check allows, so these
+# runs stand here. apb_read_reset binds a monitor of the APB bridge's held
+# response, so the runs are RTL only.
+[[extra_bench]]
+top      = "rockjumper_tb"
+files    = ["tb/rockjumper_tb.sv", "tb/apb_response_hold.sv"]
+plusargs = ["+test=apply_replace",
+            "+test=ring_hold",
+            "+test=enable_restart",
+            "+test=full_tile",
+            "+test=apb_read_reset"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

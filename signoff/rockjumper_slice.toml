@@ -109,6 +109,23 @@ load_ff  = 5
 
 
 # ----------------------------------------------------------------------------
+# Directed runs beside the main bench
+# ----------------------------------------------------------------------------
+# The main bench holds the twelve runs that the bench check allows, so these
+# runs stand here. apb_read_reset binds a monitor of the APB bridge's held
+# response, so the runs are RTL only.
+[[extra_bench]]
+top      = "rockjumper_tb"
+files    = ["rtl/sram_256x256.sv", "rtl/stream_fifo.sv", "rtl/apb_bridge.sv", "rtl/register_file.sv",
+            "rtl/frame_sequencer.sv", "rtl/readout_collector.sv", "rtl/threshold_splitter.sv",
+            "rtl/rockjumper.sv", "tb/rockjumper_tb.sv", "tb/apb_response_hold.sv"]
+plusargs = ["+test=apply_replace",
+            "+test=ring_hold",
+            "+test=enable_restart",
+            "+test=full_tile",
+            "+test=apb_read_reset"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -2338,6 +2338,240 @@ module rockjumper_tb;
     check_registers_at_end(1'b1);
   endtask
 
+  task automatic run_apply_replace();
+    int t;
+    set_offsets(0.0, 0.0, 0.0, 0.0);
+    link_back_to_back = 1'b1;
+    power_up();
+    poll_enable = 1'b1;
+    enable_with(0, 4'hF);
+    start_links(6, 100.0);
+
+    // First APPLY in window 0
+    wait (link_started[0] == 1 && link_word_in_frame[0] >= 100);
+    reg_write(REG_ANGLE, angle_word[1]);
+    apply_now(1, t);
+    reg_expect(REG_APPLIED, 32'h0001_0002);
+
+    // Second APPLY after frame 1 starts, about 1100 cycles before frame 2
+    // A slice can commit the first configuration at the boundary ahead of window 2. The second APPLY
+    // must still leave window 2 with the configuration in force before both.
+    wait (link_started[0] == 2 && link_word_in_frame[0] >= 150);
+    reg_write(REG_ANGLE, angle_word[2]);
+    apply_now(2, t);
+    reg_expect(REG_APPLIED, 32'h0001_0003);
+    if (window_config(epoch, 2) != 0 || window_config(epoch, 3) != 2)
+      fail("second APPLY did not replace the first in the window schedule");
+    wait_links();
+    reg_expect(REG_APPLIED, 32'h0000_0003, 32'h1FFFF);
+    wait_drain(20000.0);
+    check_registers_at_end(1'b1);
+  endtask
+
+  // Frames of each ring_hold epoch, sent with both streams stalled
+  // The stream FIFOs take the first two images of L = 32, so each slice can hold every frame below:
+  // four closed windows, then the first frames of the next window in the ring. Slice 3 stays
+  // disabled, so that the collector has read every present slice's share of both images when the
+  // FIFOs fill.
+  int ring_hold_frames [2] = '{28, 10};
+
+  task automatic run_ring_hold();
+    logic [31:0] value;
+    set_offsets(0.0, 0.0, 0.0, 0.0);
+    link_back_to_back = 1'b1;
+    power_up();
+    poll_enable = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      if (c == 0)
+        enable_with(c, 4'h7);
+      else
+        restart_with(c, 4'h7);
+      mark_disabled(4'h8);
+      set_ready(1'b0);
+      start_links(ring_hold_frames[c], 100.0);
+      wait_links();
+      #1000.0;
+      for (int s = 0; s < 3; s++) begin
+        reg_read(REG_OVERRUN0 + 12'(4 * s), value);
+        if (value != 0)
+          fail($sformatf("L = %0d, N = %0d: slice %0d dropped %0d of %0d frames while the readout waited",
+                         config_length(c), frames_per_window(c), s, value, ring_hold_frames[c]));
+      end
+      note($sformatf("L = %0d, N = %0d: %0d frames with both streams stalled, %0d images out so far",
+                     config_length(c), frames_per_window(c), ring_hold_frames[c], images_done[0]));
+      set_ready(1'b1);
+      wait_drain(20000.0);
+    end
+    check_registers_at_end(1'b1);
+  endtask
+
+  task automatic run_enable_restart();
+    longint beats_before [2];
+    bit     valid_seen;
+    real    write_ns;
+    int     images_before;
+    set_offsets(0.0, 20.0, 40.0, 60.0);
+    link_back_to_back = 1'b1;
+    power_up();
+    poll_enable = 1'b1;
+    enable_with(0, 4'hF);
+
+    // Closed windows waiting in every slice
+    set_ready(1'b0);
+    start_links(3, 100.0);
+    wait_links();
+    #1500.0;
+
+    // Slices 2 and 3 off, then two frames on links 0 and 1 alone
+    // The stream FIFOs hold most of image 0, so the end of slice 3's share there can be zeros.
+    mark_disabled(4'hC);
+    reg_write(REG_ENABLE, 4'h3);
+    set_ready(1'b1);
+    link_run = 4'h3;
+    link_frames = 5;
+    wait (link_done[0] >= 5 && link_done[1] >= 5);
+    write_ns = $realtime;
+    while (images_in_epoch[epoch] < 5 && $realtime < write_ns + 20000.0)
+      #100.0;
+    wait_drain(20000.0);
+    #1000.0;
+    if (images_in_epoch[epoch] != 5)
+      fail($sformatf("%0d images from the first alignment, expected 5", images_in_epoch[epoch]));
+    stop_links();
+
+    // Slices 2 and 3 back on and slices 0 and 1 off in one write
+    // The restart drops the closed windows that slices 2 and 3 kept while disabled, so no image
+    // may start before frames of the new alignment close window 0.
+    images_before = images_done[0];
+    beats_before[0] = stream_beats_total[0];
+    beats_before[1] = stream_beats_total[1];
+    valid_seen = 1'b0;
+    reg_write(REG_ENABLE, 4'hC);
+    write_ns = $realtime;
+    begin_epoch(0);
+    mark_disabled(4'h3);
+    while ($realtime < write_ns + 2000.0) begin
+      @(posedge core_clk);
+      if (axis_low_tvalid || axis_high_tvalid)
+        valid_seen = 1'b1;
+    end
+    if (valid_seen || stream_beats_total[0] != beats_before[0] || stream_beats_total[1] != beats_before[1])
+      fail($sformatf("image started within 2000 ns of the enable write with the links idle (%0d and %0d beats)",
+                     stream_beats_total[0] - beats_before[0], stream_beats_total[1] - beats_before[1]));
+
+    // Frames of the new alignment
+    start_links(2, 100.0);
+    wait_links();
+    wait_drain(20000.0);
+    if (images_done[0] != images_before + 2 || images_in_epoch[epoch] != 2)
+      fail($sformatf("%0d images after the enable write, %0d of them windows of the new alignment, expected 2",
+                     images_done[0] - images_before, images_in_epoch[epoch]));
+    check_registers_at_end(1'b1);
+  endtask
+
+  // Full tiles over unread short frames
+  // Each epoch fills the ring with short frames while both streams stall, so that their windows'
+  // closes wait for readout. The streams then run for a short time, and a full tile starts while
+  // the reader works through the short frames and before it stops again at a close. The point
+  // at which the streams stall again is stepped from epoch to epoch across that interval.
+  int full_tile_short = 7;
+  real full_tile_release_ns = 300.0;
+  real full_tile_step_ns = 20.0;
+  real full_tile_pulse_ns = 10.0;
+
+  task automatic run_full_tile();
+    int t;
+    int first;
+    drops_allowed = 1'b1;
+    overrun_exact = 1'b1;
+    set_offsets(0.0, 0.0, 0.0, 0.0);
+    link_back_to_back = 1'b1;
+    void'($value$plusargs("full_tile_short=%d", full_tile_short));
+    void'($value$plusargs("full_tile_release_ns=%f", full_tile_release_ns));
+    void'($value$plusargs("full_tile_step_ns=%f", full_tile_step_ns));
+    void'($value$plusargs("full_tile_pulse_ns=%f", full_tile_pulse_ns));
+    power_up();
+    poll_enable = 1'b1;
+    for (int n = 0; n < epoch_total; n++) begin
+      if (n == 0)
+        enable_with(0, 4'hF);
+      else
+        restart_with(0, 4'hF);
+      set_ready(1'b0);
+      start_links(full_tile_short, 100.0);
+      wait_links();
+      #500.0;
+      reg_write(REG_CONFIG, config_word[1]);
+      reg_write(REG_ANGLE, angle_word[1]);
+      apply_now(1, t);
+      first = window_first(epoch, t);
+      link_frames = first + 2;
+      wait (link_started[0] == first && link_word_in_frame[0] >= 1);
+      #(full_tile_release_ns + full_tile_step_ns * n);
+      set_ready(1'b1);
+      #(full_tile_pulse_ns);
+      set_ready(1'b0);
+      wait_links();
+      #3000.0;
+      set_ready(1'b1);
+      wait_drain(40000.0);
+    end
+    note($sformatf("dropped frames per slice %0d %0d %0d %0d", dropped_frames[0], dropped_frames[1],
+                   dropped_frames[2], dropped_frames[3]));
+    check_registers_at_end(1'b0);
+  endtask
+
+  // Core reset swept across one read transfer
+  int response_hold_reached = 0;
+  bit response_hold_present = 1'b0;
+
+  task automatic run_apb_read_reset();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    real start_ns;
+    real duration_ns;
+    int outcome [2] = '{default: 0};
+    set_offsets(0.0, 40.0, 80.0, 120.0);
+    power_up();
+    start_ns = $realtime;
+    reg_expect(REG_ID, ID_VALUE);
+    duration_ns = $realtime - start_ns;
+    note($sformatf("read transfer takes %0.1f ns", duration_ns));
+    for (int offset = 0; offset <= int'(duration_ns) + 10; offset++) begin
+      @(posedge apb_clk);
+      #1.0;
+      fork
+        begin
+          apb_access(1'b0, REG_ID, 0, value, error, aborted);
+          if (aborted)
+            fail("read aborted by core reset");
+          else if (!error && value !== ID_VALUE)
+            fail($sformatf("core reset %0d ns into a read of ID: 0x%08h without pslverr", offset, value));
+          outcome[error]++;
+        end
+        begin
+          #(offset);
+          core_reset_pulse();
+        end
+      join
+      #100.0;
+      reg_expect(REG_ID, ID_VALUE);
+    end
+    note($sformatf("core reset sweep: %0d reads returned ID, %0d ended with pslverr; %0d held responses saw a core reset",
+                   outcome[0], outcome[1], response_hold_reached));
+    if (outcome[0] == 0 || outcome[1] == 0)
+      fail("case not reached: the sweep gave only one outcome");
+    if (response_hold_present && response_hold_reached == 0)
+      fail("case not reached: no core reset between an acknowledge and the APB side's sample");
+    poll_enable = 1'b1;
+    enable_with(0, 4'hF);
+    start_links(2, 100.0);
+    wait_links();
+    wait_drain(20000.0);
+    check_registers_at_end(1'b1);
+  endtask
+
   task automatic run_idle();
     real idle_ns;
     real start_ns;
@@ -2399,6 +2633,11 @@ module rockjumper_tb;
         "resets_together": run_resets_together();
         "disable":         run_disable();
         "apply":           run_apply();
+        "apply_replace":   run_apply_replace();
+        "ring_hold":       run_ring_hold();
+        "enable_restart":  run_enable_restart();
+        "full_tile":       run_full_tile();
+        "apb_read_reset":  run_apb_read_reset();
         "idle":            run_idle();
         default:           fail($sformatf("unknown test %s", test_name));
       endcase

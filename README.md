@@ -33,7 +33,8 @@ which writes a table of the integration notes; among the records are the
 files that the run wrote or that were generated from it
 (`runs/signoff.csv`, the clock report, section 9 of the integration
 notes and the layout picture). The flow reads none of them.
-`signoff/pending` is empty.
+`signoff/pending` is empty. The target of about 115,000 placed cells
+is not met (table below).
 
 The rebuild repeated, database for database, the from-empty rebuild of
 `5f3f3fb` run earlier that day: every stage database of both levels, from
@@ -119,7 +120,8 @@ release build of `f6debbb`: its sign-off reports at both levels and its
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
-| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,392 | release build |
+| Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,392 (608 cells or 2.0% under its cap) | release build |
+| Placed cells | about 115,000 | not met: 184,677 (61% over), counting the four slices and the top without fill, tap and decap cells | release build |
 | Slice utilization | 53% routed | 53.11% | release build |
 | Channels between slices | <= 12 um | 11.880 um (widest pair) | release build |
 | Die outline | L with a quarter notch, box <= 273,400 um2 | 782.784 x 346.680 um box (271,376 um2), 391.392 x 173.340 um notch | release build |
