@@ -157,8 +157,8 @@ def runs():
 
     table["apply_replace"] = Run(14, [
         config(ACCUMULATE, 128, 1, [0, 1, 2, 3, 0, 1, 2, 3]),
-        config(ACCUMULATE, 128, 1, [2, 3, 0, 1, 2, 3, 0, 1]),
-        config(ACCUMULATE, 128, 1, [1, 0, 3, 2, 1, 0, 3, 2]),
+        config(ACCUMULATE, 64, 1, [2, 0, 0, 2, 2, 2, 0, 0]),
+        config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 0, 0, 2, 2]),
     ], [Epoch([0, 1, 2], 6, subsets=False)])
 
     table["ring_hold"] = Run(15, [

@@ -2348,7 +2348,10 @@ module rockjumper_tb;
     start_links(6, 100.0);
 
     // First APPLY in window 0
+    // The three configurations differ in L, so a withdraw that restores any length other than the
+    // one in force before both writes splits the link frame of window 2 at the wrong word.
     wait (link_started[0] == 1 && link_word_in_frame[0] >= 100);
+    reg_write(REG_CONFIG, config_word[1]);
     reg_write(REG_ANGLE, angle_word[1]);
     apply_now(1, t);
     reg_expect(REG_APPLIED, 32'h0001_0002);
@@ -2357,6 +2360,7 @@ module rockjumper_tb;
     // A slice can commit the first configuration at the boundary ahead of window 2. The second APPLY
     // must still leave window 2 with the configuration in force before both.
     wait (link_started[0] == 2 && link_word_in_frame[0] >= 150);
+    reg_write(REG_CONFIG, config_word[2]);
     reg_write(REG_ANGLE, angle_word[2]);
     apply_now(2, t);
     reg_expect(REG_APPLIED, 32'h0001_0003);
