@@ -314,3 +314,40 @@ survivors         21, 22, 25, 107   21, 22, 25, 107
 
 Not run: a proof for mutants 21 and 22, which are not equivalent. The
 scratch simulations of sections 3 and 4 are not part of any make target.
+
+7. The Draw of the Function Mends
+=================================
+
+The RTL of ``0d6e479`` changes ``slice_control``, ``rotation_reader``,
+``frame_sequencer`` and ``apb_bridge``, so the draw is new. ``signoff run
+signoff/rockjumper.toml --only coverage,mutants`` on that RTL passed with
+90% of all and 90% of control caught, 23 set aside by rule. Its
+survivors are listed below.
+
+=======  =======  ==========================================  ===========================
+Mutant   Draw     Change                                      Outcome
+=======  =======  ==========================================  ===========================
+21       all      ``link_input`` of S2: reset value of        as mutant 21 above
+                  ``idle_timer`` bit 5 inverted
+25       all      ``slice_control`` of S3:                    as mutant 25 above, proved
+                  ``run_angle_a[1]`` stuck at 0
+26       all      ``slice_control`` of S0: ``prior_length``   killed by ``apply_replace``
+                  loaded in every cycle but the commit        from ``7704e17``
+99       control  ``slice_control`` of S0: core reset stuck   argued equivalent, not
+                  inactive for the closed-window entries'     proved
+                  ``closed_bad_config``
+108      control  ``rotation_reader`` of S3: the band         as mutant 107 above
+                  release compare inverted
+=======  =======  ==========================================  ===========================
+
+Mutant 26 survived because ``apply_replace`` changed only angles. From
+``7704e17`` its three configurations have L = 128, 64 and 32, and the
+mutant fails it (image 2 of 512 beats: the length-128 frame split at the
+first APPLY's 64), while the real RTL passes.
+
+Mutant 99 leaves the four closed-window entries unreset. An entry is read
+only while the list counts it (``closed_count``), and the count is reset
+and rises only with a push, which writes the entry first. The status
+register that shows an entry's ``closed_bad_config`` while the list is
+empty is read by the sequencer only with ``status_closed`` set. No proof
+was run.
