@@ -7,7 +7,37 @@
 Release Notes
 ========================
 
-1. Release 1.2
+1. Changes after Release 1.2
+============================
+
+The RTL after release 1.2 mends five faults of its function, listed
+below, and no release has been signed off on it yet (*Eleventh Pass*).
+Release 1.2's layout and figures belong to the faulty RTL.
+
+==  ======================================  ==========================================
+#   Fault of release 1.2                    Behaviour after the mend
+==  ======================================  ==========================================
+1   A second ``APPLY`` before the first     The second replaces the first: the target
+    target window did not replace it        window keeps the configuration in force
+                                            before both
+2   Frames that fit the ring were dropped   Four closed windows wait for readout, one
+    while four buffers waited for readout   for each buffer, so frames are held
+3   After an ``ENABLE`` change, an image    No image starts between an enable and the
+    of dropped windows could start          restart that it causes
+4   A full tile accepted over unread short  A full tile starts over unread positions
+    frames could overwrite them             only if they all belong to the frame being
+                                            read and the reader cannot stop before it
+                                            has read them
+5   The APB read response could change      The response changes only with its
+    under a core reset before it was        acknowledge toggle
+    sampled
+==  ======================================  ==========================================
+
+The slice's ECO stage also repairs setup on extracted parasitics, since
+the mended slice's core reset path missed its 600 ps budget by 34.5 ps
+after detailed route.
+
+2. Release 1.2
 ==============
 
 Release 1.2 of Rockjumper-FPP is signed off by one ``make signoff
@@ -30,7 +60,7 @@ This is the first release whose record is a rebuild from an empty build
 folder. The layout differs from release 1.1's: the top's tree stage now
 repeats, and the stages after it follow from that tree.
 
-2. Changes from Release 1.1
+3. Changes from Release 1.1
 ===========================
 
 The RTL, the constraints' intent and the slice are those of release 1.1.
@@ -66,7 +96,7 @@ Specification sections 8, 9     the final outline and trunk lengths
 The records are *Ninth Pass*, *Tenth Pass*, *Hand-off Clock Tree Paths*
 and *Hand-off SDC, Read Flat*.
 
-3. Sign-off Results of Release 1.2
+4. Sign-off Results of Release 1.2
 ==================================
 
 ===================================  ==============  =========================
@@ -81,7 +111,7 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run. ``signoff/pending`` is empty.
 
-4. Known Weaknesses of Release 1.2
+5. Known Weaknesses of Release 1.2
 ==================================
 
 The weaknesses below are known. None is a sign-off item.
@@ -107,7 +137,7 @@ The weaknesses below are known. None is a sign-off item.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-5. Not Run for Release 1.2
+6. Not Run for Release 1.2
 ==========================
 
 - Antenna checks, because the kit has no antenna rules.
@@ -119,7 +149,7 @@ The weaknesses below are known. None is a sign-off item.
 - The closing round's full-reroute fallback, taken on DRT-1231, has not
   run to its end in this stage (*Tenth Pass*, section 4).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 of Rockjumper-FPP is the commit tagged ``v1.1``. Both levels
@@ -150,7 +180,7 @@ modes on the same endpoints (*Ninth Pass*, section 1). The top's layout
 differed from the 1.0 rebuild's from global route on, with the same
 inputs.
 
-7. Changes from Release 1.0
+8. Changes from Release 1.0
 ===========================
 
 The RTL, the constraints, the slice and the top's flow up to its setup
@@ -172,7 +202,7 @@ round's straps are supply pins  points that sign-off's drop assumes (148 M7
                                 pins of each net, was 144)
 ==============================  ==============================================
 
-8. Sign-off Results of Release 1.1
+9. Sign-off Results of Release 1.1
 ==================================
 
 The verdict of each sign-off run and of the project's own checks is listed
@@ -190,8 +220,8 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run. ``signoff/pending`` is empty.
 
-9. Known Weaknesses of Release 1.1
-==================================
+10. Known Weaknesses of Release 1.1
+===================================
 
 The weaknesses below are known. None is a sign-off item.
 
@@ -206,13 +236,13 @@ The weaknesses below are known. None is a sign-off item.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-10. Not Run for Release 1.1
+11. Not Run for Release 1.1
 ===========================
 
 The items below were not run for this release, or run only in part.
 
 - A rebuild of the release commit from an empty build folder that passes
-  (section 6).
+  (section 7).
 - Antenna checks, because the kit has no antenna rules.
 - Glitch power, because the activity comes from a simulation without cell
   delays. The macros' power and IR figures rest on given macro power and on
@@ -220,7 +250,7 @@ The items below were not run for this release, or run only in part.
 - An ATPG run. The scan chains are only shifted through by the scan shift
   check.
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
 Release 1.0 of Rockjumper-FPP is the commit tagged ``v1.0``. Its figures
@@ -234,10 +264,10 @@ sign-off runs read as written. The flow reads none of them.
 
 The release is **not signed off**. The slice passes ``signoff``. The top
 misses three of its items by small amounts, and the project's flat timing
-check misses on 22 stream outputs (section 11.3). The hand-off views are
+check misses on 22 stream outputs (section 12.3). The hand-off views are
 those of this layout.
 
-11.1 Contents
+12.1 Contents
 -------------
 
 The release contains the items below. The hand-off views are built from
@@ -260,7 +290,7 @@ Run records and pictures        ``runs/``
 Hand-off views of both levels   ``build/handoff/`` after ``make handoff``
 ==============================  ==============================================
 
-11.2 Sign-off Results
+12.2 Sign-off Results
 ---------------------
 
 The verdict of each sign-off run and of the project's own checks is listed
@@ -278,7 +308,7 @@ Run                                  Verdict         Failing
 The main figures are those of *Rockjumper-FPP Integration Notes*, section
 9, which is generated from this run.
 
-11.3 Listed Misses
+12.3 Listed Misses
 ------------------
 
 Each miss below is a row of ``signoff/pending``, with its cause in
@@ -320,7 +350,7 @@ The weaknesses below are known and not rows of the pending list.
 - Mutants 21 and 107 of the top survive, each observable only in
   behaviour that the documents leave open (``runs/mutants.rst``).
 
-11.4 Not Run
+12.4 Not Run
 ------------
 
 The items below were not run for this release, or run only in part.
@@ -332,11 +362,11 @@ The items below were not run for this release, or run only in part.
   typical-only SRAM views, and are estimates.
 - An ATPG run. The scan chains are only shifted through by the scan shift
   check.
-- The bench check of the APB access phase (section 11.5) was run by
+- The bench check of the APB access phase (section 12.5) was run by
   ``signoff``'s bench, coverage and mutants checks only, not by its
   gate-level simulation.
 
-11.5 After the Release
+12.5 After the Release
 ----------------------
 
 The testbench check of every APB access phase against *Rockjumper-FPP
