@@ -133,3 +133,39 @@ the database on which the repair above was run.
 ``make signoff SIGNOFF_ARGS=--record`` of ``0d6e479`` was started in a
 fresh clone, with an empty build folder and nothing beside the checkout,
 at 16:34:04 UTC on 29 December, at the flow's 12 threads.
+
+The slice repeated the trial: its global and detailed route databases
+were byte-identical to the trial's, and its ECO stage swapped three cells
+to a faster threshold and routed every signal net again (no DRC
+violation), which took it from -34.5 ps to +16.3 ps at SS. Its sign-off
+ran beside the top's flow and ended SIGNOFF PASS with 28 checks, at 19:11
+UTC:
+
+====================  ===================  ===================
+Figure                Release 1.2          ``0d6e479``
+====================  ===================  ===================
+Synthesized cells     29,053               29,610
+Setup at SS           +61.752 ps           +16.329 ps
+Hold                  +7.115 ps            +6.675 ps
+Power                                      45.75 mW
+Wire                                       227,200 um
+====================  ===================  ===================
+
+Times (UTC): slice synthesis 16:35, placement 16:47, tree 16:50, global
+route 16:57, detailed route 17:38, ECO 18:21 (43 min, most of it the
+reroute), final 18:23; top placement 19:00, tree 19:04.
+
+4. Continuous Integration
+=========================
+
+``.ci/run`` of ``265e3dc``, in a fresh clone with an empty build folder and
+an empty ``HOME`` under ``env -i``, ran from 18:18:54 to 19:13:44 UTC at the
+lowest priority beside the release build, and ended ``ci: 6 passed, 0
+failed``. Both configurations' bench, coverage and mutants checks passed
+with the extra bench of section 1, and the top's mutants check no longer
+lists mutant 26.
+
+On ``7704e17`` alone, ``signoff run signoff/rockjumper.toml --only
+lock,design,bench,coverage,mutants`` passed the bench (20 of 20 items)
+and coverage (99.1% of lines, 99.2% of branches) and was stopped during
+mutants, to free its three cores for the release build.

@@ -343,7 +343,11 @@ Mutant   Draw     Change                                      Outcome
 Mutant 26 survived because ``apply_replace`` changed only angles. From
 ``7704e17`` its three configurations have L = 128, 64 and 32, and the
 mutant fails it (image 2 of 512 beats: the length-128 frame split at the
-first APPLY's 64), while the real RTL passes.
+first APPLY's 64), while the real RTL passes. In the CI run of
+``265e3dc`` (``.ci/run`` in a fresh clone with an empty ``HOME``), the
+top's mutants check drew the same mutants and listed 21 and 25 as the
+survivors of all and 99 and 108 as those of control, so mutant 26 is
+caught there.
 
 Mutant 99 leaves the four closed-window entries unreset. An entry is read
 only while the list counts it (``closed_count``), and the count is reset
