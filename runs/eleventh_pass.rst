@@ -147,8 +147,8 @@ Figure                Release 1.2          ``0d6e479``
 Synthesized cells     29,053               29,610
 Setup at SS           +61.752 ps           +16.329 ps
 Hold                  +7.115 ps            +6.675 ps
-Power                                      45.75 mW
-Wire                                       227,200 um
+Power                 45.53 mW             45.75 mW
+Wire                  222,499 um           227,200 um
 ====================  ===================  ===================
 
 Times (UTC): slice synthesis 16:35, placement 16:47, tree 16:50, global
