@@ -153,7 +153,29 @@ Wire                  222,499 um           227,200 um
 
 Times (UTC): slice synthesis 16:35, placement 16:47, tree 16:50, global
 route 16:57, detailed route 17:38, ECO 18:21 (43 min, most of it the
-reroute), final 18:23; top placement 19:00, tree 19:04.
+reroute), final 18:23; top placement 19:00, tree 19:04, global route
+19:35.
+
+The top's global route stage ended as below (setup at SS and hold at SS
+and FF, in ps, failing endpoints in brackets), against release 1.2's
+build at the same stage:
+
+==================  ============  ============  ============
+Build               Setup SS      Hold SS       Hold FF
+==================  ============  ============  ============
+Release 1.2         -20.3 (13)    -4.2          +5.7
+``0d6e479``         -13.6 (6)     -65.7 (8)     -14.5 (34)
+==================  ============  ============  ============
+
+Its worst setup path is ``apb_psel`` into
+``u_apb_bridge/request_wdata[6]``; the hold misses were not read. Its
+detailed route was still in its first optimization pass at 20:20 UTC
+(9,062 violations at 30%, 25 GB), 45 min after it started, against 26
+min for the whole stage in release 1.2's build. The rebuild could not
+reach the top's ECO, final and closing rounds and its sign-off (2 h 40
+min and 1 h 15 min in release 1.2's build) within the session, so it
+did not end, and the mended RTL is not signed off. The next rebuild
+from empty of the current commit is the release candidate.
 
 4. Continuous Integration
 =========================
@@ -169,3 +191,20 @@ On ``7704e17`` alone, ``signoff run signoff/rockjumper.toml --only
 lock,design,bench,coverage,mutants`` passed the bench (20 of 20 items)
 and coverage (99.1% of lines, 99.2% of branches) and was stopped during
 mutants, to free its three cores for the release build.
+
+5. Open Items
+=============
+
+- The mended RTL is not signed off: the top has not been built past
+  detailed route with it (section 3). The slice's sign-off of section 3
+  belongs to a run that did not end, so it is no sign-off either.
+- The five fault runs are in an extra bench, which the coverage and
+  mutants checks simulate on the RTL only. They do not run on the final
+  netlists, and they do not count at a release.
+- Fault 1's mend leaves the interval of section 1, in which a second
+  ``APPLY`` can give one window different configurations in different
+  slices.
+- Mutant 99 is argued equivalent, not proved.
+- The top's hold at global route is worse than in release 1.2's build
+  (-65.7 ps at SS), and its cause was not read.
+- The open items of *Tenth Pass*, section 6, stand.

@@ -97,3 +97,7 @@ tenth_release_f6debbb_grt,rockjumper,global route,-20.3,-49.4,-4.2,0,,
 tenth_release_f6debbb_route,rockjumper,detailed route,-10.1,-26.3,-36.4,,,
 tenth_release_f6debbb_close,rockjumper,closing round,25.1,0.0,10.8,,0,
 tenth_release_f6debbb_signoff,rockjumper,sign-off,24.9,0.0,10.8,,0,
+eleventh_trial_slice_route,rockjumper_slice,detailed route,-34.5,-56.3,5.5,,,
+eleventh_trial_slice_eco,rockjumper_slice,ECO,16.3,0.0,6.7,,0,
+eleventh_rebuild_0d6e479_slice_signoff,rockjumper_slice,sign-off,16.3,0.0,6.7,,0,
+eleventh_rebuild_0d6e479_grt,rockjumper,global route,-13.6,-29.4,-65.7,,,
