@@ -169,13 +169,22 @@ Release 1.2         -20.3 (13)    -4.2          +5.7
 
 Its worst setup path is ``apb_psel`` into
 ``u_apb_bridge/request_wdata[6]``; the hold misses were not read. Its
-detailed route was still in its first optimization pass at 20:20 UTC
-(9,062 violations at 30%, 25 GB), 45 min after it started, against 26
-min for the whole stage in release 1.2's build. The rebuild could not
-reach the top's ECO, final and closing rounds and its sign-off (2 h 40
-min and 1 h 15 min in release 1.2's build) within the session, so it
-did not end, and the mended RTL is not signed off. The next rebuild
-from empty of the current commit is the release candidate.
+detailed route took 1 h 22 min (19:35 to 20:57 UTC, against 26 min in
+release 1.2's build) and ended with no violation (9,062 at 30% of the
+first pass, then 972, 83, 6 and 0), at 25 GB. After it, extracted:
+
+==================  ============  ============  ============
+Build               Setup SS      Hold SS       Hold FF
+==================  ============  ============  ============
+Release 1.2         -10.1 (4)     -36.4         -7.9
+``0d6e479``         +1.2          -72.3 (25)    -41.4 (360)
+==================  ============  ============  ============
+
+The hold round that follows repairs hold. The rebuild could not reach
+the end of the top's ECO, final and closing rounds and its sign-off (2 h
+40 min and 1 h 15 min in release 1.2's build) within the session, so it
+did not end, and the mended RTL is not signed off. The next rebuild from
+empty of the current commit is the release candidate.
 
 4. Continuous Integration
 =========================
@@ -196,7 +205,7 @@ mutants, to free its three cores for the release build.
 =============
 
 - The mended RTL is not signed off: the top has not been built past
-  detailed route with it (section 3). The slice's sign-off of section 3
+  its detailed route with it (section 3). The slice's sign-off of section 3
   belongs to a run that did not end, so it is no sign-off either.
 - The five fault runs are in an extra bench, which the coverage and
   mutants checks simulate on the RTL only. They do not run on the final

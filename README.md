@@ -22,7 +22,7 @@ is `doc/clock_report.rst`, and the release notes are
 The RTL at this commit mends five faults of release 1.2's function
 (`runs/eleventh_pass.rst`, section 1) and is not signed off. Its
 from-empty `make signoff` of `0d6e479` passed the slice's sign-off but did
-not end: the top had reached detailed route when the session's time ran
+not end: the top had finished detailed route when the session's time ran
 out (section 3 there).
 The figures below are release 1.2's, from commit `f6debbb`, whose RTL has
 those faults.
