@@ -634,7 +634,9 @@ formal_fifo:
 
 # Surviving mutants of the top's draw, each against the real RTL. The mutated
 # copies are made here from rtl/, and every substitution must take. The runs
-# ending in bit0 put the change where it is observable and must fail.
+# ending in bit0 put the change where it is observable, and control_status and
+# sequencer_closed compare the bad_config flag where it may differ. These must
+# fail.
 MUTANTS := build/formal/mutants
 
 formal_mutants:
@@ -654,6 +656,13 @@ formal_mutants:
 	    | eqy -f -j 4 -d ../build/formal/close_angle_reader_bit0 - \
 	    > ../build/formal/close_angle_reader_bit0.log; test $$? -ne 0
 	grep -q "DONE (FAIL" build/formal/close_angle_reader_bit0.log
+	mkdir -p $(MUTANTS)/closed_entry_reset
+	sed -e 's/^module slice_control (/module slice_control_unreset (/' \
+	    -e "s/^\( *\)closed_bad_config\[e\] <= 1'b0;/\1closed_bad_config[e] <= closed_bad_config[e];/" \
+	    rtl/slice_control.sv > $(MUTANTS)/closed_entry_reset/slice_control_unreset.sv
+	grep -q "closed_bad_config\[e\] <= closed_bad_config\[e\];" $(MUTANTS)/closed_entry_reset/slice_control_unreset.sv
+	cd formal && sby -f --prefix ../build/formal/closed_entry_reset --sequential \
+	    closed_entry_reset.sby control control_status sequencer sequencer_closed
 
 # Expected images of every bench run, from the reference model
 cases:

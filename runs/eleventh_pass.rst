@@ -213,7 +213,8 @@ mutants, to free its three cores for the release build.
 - Fault 1's mend leaves the interval of section 1, in which a second
   ``APPLY`` can give one window different configurations in different
   slices.
-- Mutant 99 is argued equivalent, not proved.
+- Mutant 99 is argued equivalent, not proved (proved since, in
+  *Mutant Survivors of the Top*, section 7).
 - The top's hold at global route is worse than in release 1.2's build
   (-65.7 ps at SS), and its cause was not read.
 - The open items of *Tenth Pass*, section 6, stand.

@@ -333,8 +333,8 @@ Mutant   Draw     Change                                      Outcome
                   ``run_angle_a[1]`` stuck at 0
 26       all      ``slice_control`` of S0: ``prior_length``   killed by ``apply_replace``
                   loaded in every cycle but the commit        from ``7704e17``
-99       control  ``slice_control`` of S0: core reset stuck   argued equivalent, not
-                  inactive for the closed-window entries'     proved
+99       control  ``slice_control`` of S0: core reset stuck   proved equivalent at the
+                  inactive for the closed-window entries'     top's ports (below)
                   ``closed_bad_config``
 108      control  ``rotation_reader`` of S3: the band         as mutant 107 above
                   release compare inverted
@@ -353,5 +353,20 @@ Mutant 99 leaves the four closed-window entries unreset. An entry is read
 only while the list counts it (``closed_count``), and the count is reset
 and rises only with a push, which writes the entry first. The status
 register that shows an entry's ``closed_bad_config`` while the list is
-empty is read by the sequencer only with ``status_closed`` set. No proof
-was run.
+empty is read by the sequencer only with ``status_closed`` set.
+
+``make formal_mutants`` proves this in two steps
+(``formal/closed_entry_reset.sby``, smtbmc on z3, 1-induction). Task
+``control`` runs the real ``slice_control`` and the mutated copy on the
+same free inputs, reset included, from zeros except the mutant's four
+flags, which start free. Every port matches except ``status_bad_config``
+while ``status_closed`` is low. The state correspondence asserts that the
+write pointer leads the read pointer by ``closed_count`` and that an
+entry's flag matches while the list holds it. Task ``sequencer`` runs
+``frame_sequencer`` twice with each slice's ``status_bad_config`` free on
+both sides while that slice's ``status_closed`` is low, and every output
+matches. ``status_bad_config`` reaches only the sequencer, so the top's
+ports match. Two tasks must fail and do: ``control_status`` compares the
+flag in every cycle (fails at step 1), and ``sequencer_closed`` lets it
+differ while ``status_closed`` is set (fails at step 28 on
+``image_bad_config``). The four tasks took 37 s on 29 December.

@@ -133,6 +133,7 @@ release build of `f6debbb`: its sign-off reports at both levels and its
 | Accumulator forwarding | proved | k-induction passes at 16 and 8 adders; fails with forwarding cut | `make formal` |
 | Stream FIFO registered pop | same ports and bank accesses as before | proved, 2-induction on z3 | `make formal_fifo` |
 | Mutant 25 of the top (run angle bit) | equal at the slice's ports | proved: control 1-induction on z3, reader by EQY; bit 0 fails both | `make formal_mutants` |
+| Mutant 99 of the top (closed-entry flag reset) | equal at the top's ports | proved: slice control and sequencer, 1-induction on z3 each; both must-fail tasks fail | `make formal_mutants` |
 | Cells | slice 50,000, top 30,000 (synthesized) | slice 29,053, top 29,392 (608 cells or 2.0% under its cap) | release build |
 | Placed cells | about 115,000 | not met: 184,677 (61% over), counting the four slices and the top without fill, tap and decap cells | release build |
 | Slice utilization | 53% routed | 53.11% | release build |
