@@ -37,6 +37,10 @@ The slice's ECO stage also repairs setup on extracted parasitics, since
 the mended slice's core reset path missed its 600 ps budget by 34.5 ps
 after detailed route.
 
+Mutant 99 of the top's draw, which leaves the closed-window entries'
+``bad_config`` flag unreset, is proved equal at the top's ports by
+``make formal_mutants`` (*Twelfth Pass*, section 1).
+
 2. Release 1.2
 ==============
 

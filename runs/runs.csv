@@ -102,3 +102,4 @@ eleventh_trial_slice_eco,rockjumper_slice,ECO,16.3,0.0,6.7,,0,
 eleventh_rebuild_0d6e479_slice_signoff,rockjumper_slice,sign-off,16.3,0.0,6.7,,0,
 eleventh_rebuild_0d6e479_grt,rockjumper,global route,-13.6,-29.4,-65.7,,,
 eleventh_rebuild_0d6e479_route,rockjumper,detailed route,1.2,0.0,-72.3,,0,
+twelfth_release_5fef11c_slice_signoff,rockjumper_slice,sign-off,16.3,0.0,6.7,,0,

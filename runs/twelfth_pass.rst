@@ -1,0 +1,143 @@
+.. ==========================================================================
+.. twelfth_pass.rst
+.. Twelfth pass: release build of the mended RTL
+.. ==========================================================================
+
+=============
+Twelfth Pass
+=============
+
+1. Mutant 99 Proved
+===================
+
+Mutant 99 of the top's draw leaves the reset of the closed-window
+entries' ``closed_bad_config`` inactive. It was argued equivalent in the
+eleventh pass. ``make formal_mutants`` now proves it equal at the top's
+ports, in two 1-inductions on z3: the slice control against its mutated
+copy, with the flag allowed to differ only while ``status_closed`` is
+low, and the sequencer, which reads the flag only with ``status_closed``
+set. Both must-fail tasks fail. The harness and the figures are in
+*Mutant Survivors of the Top*, section 7.
+
+2. Top Hold after Detailed Route
+================================
+
+The eleventh pass's rebuild of ``0d6e479`` read hold at SS of -72.3 ps
+(25 endpoints) after the top's detailed route, against -36.4 ps in
+release 1.2's build, and the misses were not read. They were read here
+from that build's ``5_2_route.odb`` and its SPEF, with the flow's SDC and
+both corners loaded as the ECO stage loads them.
+
+- At SS, 24 of the 25 misses are ``rx_word`` inputs of slices 0 and 1,
+  from the top's input port to the slice pin. The worst,
+  ``u_slice0/rx_word[53]``, arrives with 183 ps of slew behind a 25 fF
+  wire, and the slice view's hold time at SS for that slew is 176 ps.
+  The 25th is ``u_readout_collector/pair_data_q[201]/SI`` (-2.0 ps).
+- At FF, the misses are the collector's ``bus_data_q`` registers, behind
+  the slices' ``readout_data`` outputs (worst -30.0 ps at
+  ``bus_data_q[764]/D`` from ``u_slice1/readout_data[380]``, whose
+  clock-to-output in the slice's FF view is 194.7 ps) and on their scan
+  inputs from the collector's own ``slot_data_q`` (worst -26.0 ps).
+
+Both kinds are the hold round's normal work: it buffers short paths at
+both corners. Why the rx wires into slices 0 and 1 are longer, or their
+slew higher, than in release 1.2's build was not compared.
+
+3. Release Build of ``5fef11c``, Stopped
+========================================
+
+``make signoff SIGNOFF_ARGS=--record`` of ``5fef11c`` was started in a
+fresh clone, with an empty build folder and nothing beside the checkout
+but the CI run of section 5, at 22:07:43 UTC on 29 December, at the
+flow's 12 threads. Its RTL and flow are those of ``0d6e479``.
+
+It repeated the eleventh pass's rebuild of ``0d6e479`` exactly. Every
+stage database of the slice, from ``1_synth.odb`` to ``6_final.odb``, and
+every slice view (LEF, Liberty at SS, TT and FF, register latency) was
+byte-identical between the two build folders; the slice's SPEF and GDS
+files were not compared beyond their sums, which differ (their date
+stamps differ). The top's databases from ``1_synth.odb`` to
+``3_1_global_place.odb`` were byte-identical too. The slice's sign-off
+passed at 00:46 UTC with the eleventh pass's figures: 28 checks, setup
++16.329 ps, hold +6.675 ps, power 45.75 mW, 23,404 timed endpoints.
+
+The build was stopped at 00:55 UTC, during the top's detailed placement,
+because it could not end within the session (section 4). It is no
+sign-off.
+
+Stage times, against the tenth pass's release build of ``f6debbb``:
+
+=====================================  ===============  =====================
+Step                                   ``f6debbb``      ``0d6e479``, repeated
+=====================================  ===============  =====================
+Start to top synthesis done            27 min           2 h 11 min
+Slice detailed route stage             not recorded     48 min
+Slice ECO stage                        not recorded     50 min
+Top synthesis done to placement done   10 min           31 min
+Top global route stage                 11 min           31 min
+Top detailed route stage               27 min           82 min
+=====================================  ===============  =====================
+
+The last three rows of the right column are the eleventh pass's rebuild,
+which this build repeated up to the point where it was stopped; its top
+global placement alone took 24 min here.
+
+4. Build Time against the Session
+=================================
+
+A from-empty ``make signoff`` must end within one session, since a stop
+ends every run. The stages that could be compared took about three times
+as long as in the tenth pass's release build. Up to the end of the top's
+detailed route, the mended RTL's build takes 4 h 23 min here. After it,
+the top's ECO, hold and setup rounds, the final round and the closing
+round each route every signal net again, and the top's sign-off follows.
+Those took 3 h 14 min in the ``f6debbb`` build. At that pace the build
+would have ended at about 05:45 UTC, too late to write its records within
+the session; at the pace measured here, it would have ended hours after
+the session.
+
+The ``.ci/run`` steps, which are the same work apart from five more bench
+runs, took 21 min for ``f6debbb`` and 65 min for ``fa1c089`` (section 5),
+each beside a release build. The cause of the slower pace, whether the
+machine or the mended design, was not isolated: no run of ``f6debbb``'s
+flow was made on this machine.
+
+5. Continuous Integration
+=========================
+
+``.ci/run`` of ``fa1c089`` (the mutant 99 proof of section 1 on top of
+``5fef11c``), in a fresh clone with an empty build folder and an empty
+``HOME`` under ``env -i``, ran from 22:56:26 UTC on 29 December to
+00:01:39 UTC on 30 December at the lowest priority beside the release
+build, and ended ``ci: 6 passed, 0 failed``. The top's bench passed 20
+of 20 items and the slice's 16 of 16; coverage and mutants passed at
+both levels.
+
+6. Trial of the Top's Rounds
+============================
+
+The eleventh pass's build folder holds the top routed to
+``5_2_route.odb``, and section 3 showed that a from-empty build repeats
+it. Its checkout was moved to ``fa1c089``, whose flow, constraints and
+RTL equal ``0d6e479``'s, and ``make signoff`` was started there at
+00:54 UTC on 30 December, so that the top's ECO, hold, setup, final and
+closing rounds and its sign-off run on the mended RTL's layout. Every
+earlier stage kept its database, since no input changed; the slice's
+sign-off ran again beside the rounds, as ``make signoff`` always runs it.
+This is a trial in a reused folder, not a sign-off.
+
+At the time of this record, the trial was in the top's ECO round
+(``5_3_eco``).
+
+7. Open Items
+=============
+
+- The mended RTL is not signed off. A from-empty ``make signoff`` of the
+  current flow takes longer on this machine than a session allows
+  (section 4). Either a faster machine or a shorter flow is needed. The
+  top's four full reroutes after its detailed route (ECO, hold, setup
+  and final rounds) and the slice ECO's full reroute are the largest
+  parts that the flow could shorten, but each change alters the layout
+  and needs its own trial to the top's sign-off.
+- The other open items of *Eleventh Pass*, section 5, stand, except
+  mutant 99 (section 1).

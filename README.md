@@ -20,10 +20,12 @@ is `doc/clock_report.rst`, and the release notes are
 ## Status
 
 The RTL at this commit mends five faults of release 1.2's function
-(`runs/eleventh_pass.rst`, section 1) and is not signed off. Its
-from-empty `make signoff` of `0d6e479` passed the slice's sign-off but did
-not end: the top had finished detailed route when the session's time ran
-out (section 3 there).
+(`runs/eleventh_pass.rst`, section 1) and is not signed off. Two
+from-empty `make signoff` runs of it passed the slice's sign-off with
+identical databases and did not end: on this machine the flow takes
+about three times as long as in release 1.2's build, longer than a
+build can run uninterrupted here (`runs/twelfth_pass.rst`, sections 3
+and 4).
 The figures below are release 1.2's, from commit `f6debbb`, whose RTL has
 those faults.
 
