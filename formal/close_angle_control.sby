@@ -48,3 +48,5 @@ opt_clean
 bit1: ../build/formal/mutants/run_angle_bit1/slice_control_mutant.sv
 bit0: ../build/formal/mutants/run_angle_bit0/slice_control_mutant.sv
 close_angle_control.sv
+slice_control_inputs.svh
+slice_control_pair.svh

@@ -60,5 +60,7 @@ opt_clean
 slice: ../rtl/slice_control.sv
 slice: ../build/formal/mutants/closed_entry_reset/slice_control_unreset.sv
 slice: closed_entry_reset.sv
+slice: slice_control_inputs.svh
+slice: slice_control_pair.svh
 sequence: ../rtl/frame_sequencer.sv
 sequence: closed_entry_sequencer.sv
