@@ -126,18 +126,58 @@ earlier stage kept its database, since no input changed; the slice's
 sign-off ran again beside the rounds, as ``make signoff`` always runs it.
 This is a trial in a reused folder, not a sign-off.
 
-At the time of this record, the trial was in the top's ECO round
-(``5_3_eco``).
+The ECO round (``5_3_eco``) repaired slew, setup and hold on the
+extracted parasitics of the detailed route (800 cells added or resized,
+716 of them hold buffers) and routed every signal net again from a new
+global route. Its first pass took 38 min 38 s and left 13,889
+violations, against 30 min 49 s and 12,296 for the top's first detailed
+route. At the time of this record it was in its second pass.
 
-7. Open Items
+7. Slice ECO without the Reroute, a Probe
+=========================================
+
+The slice's ECO stage routes every signal net again once any cell has
+changed (50 min here). In the build of section 3 its only changes were
+three threshold swaps, and the kit's three threshold libraries hold the
+same cell outlines and pins (their LEF macros differ only in the implant
+layers, compared here for all 212 cells). A copy of the stage that keeps
+the wires after threshold-only swaps was run on that build's
+``5_2_route.odb`` in a folder of its own:
+
+==========================  ==================  ==================
+Figure, flow's estimate     Stage as it is      Wires kept
+==========================  ==================  ==================
+Setup at SS                 +16.3 ps            +59.2 ps
+Hold at FF                  +6.7 ps             +5.5 ps
+Stage time                  50 min              10 min
+==========================  ==================  ==================
+
+The slice's sign-off of that layout failed ``parasitics`` and ``lvs``:
+nine nets were open, the nets of the three swapped cells. The
+incremental global route that the stage ends drops their wires. A second
+copy routed those nine nets with ``detailed_route``, which reads the whole
+slice: pin access took 2 min 44 s, the router held 17 GB and reported
+about 250 violations during its first pass. It was stopped at 40% of that
+pass, because beside the top's trial (28 GB) the machine had 2 GB free.
+The flow is unchanged. Keeping the wires needs the swap made outside the
+incremental global route, or its nets' wires saved and put back; neither
+was written.
+
+8. Open Items
 =============
 
 - The mended RTL is not signed off. A from-empty ``make signoff`` of the
   current flow takes longer on this machine than a session allows
-  (section 4). Either a faster machine or a shorter flow is needed. The
-  top's four full reroutes after its detailed route (ECO, hold, setup
-  and final rounds) and the slice ECO's full reroute are the largest
-  parts that the flow could shorten, but each change alters the layout
-  and needs its own trial to the top's sign-off.
+  (section 4). Either a faster machine or a shorter flow is needed. Each
+  of the top's ECO, hold, setup and final rounds routes every signal net
+  again, and section 6 shows that such a reroute takes about as long as
+  the first detailed route (82 min here). Fewer rounds, each repairing more,
+  and the slice ECO's reroute (section 7) are the largest parts that the
+  flow could shorten; each change alters the layout and needs its own
+  trial to the top's sign-off.
+- In the trial of section 6, the slice's sign-off ran again beside the
+  rounds without ``--record`` and failed only ``record``, since the
+  checkout's ``runs/signoff.csv`` holds release 1.2's figures; its 28
+  other checks passed.
 - The other open items of *Eleventh Pass*, section 5, stand, except
   mutant 99 (section 1).
