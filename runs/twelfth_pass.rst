@@ -159,9 +159,14 @@ copy routed those nine nets with ``detailed_route``, which reads the whole
 slice: pin access took 2 min 44 s, the router held 17 GB and reported
 about 250 violations during its first pass. It was stopped at 40% of that
 pass, because beside the top's trial (28 GB) the machine had 2 GB free.
-The flow is unchanged. Keeping the wires needs the swap made outside the
-incremental global route, or its nets' wires saved and put back; neither
-was written.
+A third copy made the threshold swaps first, with ``repair_timing -setup
+-sequence vt_swap`` ahead of ``global_route -start_incremental``, so that
+the incremental global route would not see them. OpenROAD stopped on
+signal 11 at the first swap, in ``grt::GlobalRouter::addDirtyNet`` called
+from ``odb::dbInst::swapMaster``: the global router's database callback
+is active although no global route exists in that session. The flow is
+unchanged. Keeping the wires still needs the nets' wires saved and put
+back around the incremental global route, which was not written.
 
 8. Open Items
 =============
