@@ -103,3 +103,5 @@ eleventh_rebuild_0d6e479_slice_signoff,rockjumper_slice,sign-off,16.3,0.0,6.7,,0
 eleventh_rebuild_0d6e479_grt,rockjumper,global route,-13.6,-29.4,-65.7,,,
 eleventh_rebuild_0d6e479_route,rockjumper,detailed route,1.2,0.0,-72.3,,0,
 twelfth_release_5fef11c_slice_signoff,rockjumper_slice,sign-off,16.3,0.0,6.7,,0,
+twelfth_probe_slice_eco_wires_kept,rockjumper_slice,ECO,59.2,0.0,5.5,,,
+twelfth_trial_top_eco,rockjumper,ECO,-7.1,-18.5,-48.8,,0,

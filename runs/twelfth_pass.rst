@@ -129,9 +129,26 @@ This is a trial in a reused folder, not a sign-off.
 The ECO round (``5_3_eco``) repaired slew, setup and hold on the
 extracted parasitics of the detailed route (800 cells added or resized,
 716 of them hold buffers) and routed every signal net again from a new
-global route. Its first pass took 38 min 38 s and left 13,889
-violations, against 30 min 49 s and 12,296 for the top's first detailed
-route. At the time of this record it was in its second pass.
+global route. Its detailed route took 2 h 4 min (14 h 36 min of CPU
+time; first pass 38 min 38 s with 13,889 violations, against 30 min 49 s
+and 12,296 for the top's first detailed route) and ended with no
+violation. The stage ran from 00:54 to 03:11 UTC. After it, extracted
+(setup at SS, hold at SS and FF, in ps, failing endpoints in brackets),
+against release 1.2's build after the same round (*Tenth Pass*,
+section 3):
+
+==================  ============  ============  ============
+Build               Setup SS      Hold SS       Hold FF
+==================  ============  ============  ============
+Release 1.2         -11.3 (1)     -56.9 (13)    -7.7 (23)
+Trial               -7.1 (5)      -48.8 (8)     -4.3 (2)
+==================  ============  ============  ============
+
+Forty-three pins were over the slew limit, the worst 419 ps at
+``u_readout_collector/wire14950/A``; the hold round that follows repairs
+slew, hold and then slew again. At the time of this record the trial was
+in that round, and it cannot reach the top's sign-off before the session
+ends.
 
 7. Slice ECO without the Reroute, a Probe
 =========================================
@@ -175,8 +192,8 @@ back around the incremental global route, which was not written.
   current flow takes longer on this machine than a session allows
   (section 4). Either a faster machine or a shorter flow is needed. Each
   of the top's ECO, hold, setup and final rounds routes every signal net
-  again, and section 6 shows that such a reroute takes about as long as
-  the first detailed route (82 min here). Fewer rounds, each repairing more,
+  again, and section 6 shows that such a reroute takes at least as long
+  as the first detailed route (2 h 4 min against 82 min here). Fewer rounds, each repairing more,
   and the slice ECO's reroute (section 7) are the largest parts that the
   flow could shorten; each change alters the layout and needs its own
   trial to the top's sign-off.
