@@ -146,9 +146,11 @@ Trial               -7.1 (5)      -48.8 (8)     -4.3 (2)
 
 Forty-three pins were over the slew limit, the worst 419 ps at
 ``u_readout_collector/wire14950/A``; the hold round that follows repairs
-slew, hold and then slew again. At the time of this record the trial was
-in that round, and it cannot reach the top's sign-off before the session
-ends.
+slew, hold and then slew again. In the trial it found 7,429 endpoints
+under its margins and put in 9,271 hold buffers (9,943 in release 1.2's
+build), and 9,494 cells were added or resized in all. At the time of this
+record it was routing every signal net again, and the trial cannot reach
+the top's sign-off before the session ends.
 
 7. Slice ECO without the Reroute, a Probe
 =========================================
