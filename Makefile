@@ -368,26 +368,25 @@ $(TOP)/5_2_route.sha: $(TOP)/5_1_grt.odb $(TOP_SDC) $(TOP_FLOW) flow/detail_rout
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha
 	$(call stage,rockjumper,detail_route.tcl,5_2_route)
 
-# Slew, setup and hold ECO on extracted parasitics, then a hold and slew
-# round and a setup round, each on the parasitics of the reroute before it
+# Slew, setup and hold ECO on extracted parasitics with the one reroute of
+# the whole top after detailed route, then a setup round of threshold swaps
+# on the reroute's parasitics
 $(TOP)/5_3_eco.sha: $(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_route.tcl \
-    flow/rockjumper/supply.tcl flow/rockjumper/eco_hold.tcl flow/rockjumper/eco_setup.tcl \
-    flow/rockjumper/eco_common.tcl FORCE
+    flow/rockjumper/supply.tcl flow/rockjumper/eco_setup.tcl flow/rockjumper/eco_common.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha
 	$(call stage,rockjumper,rockjumper/eco_route.tcl,5_3_eco)
 	$(call stage,rockjumper,rockjumper/supply.tcl,5_3_supply)
-	$(call stage,rockjumper,rockjumper/eco_hold.tcl,5_3_hold)
 	$(call stage,rockjumper,rockjumper/eco_setup.tcl,5_3_setup)
 
-# Sizing, slew and supply round with an incremental reroute
+# Slew round, which routes only the nets that it changes
 $(TOP)/5_4_eco.sha: $(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/eco_final.tcl \
     flow/rockjumper/eco_common.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.sha
 	$(call stage,rockjumper,rockjumper/eco_final.tcl,5_4_eco)
 
-# The final round's straps as supply pins
+# The supply straps over the slices as supply pins
 $(TOP)/5_5_pins.sha: $(TOP)/5_4_eco.odb $(TOP_FLOW) flow/rockjumper/supply_pins.tcl FORCE
 	$(call hash,$@,$^)
 $(TOP)/5_5_pins.odb: $(TOP)/5_5_pins.sha
@@ -416,7 +415,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	$(call gds,rockjumper)
 
 # Supply feed points for sign-off, from the top's power grid with the
-# straps that the final round adds
+# straps over the slices
 signoff/rockjumper.power.toml: $(TOP)/5_4_eco.odb scripts/power_sources.py
 	$(OPENROAD) -python -no_splash -exit scripts/power_sources.py $(TOP)/5_4_eco.odb $@
 

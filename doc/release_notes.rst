@@ -37,6 +37,31 @@ The slice's ECO stage also repairs setup on extracted parasitics, since
 the mended slice's core reset path missed its 600 ps budget by 34.5 ps
 after detailed route.
 
+The flow routes less after detailed route (*Thirteenth Pass*):
+
+==============================  ==============================================
+Change                          Effect
+==============================  ==============================================
+Top ECO round takes in the      slew, setup and hold with the hold round's
+hold round                      margins are repaired in one session, and every
+                                signal net is routed again once on its kept
+                                guides; release 1.2's flow did so in the ECO,
+                                hold and final rounds
+Top final round becomes the     it moves hold buffers over the slew limit and
+slew round                      upsizes their drivers, and routes only the
+                                nets that it changed; it no longer resizes
+                                the stream outputs' paths (the ECO and setup
+                                rounds repair them against a budget 25 ps
+                                tighter)
+Straps over the slices drawn    the ``VDD`` and ``VSS`` M7 straps over each
+with the power grid             slice's middle exist from the power grid
+                                stage on, so placement and every route see
+                                them
+Slice ECO keeps its wires       when the repair changes only threshold
+after threshold swaps           voltages, the stage swaps the cells on the
+                                routed database and routes nothing
+==============================  ==============================================
+
 Mutant 99 of the top's draw, which leaves the closed-window entries'
 ``bad_config`` flag unreset, is proved equal at the top's ports by
 ``make formal_mutants`` (*Twelfth Pass*, section 1).

@@ -105,3 +105,10 @@ eleventh_rebuild_0d6e479_route,rockjumper,detailed route,1.2,0.0,-72.3,,0,
 twelfth_release_5fef11c_slice_signoff,rockjumper_slice,sign-off,16.3,0.0,6.7,,0,
 twelfth_probe_slice_eco_wires_kept,rockjumper_slice,ECO,59.2,0.0,5.5,,,
 twelfth_trial_top_eco,rockjumper,ECO,-7.1,-18.5,-48.8,,0,
+thirteenth_trial_slice_eco_swaps,rockjumper_slice,ECO,13.2,0.0,5.5,,0,
+thirteenth_trial_slice_signoff,rockjumper_slice,sign-off trial,13.2,0.0,5.5,,0,
+thirteenth_trial_top_grt,rockjumper,global route,-39.7,,-51.3,,,
+thirteenth_trial_top_route,rockjumper,detailed route,-24.3,-30.1,-52.2,,0,
+thirteenth_trial_top_eco,rockjumper,ECO,12.3,0.0,7.5,,0,
+thirteenth_trial_top_setup_round,rockjumper,setup round,28.7,0.0,7.5,,,
+thirteenth_trial_top_close,rockjumper,closing round,27.4,0.0,10.4,,0,

@@ -15,9 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
-# The final round marks registers, gates and clock cells dont_touch, and
-# insert_buffer then refuses every load pin on a register (RSZ-3017). Only
-# the clock network's cells stay marked.
+# Cells marked dont_touch make insert_buffer refuse every load pin on them
+# (RSZ-3017; release 1.2's final round marked registers, gates and clock
+# cells). Only the clock network's cells stay marked.
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
@@ -44,103 +44,6 @@ proc extract_and_read {input output} {
         $::env(PROJECT_DIR)/flow/extract_spef.tcl >@ stdout 2>@ stderr
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/$output.spef
-    }
-}
-
-# Only the nets of added cells, and the other nets of the registers that
-# they feed, lose their wires; every other wire stays as it is, so that
-# the timing of untouched paths does not move. With a register's D net
-# rerouted and its other wires kept, the router stopped on the register's
-# SE pin (DRT-1231, also with a single delay cell placed clear of the
-# register), and with all of its nets but the clock rerouted it did not
-# (Ninth Pass, section 6).
-# The router also flags a few hundred markers in the untouched layout that
-# sign-off's DRC passes (460 on the release's final round, mostly EOL
-# keep-outs; Ninth Pass, section 4) and cannot clear them all, so only a
-# marker that involves a rerouted net fails the round.
-proc reroute_changed_nets {drc_report} {
-    global eco_masters
-    set nets [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $eco_masters [$inst getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            dict set nets [$net getName] $net
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            foreach load [$net getITerms] {
-                set register [$load getInst]
-                if {[dict exists $eco_masters [$register getName]]
-                    && ![[$register getMaster] isBlock]} {
-                    foreach other [$register getITerms] {
-                        set other_net [$other getNet]
-                        if {$other_net ne "NULL" && ![$other_net isSpecial]
-                            && [$other_net getSigType] ne "CLOCK"
-                            && [$other getSigType] ne "CLOCK"} {
-                            dict set nets [$other_net getName] $other_net
-                        }
-                    }
-                }
-            }
-        }
-    }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "Nets rerouted: [dict size $nets]"
-    global_route -end_incremental
-    file delete -force $drc_report
-    # Should an untouched pin still lose its access (DRT-1231), every
-    # signal net is routed again on its kept guides, as the ECO rounds do:
-    # rerouting the nets within 1 um of the new cells stopped on the same
-    # pin twice (Ninth Pass, section 6), and no full reroute has met it.
-    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]} {
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        foreach net [[ord::get_db_block] getNets] {
-            if {![$net isSpecial]} {
-                dict set nets [$net getName] $net
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        puts "DRT-1231: every signal net rerouted on its kept guides: [dict size $nets]"
-        file delete -force $drc_report
-        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    }
-
-    set markers 0
-    set own {}
-    if {[file exists $drc_report]} {
-        set report [open $drc_report]
-        set type ""
-        foreach line [split [read $report] \n] {
-            if {[regexp {violation type: (.*)} $line -> type]} {
-                incr markers
-            } elseif {[regexp {srcs: (.*)} $line -> sources]} {
-                foreach source $sources {
-                    if {[dict exists $nets [lindex [split $source :] end]]} {
-                        lappend own "$type ($sources)"
-                        break
-                    }
-                }
-            }
-        }
-        close $report
-    }
-    puts "Closing round detailed route: $markers markers, [llength $own] on rerouted nets"
-    if {[llength $own]} {
-        error "the closing round's route leaves markers on rerouted nets: [join $own {; }]"
     }
 }
 

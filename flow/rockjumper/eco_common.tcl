@@ -3,15 +3,17 @@
 # Steps that the ECO stage's rounds share
 # ============================================================================
 
-# lock_placed_cells: records each cell's master, so that new and resized
-# cells are known afterwards, and locks the placed cells, so that detailed
-# placement moves only the new ones.
+# lock_placed_cells: records each cell's master and place, so that new,
+# resized and moved cells are known afterwards, and locks the placed cells,
+# so that detailed placement moves only the new ones.
 proc lock_placed_cells {} {
-    global eco_masters eco_locked
+    global eco_masters eco_places eco_locked
     set eco_masters [dict create]
+    set eco_places [dict create]
     set eco_locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+        dict set eco_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend eco_locked $inst
@@ -21,9 +23,9 @@ proc lock_placed_cells {} {
 
 # legalize_changed_cells: unlocks the resized cells too (a locked cell that
 # grew overlapped its neighbour), legalizes, releases every lock, and
-# returns the number of cells added or resized.
+# returns the number of cells added, resized or moved.
 proc legalize_changed_cells {} {
-    global eco_masters eco_locked
+    global eco_masters eco_places eco_locked
     foreach inst $eco_locked {
         if {[dict get $eco_masters [$inst getName]] ne [[$inst getMaster] getName]} {
             $inst setPlacementStatus PLACED
@@ -37,11 +39,113 @@ proc legalize_changed_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![dict exists $eco_masters $name]
-            || [dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
+            || [dict get $eco_masters $name] ne [[$inst getMaster] getName]
+            || [dict get $eco_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
             incr touched
         }
     }
     return $touched
+}
+
+# reroute_changed_nets DRC_REPORT: ends the incremental global route and
+# routes again only the nets of cells added, resized or moved since
+# lock_placed_cells, and the other nets of the registers that they feed;
+# every other wire stays as it is, so that the timing of untouched paths
+# does not move. With a register's D net rerouted and its other wires
+# kept, the router stopped on the register's SE pin (DRT-1231, also with a
+# single delay cell placed clear of the register), and with all of its
+# nets but the clock rerouted it did not (Ninth Pass, section 6).
+# The router also flags a few hundred markers in the untouched layout that
+# sign-off's DRC passes (460 on the release's final round, mostly EOL
+# keep-outs; Ninth Pass, section 4) and cannot clear them all, so only a
+# marker that involves a rerouted net fails the round.
+proc reroute_changed_nets {drc_report} {
+    global eco_masters eco_places
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $eco_masters $name]
+            && [dict get $eco_masters $name] eq [[$inst getMaster] getName]
+            && [dict get $eco_places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            dict set nets [$net getName] $net
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                if {[dict exists $eco_masters [$register getName]]
+                    && ![[$register getMaster] isBlock]} {
+                    foreach other [$register getITerms] {
+                        set other_net [$other getNet]
+                        if {$other_net ne "NULL" && ![$other_net isSpecial]
+                            && [$other_net getSigType] ne "CLOCK"
+                            && [$other getSigType] ne "CLOCK"} {
+                            dict set nets [$other_net getName] $other_net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Nets rerouted: [dict size $nets]"
+    global_route -end_incremental
+    file delete -force $drc_report
+    # Should an untouched pin still lose its access (DRT-1231), every
+    # signal net is routed again on its kept guides, as the ECO rounds do:
+    # rerouting the nets within 1 um of the new cells stopped on the same
+    # pin twice (Ninth Pass, section 6), and no full reroute has met it.
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial]} {
+                dict set nets [$net getName] $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        puts "DRT-1231: every signal net rerouted on its kept guides: [dict size $nets]"
+        file delete -force $drc_report
+        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    }
+
+    set markers 0
+    set own {}
+    if {[file exists $drc_report]} {
+        set report [open $drc_report]
+        set type ""
+        foreach line [split [read $report] \n] {
+            if {[regexp {violation type: (.*)} $line -> type]} {
+                incr markers
+            } elseif {[regexp {srcs: (.*)} $line -> sources]} {
+                foreach source $sources {
+                    if {[dict exists $nets [lindex [split $source :] end]]} {
+                        lappend own "$type ($sources)"
+                        break
+                    }
+                }
+            }
+        }
+        close $report
+    }
+    puts "Route of the changed nets: $markers markers, [llength $own] on rerouted nets"
+    if {[llength $own]} {
+        error "the route of the changed nets leaves markers on rerouted nets: [join $own {; }]"
+    }
 }
 
 # reroute_on_kept_guides DRC_REPORT TOUCHED: ends the incremental global

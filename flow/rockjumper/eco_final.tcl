@@ -1,13 +1,19 @@
 # ============================================================================
 # eco_final.tcl
-# Sizing, slew and supply round on the routed top
+# Slew round on the routed top
 # ============================================================================
 
-# The rerouted rounds leave a few stream outputs of the high FIFO within a
-# picosecond of their budget, and a hold buffer over the slew limit at the
-# end of a long scan net. This round resizes cells in place, moves that
-# buffer, and adds supply straps over the slices, then routes every signal
-# net again on its kept guides.
+# The threshold swaps of the setup round cannot mend a pin over the slew
+# limit at the end of a long net behind a small buffer, such as a hold
+# buffer that the ECO round placed far from its load. This round moves such
+# a buffer and gives its driver more drive, and routes only the nets that
+# it changed, and those of the registers that they feed, since a reroute of
+# a register's data net alone stopped on the register's SE pin (DRT-1231;
+# see the closing round). With no pin over the limit the database passes
+# through unchanged. Until release 1.2 this round also resized cells on
+# the stream outputs and drew supply straps over the slices, and then
+# routed every signal net again; the straps are now drawn with the power
+# grid, and the stream outputs are repaired in the ECO and setup rounds.
 source $::env(PROJECT_DIR)/flow/common.tcl
 source $::env(PROJECT_DIR)/flow/rockjumper/eco_common.tcl
 read_stage 5_3_eco
@@ -20,189 +26,22 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-slack_summary "Before the final round"
+slack_summary "Before the slew round"
 report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-
-# ----------------------------------------------------------------------------
-# Supply straps over the slice middles
-# ----------------------------------------------------------------------------
-# Sign-off draws a slice's current at the middle of each of its M6 supply
-# pins. With the 5.4 um strap pitch that point lies up to 3.4 um along a
-# pin of 1.3 ohm/um from the nearest M7 strap of its net, and that stretch
-# gave 8.5 of the 14.0 mV that S3 dropped on VDD in the release rebuild
-# (2.0014% against 2.0%). One VDD and one VSS strap of the grid's width are
-# added over each slice's middle, as near to it as the spacing to the
-# existing straps allows, with the grid's V6 array at each pin of the same
-# net. Signals use no M7 there.
-set strap_width   544
-set strap_spacing 448
-set strap_step    16
-
-# Existing M7 straps and the V6 array that joins them to a slice pin
-set straps [dict create VDD {} VSS {}]
-set pin_via [dict create]
-foreach net_name {VDD VSS} {
-    foreach wire [[$block findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia]} {
-                set via [$box getBlockVia]
-                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"
-                    && [[$via getTopLayer] getName] eq "M7"
-                    && [$box getDX] == $strap_width} {
-                    dict set pin_via $net_name $via
-                }
-            } elseif {[[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
-                dict lappend straps $net_name [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-    if {![dict exists $pin_via $net_name]} {
-        error "no M6 to M7 pin via on $net_name"
-    }
-}
-
-# Distance from x to the nearest strap of a net, with one candidate strap
-proc strap_distance {x intervals candidate} {
-    set best [expr {abs($candidate - $x)}]
-    foreach interval $intervals {
-        set centre [expr {([lindex $interval 0] + [lindex $interval 1]) / 2}]
-        set best [expr {min($best, abs($centre - $x))}]
-    }
-    return $best
-}
-
-# Whether a strap centred at x keeps its spacing to every strap given
-proc strap_fits {x intervals} {
-    global strap_width strap_spacing
-    set low  [expr {$x - $strap_width / 2 - $strap_spacing}]
-    set high [expr {$x + $strap_width / 2 + $strap_spacing}]
-    foreach interval $intervals {
-        if {$high > [lindex $interval 0] && $low < [lindex $interval 1]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-foreach slice [$block getInsts] {
-    if {[[$slice getMaster] getName] ne "rockjumper_slice"} {
-        continue
-    }
-    set box [$slice getBBox]
-    set origin_x [$box xMin]
-    set origin_y [$box yMin]
-
-    # Pin middles and pin rows of each net
-    set rows [dict create VDD {} VSS {}]
-    set middle {}
-    foreach mterm [[$slice getMaster] getMTerms] {
-        set net_name [$mterm getName]
-        if {$net_name ni {VDD VSS}} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
-            foreach geometry [$mpin getGeometry] {
-                if {[[$geometry getTechLayer] getName] ne "M6"} {
-                    continue
-                }
-                set middle [expr {$origin_x + ([$geometry xMin] + [$geometry xMax]) / 2}]
-                dict lappend rows $net_name [expr {$origin_y + ([$geometry yMin] + [$geometry yMax]) / 2}]
-            }
-        }
-    }
-
-    # Best pair of new straps: the larger of the two nets' distances from
-    # the middle to their nearest strap, smallest
-    set best ""
-    set start [expr {$middle / $strap_step * $strap_step}]
-    set nearby {}
-    foreach net_name {VDD VSS} {
-        dict set local $net_name {}
-        foreach interval [dict get $straps $net_name] {
-            if {abs([lindex $interval 0] - $middle) < 8000} {
-                dict lappend local $net_name $interval
-                lappend nearby $interval
-            }
-        }
-    }
-    for {set vdd_x [expr {$start - 3000}]} {$vdd_x <= $start + 3000} {incr vdd_x $strap_step} {
-        if {![strap_fits $vdd_x $nearby]} {
-            continue
-        }
-        set vdd_distance [strap_distance $middle [dict get $local VDD] $vdd_x]
-        set taken [concat $nearby [list [list [expr {$vdd_x - $strap_width / 2}] [expr {$vdd_x + $strap_width / 2}]]]]
-        for {set vss_x [expr {$start - 3000}]} {$vss_x <= $start + 3000} {incr vss_x $strap_step} {
-            if {![strap_fits $vss_x $taken]} {
-                continue
-            }
-            set cost [expr {max($vdd_distance, [strap_distance $middle [dict get $local VSS] $vss_x])}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $vdd_x $vss_x]
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "no room for middle straps over [$slice getName]"
-    }
-
-    # Straps over the slice's height, and a via at each pin of the net
-    foreach net_name {VDD VSS} x [lrange $best 1 2] {
-        set net  [$block findNet $net_name]
-        set wire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $wire [$tech findLayer M7] [expr {$x - $strap_width / 2}] [$box yMin] \
-            [expr {$x + $strap_width / 2}] [$box yMax] STRIPE
-        foreach y [dict get $rows $net_name] {
-            odb::dbSBox_create $wire [dict get $pin_via $net_name] $x $y STRIPE
-        }
-        puts [format "%s: %s strap at x %.3f um, %d pin vias, %.3f um from the middle" \
-                  [$slice getName] $net_name [expr {$x / 1000.0}] [llength [dict get $rows $net_name]] \
-                  [expr {abs($x - $middle) / 1000.0}]]
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Stream output budget
-# ----------------------------------------------------------------------------
-# The budgets count from the register nearest the mean clock arrival. Timed
-# flat, the slices' flip-flops join the mean, and the reference of core_clk
-# stood 20.9 ps earlier than here in the release rebuild (u_low_fifo against
-# u_readout_collector), so the flat check read axis_high_tdata[42] at
-# -21.16 ps where this flow read -0.3 ps. The stream outputs are repaired
-# here against a budget 25 ps tighter, which is set back before the report.
-set stream_outputs [get_ports {axis_*_tdata[*] axis_*_tvalid axis_*_tlast axis_*_tuser}]
-set core_reference [at_mean_arrival core_clk]
-set_output_delay {*}$core_reference -max 575 $stream_outputs
-
-# ----------------------------------------------------------------------------
-# Sizing
-# ----------------------------------------------------------------------------
-# Registers, clock gates and clock buffers keep their masters, because a
-# resized flop or gate changes the loads of the balanced tree.
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master] || [[$inst getMaster] isBlock]
-        || [regexp {^(clkbuf|clkload|trunk_|cts)} [$inst getName]]} {
-        set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
-    }
-}
-
 lock_placed_cells
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down
 
 # ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 # repair_design needs the global routes of every net, and the nets that the
-# hold round rebuilt have none in the saved database (RSZ-0074). A pin over
+# ECO round rebuilt have none in the saved database (RSZ-0074). A pin over
 # the slew limit on the input of a single-load buffer is fixed by hand: the
 # buffer moves to the middle between its driver and its load, pushed out of
 # any block that the middle falls in, and the driver takes the next drive.
-# In the release rebuild hold28507, which feeds S2's scan_in[4] at the
+# In the release 1.0 rebuild hold28507, which feeds S2's scan_in[4] at the
 # slice's north-east corner, stood 47 um west of that pin, and its driver
 # reached it around the slice over 285 um of wire.
 proc stronger_cell {inst} {
@@ -302,21 +141,19 @@ foreach line [split $report \n] {
     }
 }
 
-set_output_delay {*}$core_reference -max 550 $stream_outputs
 set touched [legalize_changed_cells]
-puts "Cells resized in the final round: $touched, moved for slew: [llength $moved]"
+puts "Cells moved for slew: [llength $moved], cells added, resized or moved: $touched"
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Route of the changed nets
 # ----------------------------------------------------------------------------
-# Every signal net is routed again on its kept guides, as in the hold round.
-# Routing only the changed nets and their neighbours stopped twice on
-# DRT-1231 at an untouched register file flop's SE pin, and once past it
-# ended with 709 violations, 279 of them shorts, at the FIFOs' output muxes
-# and the west edge's port pins, the same 709 after 16,123 nets around them
-# were routed again (runs/eighth_pass.rst, section 3).
 set drc_report $build_dir/5_4_eco_drc.rpt
-reroute_on_kept_guides $drc_report 1
+file delete -force $drc_report
+if {$touched} {
+    reroute_changed_nets $drc_report
+} else {
+    global_route -end_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Result
@@ -331,7 +168,7 @@ if {[file exists $drc_report]} {
     }
     close $report
 }
-puts "Final round detailed route DRC violations: $violations"
+puts "Slew round detailed route DRC markers: $violations"
 check_antennas -report_file $build_dir/5_4_eco_antenna.rpt
 global_connect
 write_stage 5_4_eco
@@ -342,7 +179,7 @@ write_spef $build_dir/5_4_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_4_eco.spef
 }
-slack_summary "After the final round, extracted"
+slack_summary "After the slew round, extracted"
 report_check_types -max_slew -max_capacitance -violators
 foreach name $moved {
     report_checks -through [get_pins $name/A] -path_delay min -corner fast -format full_clock_expanded

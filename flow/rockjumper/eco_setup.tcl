@@ -1,21 +1,21 @@
 # ============================================================================
 # eco_setup.tcl
-# Setup and slew round on the database of the hold round, by threshold
-# voltage alone
+# Setup and slew round on the rerouted ECO database, by threshold voltage
+# alone
 # ============================================================================
 
-# The ECO's full reroute from a fresh global route moves wire delays by up
-# to 25 ps: on the third pass it left axis_low_tdata[21] at -22.7 ps at SS
-# (the low FIFO's lane select, through its output mux to the port), where
-# the repair before the reroute had reached +0.6 ps, and the hold round
-# ended at -9.3 ps there, with two pins over the slew limit. A repair with
-# new cells needs the nets' global routes, and those that the hold round
-# changed are not in the saved database (repair_timing stopped with
-# RSZ-0074 on the third pass). So this round changes only threshold
-# voltages: a cell of the same size and footprint with a lower threshold
-# has the same pins, and the routing stays as it is. Cells on every path
-# within the setup margin, and the drivers of pins over the slew limit,
-# move one threshold down (RVT to LVT, LVT to SLVT).
+# The ECO's full reroute moves wire delays by up to 25 ps: on the third pass
+# it left axis_low_tdata[21] at -22.7 ps at SS (the low FIFO's lane select,
+# through its output mux to the port), where the repair before the reroute
+# had reached +0.6 ps, and the hold round that then followed it ended at
+# -9.3 ps there, with two pins over the slew limit. A repair with new cells
+# needs the nets' global routes, and those that the ECO round changed are
+# not in the saved database (repair_timing stopped with RSZ-0074 on the
+# third pass). So this round changes only threshold voltages: a cell of the
+# same size and footprint with a lower threshold has the same pins, and the
+# routing stays as it is. Cells on every path within the setup margin, and
+# the drivers of pins over the slew limit, move one threshold down (RVT to
+# LVT, LVT to SLVT).
 source $::env(PROJECT_DIR)/flow/common.tcl
 read_stage 5_3_eco
 apply_dont_use
@@ -26,11 +26,18 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
-slack_summary "After the hold round, before the setup round"
+slack_summary "After the ECO round, before the setup round"
 report_check_types -max_slew -max_capacitance -violators
 
 set setup_margin 10.0
 set swapped {}
+
+# The stream outputs are swapped against a budget 25 ps tighter, as in the
+# ECO round's repair (flat timing's reference of core_clk stands earlier),
+# and the budget is set back before the report.
+set stream_outputs [get_ports {axis_*_tdata[*] axis_*_tvalid axis_*_tlast axis_*_tuser}]
+set core_reference [at_mean_arrival core_clk]
+set_output_delay {*}$core_reference -max 575 $stream_outputs
 
 # The next faster flavour of a combinational cell, or nothing
 proc faster_cell {inst} {
@@ -171,6 +178,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 
+set_output_delay {*}$core_reference -max 550 $stream_outputs
 puts "Cells swapped to a lower threshold: [llength $swapped]"
 slack_summary "After the setup round"
 report_check_types -max_slew -max_capacitance -violators

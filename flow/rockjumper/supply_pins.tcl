@@ -1,9 +1,10 @@
 # ============================================================================
 # supply_pins.tcl
-# Final round's supply straps made top pins
+# Supply straps over the slices made top pins
 # ============================================================================
 
-# The final round adds its straps over the slices' middles as special wires.
+# The power grid stage adds straps over the slices' middles as special
+# wires.
 # The chip's M8 straps feed them, as sign-off's feed points assume, only if
 # they are pins of the layout and so of the hand-off LEF. Each M7 strap of a
 # supply net that no pin covers becomes one, on the net's own terminal.

@@ -25,7 +25,9 @@ from-empty `make signoff` runs of it passed the slice's sign-off with
 identical databases and did not end: on this machine the flow takes
 about three times as long as in release 1.2's build, longer than a
 build can run uninterrupted here (`runs/twelfth_pass.rst`, sections 3
-and 4).
+and 4). The flow has since been shortened (below); a trial of it in a
+reused build folder is recorded in `runs/thirteenth_pass.rst`, and no
+from-empty build of it has run.
 The figures below are release 1.2's, from commit `f6debbb`, whose RTL has
 those faults.
 
@@ -86,21 +88,35 @@ Open: when the closing round must put in hundreds of delay cells, its
 incremental route stops on DRT-1231 at an untouched register's `SE` pin;
 its fallback, a full reroute, starts but has not been seen to end in the
 stage (`runs/tenth_pass.rst`, sections 4 and 6). The release build
-needed two delay cells and met no such error. The ECO, hold and final
-rounds still route every signal net again on its kept guides; with the
-closing round they took 2 h of the release build's 4 h 31 min (16:13 to
-18:12 UTC). The hold round put in 9,943 hold buffers, and whether less
-margin away from the FIFO banks' data pins would hold was not tried.
+needed two delay cells and met no such error.
 
-The final round (`flow/rockjumper/eco_final.tcl`) resizes cells on the
-stream outputs' paths, moves hold buffers that break the slew limit, adds
-a `VDD` and a `VSS` M7 strap over each slice's middle, and routes every
-signal net again on its kept guides (`runs/eighth_pass.rst`, sections 1
-to 4). Stage `5_5_pins` makes those straps supply pins of the layout, so
-that the hand-off LEF offers the chip the feed points that sign-off's
-drop assumes. Flat timing counts its budgets from the same reference
-register as sign-off, and leaves out the slices' reset budget, which
-holds only for the slice's timing view (`runs/handoff_sdc.rst`).
+The flow after release 1.2 routes the top's signal nets again once after
+detailed route instead of three times, and the slice's not at all when
+its repair only swaps thresholds (`runs/thirteenth_pass.rst`):
+
+- The top's ECO round (`flow/rockjumper/eco_route.tcl`) repairs slew,
+  setup with a 20 ps margin, hold with the hold round's margins (25 ps,
+  20 ps more on the rx clocks and 30 ps more on the FIFO banks' data
+  pins) and slew again, and then routes every signal net on its kept
+  guides. The separate hold round, which routed the whole top a second
+  time, is gone.
+- The setup round (`flow/rockjumper/eco_setup.tcl`) swaps thresholds
+  only. The slew round (`flow/rockjumper/eco_final.tcl`) moves hold
+  buffers over the slew limit and upsizes their drivers, and routes only
+  the nets that it changed; with nothing to change it passes the layout
+  through.
+- The `VDD` and `VSS` M7 straps over each slice's middle are drawn with
+  the top's power grid (`flow/rockjumper/pdn.tcl`), before placement,
+  instead of in the final round after routing. Stage `5_5_pins` makes
+  them supply pins of the layout, so that the hand-off LEF offers the
+  chip the feed points that sign-off's drop assumes.
+- The slice's ECO stage (`flow/eco_route.tcl`) keeps every wire when its
+  repair changes only threshold voltages (the kit's threshold variants
+  share outlines and pins), and routes every signal net again otherwise.
+
+Flat timing counts its budgets from the same reference register as
+sign-off, and leaves out the slices' reset budget, which holds only for
+the slice's timing view (`runs/handoff_sdc.rst`).
 
 RTL freeze was declared before the first full pass, and later RTL changes
 need a reason from a report, a review or a failing test. Three were made.
