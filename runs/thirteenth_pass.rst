@@ -138,6 +138,9 @@ Closing round, extracted         +27.4         +10.4         +10.9
   FF; no slew or capacitance violation.
 - The feed-point file written from this grid equals the committed
   ``signoff/rockjumper.power.toml``.
+- ``runs/rockjumper_top_thirteenth_trial.png`` is the trial's final top,
+  made by ``make top_picture`` in the trial's checkout (the generator is
+  ``scripts/layout_picture.py``) and copied under this name.
 
 The ECO round's one reroute left every check of the flow's reports met,
 so no second full reroute was needed.
