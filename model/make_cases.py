@@ -44,6 +44,8 @@ SUBSET_LIMIT     = 3
 RING_HOLD_FRAMES = (28, 10)
 FULL_TILE_FRAMES = 10
 FULL_TILE_EPOCHS = 4
+RACE_POINTS      = (116, 47)
+RACE_FRAMES      = (5, 7)
 
 
 # ----------------------------------------------------------------------------
@@ -178,6 +180,16 @@ def runs():
     table["apb_read_reset"] = Run(18, [
         config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 2, 0, 0, 2]),
     ], [Epoch([0], 2)])
+
+    table["apply_race"] = Run(19, [
+        config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 0, 0, 2, 2]),
+        config(ACCUMULATE, 32, 1, [2, 0, 0, 2, 2, 2, 0, 0]),
+        config(ACCUMULATE, 32, 1, [0, 0, 2, 2, 0, 2, 2, 0]),
+        config(ACCUMULATE, 32, 1, [2, 2, 0, 2, 2, 0, 0, 0]),
+        config(ACCUMULATE, 32, 2, [0, 0, 2, 0, 0, 2, 2, 2]),
+        config(ACCUMULATE, 32, 1, [2, 0, 0, 0, 2, 2, 0, 2]),
+    ], [Epoch([0, 1, 2], RACE_FRAMES[0], subsets=False) for _ in range(RACE_POINTS[0])]
+       + [Epoch([3, 4, 5], RACE_FRAMES[1], subsets=False) for _ in range(RACE_POINTS[1])])
 
     return table
 

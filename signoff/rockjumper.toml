@@ -94,6 +94,7 @@ plusargs = ["+test=apb_first_cycle",
 top      = "rockjumper_tb"
 files    = ["tb/rockjumper_tb.sv", "tb/apb_response_hold.sv"]
 plusargs = ["+test=apply_replace",
+            "+test=apply_race",
             "+test=ring_hold",
             "+test=enable_restart",
             "+test=full_tile",

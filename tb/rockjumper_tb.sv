@@ -13,7 +13,7 @@ module rockjumper_tb;
 
   localparam int MAX_RECORDS   = 65536;
   localparam int MAX_CONFIGS   = 16;
-  localparam int MAX_EPOCHS    = 32;
+  localparam int MAX_EPOCHS    = 256;
   localparam int MAX_SEGMENTS  = 8;
   localparam int MAX_FRAMES    = 512;
   localparam int IMAGE_SLOTS   = 128;
@@ -1264,6 +1264,9 @@ module rockjumper_tb;
     expect_window = w + 1;
   endtask
 
+  // Checking waits while a run still derives its window schedule from an image
+  bit schedule_open = 1'b0;
+
   initial begin : image_check
     int  slot;
     real ready_ns;
@@ -1274,6 +1277,7 @@ module rockjumper_tb;
                   image_last_ns[1][slot]) + 500.0;
       if (poll_enable && $realtime < ready_ns)
         #(ready_ns - $realtime);
+      wait (!schedule_open);
       check_image(slot);
       images_checked++;
     end
@@ -2372,6 +2376,188 @@ module rockjumper_tb;
     check_registers_at_end(1'b1);
   endtask
 
+  // ==========================================================================
+  // Second APPLY against the first target window
+  // ==========================================================================
+
+  localparam real RACE_FROM_NS     = -150.0;
+  localparam real RACE_LAG_NS      = 100.0;
+  localparam int  RACE_POINTS [2]  = '{116, 47};
+  localparam real RACE_STEP_NS [2] = '{2.0, 5.0};
+
+  function automatic string race_letter(int c, int prior);
+    return c < 0 ? "-" : c == prior ? "A" : c == prior + 1 ? "B" : "C";
+  endfunction
+
+  // Configurations prior, prior + 1 and prior + 2 are A, B and C. The outcome is the configuration
+  // that every slice used in the first target window, or -1 for a mixed window.
+  task automatic race_point(input int prior, input int lead, input int frames, input real offset_ns,
+                            output int outcome);
+    int          first;
+    int          second;
+    int          t;
+    int          target;
+    int          window;
+    int          base;
+    int          slot;
+    int          kind;
+    int          mask;
+    int          used;
+    int          share [4];
+    real         period_ns;
+    real         start_ns;
+    real         word_ns;
+    real         setup_ns;
+    real         stretch_ns;
+    real         limit_ns;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    string       text;
+    first = prior + 1;
+    second = prior + 2;
+    outcome = -1;
+
+    // A in force, links spread
+    for (int i = 0; i < 4; i++)
+      link_offset_ns[i] = i == lead ? 0.0 : RACE_LAG_NS;
+    if (epoch < 0)
+      enable_with(prior, 4'hF);
+    else
+      restart_with(prior, 4'hF);
+    schedule_open = 1'b1;
+    base = images_done[0];
+    reg_write(REG_CONFIG, config_word[first]);
+    start_links(frames, 100.0);
+
+    // First APPLY in window 0
+    wait (link_started[lead] == 1);
+    start_ns = $realtime;
+    reg_write(REG_ANGLE, angle_word[first]);
+    reg_write(REG_APPLY, 1);
+    reg_read(REG_APPLIED, value);
+    if (value[16:0] !== 17'h1_0002)
+      fail($sformatf("APPLIED reads 0x%08h after an APPLY in window 0, expected 0x00010002", value));
+    t = 2;
+    reg_write(REG_CONFIG, config_word[second]);
+    reg_write(REG_ANGLE, angle_word[second]);
+
+    // Setup edge of the second APPLY
+    // One apb_clk low phase is stretched so that an edge falls at the requested time, since the setup
+    // edge would otherwise move in whole apb_clk periods. The edge is kept 0.1 ns off the core_clk edges.
+    window = window_first(epoch, t);
+    period_ns = rx_high_ns[lead] + rx_low_ns[lead];
+    word_ns = start_ns + 6.0 * config_length(prior) * window * period_ns;
+    setup_ns = word_ns + offset_ns;
+    stretch_ns = setup_ns - core_edge_ns;
+    stretch_ns -= core_period_ns * $floor(stretch_ns / core_period_ns);
+    if (stretch_ns < 0.05 || stretch_ns > core_period_ns - 0.05)
+      setup_ns += 0.1;
+    if ($realtime > setup_ns - 120.0)
+      fail($sformatf("second APPLY at %0.1f ns: the first APPLY's writes ended too late", offset_ns));
+    else
+      #(setup_ns - 120.0 - $realtime);
+    poll_enable = 1'b0;
+    apb_main_wants = 1'b1;
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    apb_main_wants = 1'b0;
+    @(posedge apb_clk);
+    stretch_ns = setup_ns - $realtime;
+    apb_stretch_ns = stretch_ns - 10.0 * $floor(stretch_ns / 10.0);
+    #(setup_ns - 5.0 - $realtime);
+    apb_transfer(1'b1, REG_APPLY, 1, value, error, aborted);
+    apb_busy = 1'b0;
+    poll_enable = 1'b1;
+    if (error || aborted)
+      fail($sformatf("second APPLY: pslverr %0d aborted %0d", error, aborted));
+    if (access_setup_ns < setup_ns - 0.01 || access_setup_ns > setup_ns + 0.01)
+      fail($sformatf("second APPLY set up at %0.3f ns, not at %0.3f ns", access_setup_ns, setup_ns));
+    setup_ns = access_setup_ns;
+
+    // Target once every link has started window t
+    wait (link_started[0] > window && link_started[1] > window && link_started[2] > window &&
+          link_started[3] > window);
+    #100.0;
+    reg_read(REG_APPLIED, value);
+    target = int'(value[15:0]);
+    word_ns = frame_start_min[epoch][window];
+    if (target < t)
+      fail($sformatf("second APPLY targets window %0d, before the first's %0d", target, t));
+
+    // Window t against A, B and C
+    limit_ns = $realtime + 6000.0;
+    while ((images_done[0] <= base + t || images_done[1] <= base + t) && $realtime < limit_ns)
+      #10.0;
+    for (int s = 0; s < 4; s++)
+      share[s] = -1;
+    slot = (base + t) % IMAGE_SLOTS;
+    if (images_done[0] <= base + t || images_done[1] <= base + t)
+      fail($sformatf("no image of window %0d after the second APPLY at %0.1f ns", t, setup_ns - word_ns));
+    else if (image_beats[0][slot] == 8 * config_length(prior) && image_beats[1][slot] == 8 * config_length(prior))
+      for (int s = 0; s < 4; s++)
+        for (int c = prior; c <= second; c++)
+          if (share_fits(slot, epoch, c, window, s, RULE_FULL, 1'b0, kind, mask))
+            share[s] = c;
+    outcome = share[0];
+    for (int s = 1; s < 4; s++)
+      if (share[s] != share[0])
+        outcome = -1;
+    text = $sformatf("lead %0d, setup %0.1f ns from word 0 of frame %0d: target %0d, window %0d %s %s %s %s", lead,
+                     setup_ns - word_ns, window, target, t, race_letter(share[0], prior),
+                     race_letter(share[1], prior), race_letter(share[2], prior), race_letter(share[3], prior));
+    note(text);
+
+    // One configuration in window t, then C from the target
+    if (outcome < 0)
+      fail($sformatf("window %0d has no single configuration (%s)", t, text));
+    else if (outcome == second && target != t)
+      fail($sformatf("window %0d has C, but C targets window %0d (%s)", t, target, text));
+    else if (outcome != second && target == t)
+      fail($sformatf("window %0d lacks C, which targets it (%s)", t, text));
+    used = outcome >= 0 ? outcome : share[lead] >= 0 ? share[lead] : first;
+    seg_count[epoch] = 1;
+    if (used != prior) begin
+      seg_window[epoch][seg_count[epoch]] = t;
+      seg_config[epoch][seg_count[epoch]] = used;
+      seg_count[epoch]++;
+    end
+    if (target > t) begin
+      seg_window[epoch][seg_count[epoch]] = target;
+      seg_config[epoch][seg_count[epoch]] = second;
+      seg_count[epoch]++;
+    end
+    schedule_open = 1'b0;
+
+    wait_links();
+    if (windows_possible(epoch) <= target)
+      fail($sformatf("case not reached: window %0d, where C takes over, is beyond the %0d frames sent", target,
+                     frames));
+    reg_expect(REG_APPLIED, target, 32'h1FFFF);
+  endtask
+
+  task automatic run_apply_race();
+    int outcome;
+    int count [2][4] = '{default: '{default: 0}};
+    link_back_to_back = 1'b1;
+    power_up();
+    poll_enable = 1'b1;
+
+    // Link 1 leading with angles changed, then link 2 leading with N changed as well
+    for (int set = 0; set < 2; set++) begin
+      for (int n = 0; n < RACE_POINTS[set]; n++) begin
+        race_point(3 * set, set + 1, set == 0 ? 5 : 7, RACE_FROM_NS + RACE_STEP_NS[set] * n, outcome);
+        count[set][outcome < 0 ? 3 : outcome - 3 * set]++;
+      end
+    end
+
+    wait_drain(20000.0);
+    for (int set = 0; set < 2; set++)
+      note($sformatf("lead %0d: window 2 with A %0d times, B %0d, C %0d, mixed %0d", set + 1, count[set][0],
+                     count[set][1], count[set][2], count[set][3]));
+    check_registers_at_end(1'b1);
+  endtask
+
   // Frames of each ring_hold epoch, sent with both streams stalled
   // The stream FIFOs take the first two images of L = 32, so each slice can hold every frame below:
   // four closed windows, then the first frames of the next window in the ring. Slice 3 stays
@@ -2615,6 +2801,9 @@ module rockjumper_tb;
     $display("RUN %s, core period %0.3f ns, rx periods 2.000 2.001 2.002 2.003 ns", test_name, core_period_ns);
     load_cases();
     random_state ^= pattern_seed * 32'h01000193;
+    // The apply_race sweep restarts the links for each of its points, so it runs longer than the others.
+    if (test_name == "apply_race")
+      watchdog_ns = 1000000.0;
     fork
       begin
         #(watchdog_ns);
@@ -2638,6 +2827,7 @@ module rockjumper_tb;
         "disable":         run_disable();
         "apply":           run_apply();
         "apply_replace":   run_apply_replace();
+        "apply_race":      run_apply_race();
         "ring_hold":       run_ring_hold();
         "enable_restart":  run_enable_restart();
         "full_tile":       run_full_tile();
