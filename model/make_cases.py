@@ -46,6 +46,8 @@ FULL_TILE_FRAMES = 10
 FULL_TILE_EPOCHS = 4
 RACE_POINTS      = (116, 47)
 RACE_FRAMES      = (5, 7)
+REPLACE_POINTS   = 81
+REPLACE_FRAMES   = 6
 
 
 # ----------------------------------------------------------------------------
@@ -157,11 +159,16 @@ def runs():
         config(ACCUMULATE, 64, 1, [2, 2, 2, 2, 2, 2, 2, 2]),
     ], [Epoch([0, 1, 2, 3, 4, 5, 6, 7, 8], 64)])
 
+    # The sweep's B and C share L, since the links send window 2 before its outcome is known.
     table["apply_replace"] = Run(14, [
         config(ACCUMULATE, 128, 1, [0, 1, 2, 3, 0, 1, 2, 3]),
         config(ACCUMULATE, 64, 1, [2, 0, 0, 2, 2, 2, 0, 0]),
         config(ACCUMULATE, 32, 1, [0, 2, 2, 0, 0, 0, 2, 2]),
-    ], [Epoch([0, 1, 2], 6, subsets=False)])
+        config(ACCUMULATE, 64, 1, [2, 2, 0, 0, 0, 2, 2, 0]),
+        config(ACCUMULATE, 16, 1, [0, 2, 0, 2, 2, 0, 0, 2]),
+        config(ACCUMULATE, 16, 1, [2, 0, 2, 0, 0, 0, 2, 2]),
+    ], [Epoch([0, 1, 2], 6, subsets=False)]
+       + [Epoch([3, 4, 5], REPLACE_FRAMES, subsets=False) for _ in range(REPLACE_POINTS)])
 
     table["ring_hold"] = Run(15, [
         config(ACCUMULATE, 32, 4, [0, 2, 2, 0, 2, 0, 0, 2]),

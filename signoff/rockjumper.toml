@@ -89,10 +89,11 @@ plusargs = ["+test=apb_first_cycle",
 # ----------------------------------------------------------------------------
 # The main bench holds the twelve runs that the bench check allows, so these
 # runs stand here. apb_read_reset binds a monitor of the APB bridge's held
-# response, so the runs are RTL only.
+# response, and apply_replace one of the slices' withdrawn commits, so the
+# runs are RTL only.
 [[extra_bench]]
 top      = "rockjumper_tb"
-files    = ["tb/rockjumper_tb.sv", "tb/apb_response_hold.sv"]
+files    = ["tb/rockjumper_tb.sv", "tb/apb_response_hold.sv", "tb/commit_withdraw_watch.sv"]
 plusargs = ["+test=apply_replace",
             "+test=apply_race",
             "+test=ring_hold",

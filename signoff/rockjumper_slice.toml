@@ -113,12 +113,14 @@ load_ff  = 5
 # ----------------------------------------------------------------------------
 # The main bench holds the twelve runs that the bench check allows, so these
 # runs stand here. apb_read_reset binds a monitor of the APB bridge's held
-# response, so the runs are RTL only.
+# response, and apply_replace one of the slices' withdrawn commits, so the
+# runs are RTL only.
 [[extra_bench]]
 top      = "rockjumper_tb"
 files    = ["rtl/sram_256x256.sv", "rtl/stream_fifo.sv", "rtl/apb_bridge.sv", "rtl/register_file.sv",
             "rtl/frame_sequencer.sv", "rtl/readout_collector.sv", "rtl/threshold_splitter.sv",
-            "rtl/rockjumper.sv", "tb/rockjumper_tb.sv", "tb/apb_response_hold.sv"]
+            "rtl/rockjumper.sv", "tb/rockjumper_tb.sv", "tb/apb_response_hold.sv",
+            "tb/commit_withdraw_watch.sv"]
 plusargs = ["+test=apply_replace",
             "+test=ring_hold",
             "+test=enable_restart",

@@ -2342,40 +2342,6 @@ module rockjumper_tb;
     check_registers_at_end(1'b1);
   endtask
 
-  task automatic run_apply_replace();
-    int t;
-    set_offsets(0.0, 0.0, 0.0, 0.0);
-    link_back_to_back = 1'b1;
-    power_up();
-    poll_enable = 1'b1;
-    enable_with(0, 4'hF);
-    start_links(6, 100.0);
-
-    // First APPLY in window 0
-    // The three configurations differ in L, so a withdraw that restores any length other than the
-    // one in force before both writes splits the link frame of window 2 at the wrong word.
-    wait (link_started[0] == 1 && link_word_in_frame[0] >= 100);
-    reg_write(REG_CONFIG, config_word[1]);
-    reg_write(REG_ANGLE, angle_word[1]);
-    apply_now(1, t);
-    reg_expect(REG_APPLIED, 32'h0001_0002);
-
-    // Second APPLY after frame 1 starts, about 1100 cycles before frame 2
-    // A slice can commit the first configuration at the boundary ahead of window 2. The second APPLY
-    // must still leave window 2 with the configuration in force before both.
-    wait (link_started[0] == 2 && link_word_in_frame[0] >= 150);
-    reg_write(REG_CONFIG, config_word[2]);
-    reg_write(REG_ANGLE, angle_word[2]);
-    apply_now(2, t);
-    reg_expect(REG_APPLIED, 32'h0001_0003);
-    if (window_config(epoch, 2) != 0 || window_config(epoch, 3) != 2)
-      fail("second APPLY did not replace the first in the window schedule");
-    wait_links();
-    reg_expect(REG_APPLIED, 32'h0000_0003, 32'h1FFFF);
-    wait_drain(20000.0);
-    check_registers_at_end(1'b1);
-  endtask
-
   // ==========================================================================
   // Second APPLY against the first target window
   // ==========================================================================
@@ -2389,15 +2355,19 @@ module rockjumper_tb;
     return c < 0 ? "-" : c == prior ? "A" : c == prior + 1 ? "B" : "C";
   endfunction
 
-  // Configurations prior, prior + 1 and prior + 2 are A, B and C. The outcome is the configuration
-  // that every slice used in the first target window, or -1 for a mixed window.
-  task automatic race_point(input int prior, input int lead, input int frames, input real offset_ns,
-                            output int outcome);
+  // Configurations prior, prior + 1 and prior + 2 are A, B and C. The second APPLY is set up offset_ns
+  // from word 0 of window from_window at the leading link. The outcome is the configuration that every
+  // slice used in the first target window, or -1 for a mixed window. With wait_checked, a second APPLY
+  // that did not replace the first must target window t + 2 or later, since it waited until every slice
+  // had started window t.
+  task automatic race_point(input int prior, input int lead, input int frames, input int from_window,
+                            input bit wait_checked, input real offset_ns, output int outcome);
     int          first;
     int          second;
     int          t;
     int          target;
     int          window;
+    int          from_frame;
     int          base;
     int          slot;
     int          kind;
@@ -2442,12 +2412,18 @@ module rockjumper_tb;
     reg_write(REG_CONFIG, config_word[second]);
     reg_write(REG_ANGLE, angle_word[second]);
 
+    // Window t is sent at B's length until the outcome is known, so B and C must have the same L.
+    seg_window[epoch][1] = t;
+    seg_config[epoch][1] = first;
+    seg_count[epoch] = 2;
+
     // Setup edge of the second APPLY
     // One apb_clk low phase is stretched so that an edge falls at the requested time, since the setup
     // edge would otherwise move in whole apb_clk periods. The edge is kept 0.1 ns off the core_clk edges.
     window = window_first(epoch, t);
+    from_frame = window_first(epoch, from_window);
     period_ns = rx_high_ns[lead] + rx_low_ns[lead];
-    word_ns = start_ns + 6.0 * config_length(prior) * window * period_ns;
+    word_ns = start_ns + 6.0 * config_length(prior) * from_frame * period_ns;
     setup_ns = word_ns + offset_ns;
     stretch_ns = setup_ns - core_edge_ns;
     stretch_ns -= core_period_ns * $floor(stretch_ns / core_period_ns);
@@ -2481,7 +2457,7 @@ module rockjumper_tb;
     #100.0;
     reg_read(REG_APPLIED, value);
     target = int'(value[15:0]);
-    word_ns = frame_start_min[epoch][window];
+    word_ns = frame_start_min[epoch][from_frame];
     if (target < t)
       fail($sformatf("second APPLY targets window %0d, before the first's %0d", target, t));
 
@@ -2494,17 +2470,18 @@ module rockjumper_tb;
     slot = (base + t) % IMAGE_SLOTS;
     if (images_done[0] <= base + t || images_done[1] <= base + t)
       fail($sformatf("no image of window %0d after the second APPLY at %0.1f ns", t, setup_ns - word_ns));
-    else if (image_beats[0][slot] == 8 * config_length(prior) && image_beats[1][slot] == 8 * config_length(prior))
-      for (int s = 0; s < 4; s++)
-        for (int c = prior; c <= second; c++)
-          if (share_fits(slot, epoch, c, window, s, RULE_FULL, 1'b0, kind, mask))
-            share[s] = c;
+    else
+      for (int c = prior; c <= second; c++)
+        if (image_beats[0][slot] == 8 * config_length(c) && image_beats[1][slot] == 8 * config_length(c))
+          for (int s = 0; s < 4; s++)
+            if (share_fits(slot, epoch, c, window, s, RULE_FULL, 1'b0, kind, mask))
+              share[s] = c;
     outcome = share[0];
     for (int s = 1; s < 4; s++)
       if (share[s] != share[0])
         outcome = -1;
     text = $sformatf("lead %0d, setup %0.1f ns from word 0 of frame %0d: target %0d, window %0d %s %s %s %s", lead,
-                     setup_ns - word_ns, window, target, t, race_letter(share[0], prior),
+                     setup_ns - word_ns, from_frame, target, t, race_letter(share[0], prior),
                      race_letter(share[1], prior), race_letter(share[2], prior), race_letter(share[3], prior));
     note(text);
 
@@ -2515,6 +2492,9 @@ module rockjumper_tb;
       fail($sformatf("window %0d has C, but C targets window %0d (%s)", t, target, text));
     else if (outcome != second && target == t)
       fail($sformatf("window %0d lacks C, which targets it (%s)", t, text));
+    else if (outcome != second && wait_checked && target < t + 2)
+      fail($sformatf("C targets window %0d, but was sent before every slice had started window %0d (%s)", target,
+                     t, text));
     used = outcome >= 0 ? outcome : share[lead] >= 0 ? share[lead] : first;
     seg_count[epoch] = 1;
     if (used != prior) begin
@@ -2546,7 +2526,7 @@ module rockjumper_tb;
     // Link 1 leading with angles changed, then link 2 leading with N changed as well
     for (int set = 0; set < 2; set++) begin
       for (int n = 0; n < RACE_POINTS[set]; n++) begin
-        race_point(3 * set, set + 1, set == 0 ? 5 : 7, RACE_FROM_NS + RACE_STEP_NS[set] * n, outcome);
+        race_point(3 * set, set + 1, set == 0 ? 5 : 7, 2, 1'b0, RACE_FROM_NS + RACE_STEP_NS[set] * n, outcome);
         count[set][outcome < 0 ? 3 : outcome - 3 * set]++;
       end
     end
@@ -2555,6 +2535,68 @@ module rockjumper_tb;
     for (int set = 0; set < 2; set++)
       note($sformatf("lead %0d: window 2 with A %0d times, B %0d, C %0d, mixed %0d", set + 1, count[set][0],
                      count[set][1], count[set][2], count[set][3]));
+    check_registers_at_end(1'b1);
+  endtask
+
+  // Second APPLY sweep of apply_replace, configurations 3 to 5
+  localparam int  REPLACE_LEAD    = 0;
+  localparam int  REPLACE_FRAMES  = 6;
+  localparam int  REPLACE_POINTS  = 81;
+  localparam real REPLACE_FROM_NS = -50.0;
+  localparam real REPLACE_STEP_NS = 1.0;
+
+  int withdraws = 0;
+  bit withdraw_watch_present = 1'b0;
+
+  task automatic run_apply_replace();
+    int t;
+    int outcome;
+    int count [4] = '{default: 0};
+    set_offsets(0.0, 0.0, 0.0, 0.0);
+    link_back_to_back = 1'b1;
+    power_up();
+    poll_enable = 1'b1;
+    enable_with(0, 4'hF);
+    start_links(6, 100.0);
+
+    // First APPLY in window 0
+    // The three configurations differ in L, so a slice that keeps the wrong one splits the link frames of
+    // window 2 at the wrong word.
+    wait (link_started[0] == 1 && link_word_in_frame[0] >= 100);
+    reg_write(REG_CONFIG, config_word[1]);
+    reg_write(REG_ANGLE, angle_word[1]);
+    apply_now(1, t);
+    reg_expect(REG_APPLIED, 32'h0001_0002);
+
+    // Second APPLY, also in window 0
+    reg_write(REG_CONFIG, config_word[2]);
+    reg_write(REG_ANGLE, angle_word[2]);
+    apply_now(2, t);
+    if (leading_started() != 1)
+      fail("case not reached: a link started window 1 before the second APPLY was written");
+    reg_expect(REG_APPLIED, 32'h0001_0002);
+    if (window_config(epoch, 1) != 0 || window_config(epoch, 2) != 2)
+      fail("second APPLY did not replace the first in the window schedule");
+    wait_links();
+    reg_expect(REG_APPLIED, 32'h0000_0002, 32'h1FFFF);
+
+    // Second APPLY across the leading slice's start of window 1
+    // The leading slice commits B one cycle after it starts window 1, before the sequencer sees that
+    // start, so a second APPLY sent in that gap reaches a slice that must withdraw B.
+    for (int n = 0; n < REPLACE_POINTS; n++) begin
+      race_point(3, REPLACE_LEAD, REPLACE_FRAMES, 1, 1'b1, REPLACE_FROM_NS + REPLACE_STEP_NS * n, outcome);
+      count[outcome < 0 ? 3 : outcome - 3]++;
+    end
+
+    wait_drain(20000.0);
+    note($sformatf("window 2 with A %0d times, B %0d, C %0d, mixed %0d", count[0], count[1], count[2], count[3]));
+    if (count[1] == 0 || count[2] == 0)
+      fail("case not reached: the sweep gave only one outcome");
+    if (withdraw_watch_present) begin
+      note($sformatf("%0d commits withdrawn", withdraws));
+      if (withdraws == 0)
+        fail("case not reached: no slice withdrew a commit");
+    end
     check_registers_at_end(1'b1);
   endtask
 
@@ -2801,8 +2843,8 @@ module rockjumper_tb;
     $display("RUN %s, core period %0.3f ns, rx periods 2.000 2.001 2.002 2.003 ns", test_name, core_period_ns);
     load_cases();
     random_state ^= pattern_seed * 32'h01000193;
-    // The apply_race sweep restarts the links for each of its points, so it runs longer than the others.
-    if (test_name == "apply_race")
+    // The apply sweeps restart the links for each of their points, so they run longer than the others.
+    if (test_name == "apply_race" || test_name == "apply_replace")
       watchdog_ns = 1000000.0;
     fork
       begin
