@@ -300,11 +300,13 @@ commit                                 changes the staged value. ``APPLY``
                                        domain; the slices commit them at
                                        the target window, all at the same
                                        window.
-Two ``APPLY`` writes before the first  The second replaces the first, with a
-target window                          new target.
+Second ``APPLY`` before any slice has  The second replaces the first, with a
+started the window ahead of the first  new target.
+target window
 Second ``APPLY`` once a slice has      The second waits until every present
-started the first target window        slice has started that window, and is
-                                       then sent with a new target.
+started the window ahead of the first  slice has started the first target
+target window                          window, and is then sent with a new
+                                       target.
 Core reset after a read's              The read completes either with the
 acknowledge                            register's value or with
                                        ``apb_pslverr`` and 0.

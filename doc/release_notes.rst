@@ -17,9 +17,12 @@ Release 1.2's layout and figures belong to the faulty RTL.
 ==  ======================================  ==========================================
 #   Fault of release 1.2                    Behaviour after the mend
 ==  ======================================  ==========================================
-1   A second ``APPLY`` before the first     The second replaces the first: the target
-    target window did not replace it        window keeps the configuration in force
-                                            before both
+1   A second ``APPLY`` before the first     The second replaces the first until a
+    target window did not replace it        present slice starts the window ahead of
+                                            the target, and after that waits until
+                                            every present slice has started the
+                                            target window, so each window has one
+                                            configuration in all slices
 2   Frames that fit the ring were dropped   Four closed windows wait for readout, one
     while four buffers waited for readout   for each buffer, so frames are held
 3   After an ``ENABLE`` change, an image    No image starts between an enable and the

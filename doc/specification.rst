@@ -382,18 +382,19 @@ when the apply arrives. If no slice is enabled, the configuration is
 committed at the next restart and applies from window 0. ``APPLIED`` gives
 the target window and whether the apply is still pending.
 
-A second ``APPLY`` before any present slice has started window ``t``
-replaces the first. Window ``t`` then keeps the configuration that was in
-force before both, and the second applies from its own target. A slice
-commits at the window boundary ahead of window ``t``, and returns to the
-earlier configuration if the second apply arrives before window ``t``
-starts. Once a present slice has started window ``t``, a second ``APPLY``
-waits until every present slice has started it, and is then sent with a
-new target. The sequencer sees a slice start a window about 4 cycles late,
-and its apply reaches the slices about 5 cycles after that. A second
-``APPLY`` that is sent within that interval of the leading slice's start of
-window ``t`` leaves window ``t`` with the first configuration in the
-slices that had started it and the earlier one in the others.
+A second ``APPLY`` replaces the first while no present slice has started
+window ``t - 1``. It is sent with a target chosen in the same way, which is
+``t`` again unless the enabled slices have changed. A slice commits at the
+window boundary ahead of its target, so a slice that has already committed
+the first configuration returns to the earlier one when the second apply
+arrives, and then commits the second. Once a present slice has started
+window ``t - 1``, a second ``APPLY`` waits until every present slice has
+started window ``t``, and is then sent with a new target. The sequencer
+sees a slice start a window about 4 cycles late, and its apply reaches the
+slices about 5 cycles after that. Because frames are at least 12 cycles
+apart, a second ``APPLY`` that replaces the first reaches every slice
+before any of them starts window ``t``, so every window has one
+configuration in all slices.
 
 5. Clocks, Resets and Modes
 ===========================

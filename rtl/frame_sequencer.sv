@@ -91,7 +91,7 @@ module frame_sequencer (
   logic             apply_event_q;
   logic [15:0]      apply_target;
   logic [3:0]       started;
-  logic [3:0]       target_begun;
+  logic [3:0]       target_near;
   logic             all_started;
 
   // Image start
@@ -256,11 +256,13 @@ module frame_sequencer (
   // Target window
   // Right after a restart every slice is before window 0, so the target is 1.
   // With no slice enabled the slices commit at the next restart, from window 0.
-  // Once a slice has started the pending target window, a second apply waits
-  // until every present slice has started it, so that the window has the
-  // same configuration in every slice. Before that, the second one replaces
-  // the first in every slice.
-  assign apply_issue = apply_wait_q & ~restart_event_q & ~(apply_pending & |target_begun & ~all_started);
+  // Once a present slice has started the window before the pending target, a
+  // second apply waits until every present slice has started the target
+  // window. Before that, it replaces the first in every slice. The hold starts
+  // a whole window early because status and pulse take about 9 cycles and
+  // window starts are at least 12 cycles apart, so a replacing pulse reaches
+  // every slice before any of them starts the target window.
+  assign apply_issue = apply_wait_q & ~restart_event_q & ~(apply_pending & |target_near & ~all_started);
 
   always_comb begin
     if (guard) begin
@@ -274,7 +276,7 @@ module frame_sequencer (
 
   for (genvar i = 0; i < 4; i++) begin : g_started
     assign started[i] = ~present[i] | after(next_window_q[i], applied_window);
-    assign target_begun[i] = present[i] & after(next_window_q[i], applied_window);
+    assign target_near[i] = present[i] & not_before(next_window_q[i], applied_window);
   end
 
   assign all_started = (|present) & (&started);

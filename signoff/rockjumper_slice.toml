@@ -122,6 +122,7 @@ files    = ["rtl/sram_256x256.sv", "rtl/stream_fifo.sv", "rtl/apb_bridge.sv", "r
             "rtl/rockjumper.sv", "tb/rockjumper_tb.sv", "tb/apb_response_hold.sv",
             "tb/commit_withdraw_watch.sv"]
 plusargs = ["+test=apply_replace",
+            "+test=apply_race",
             "+test=ring_hold",
             "+test=enable_restart",
             "+test=full_tile",
