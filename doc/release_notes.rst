@@ -12,7 +12,11 @@ Release Notes
 
 The RTL after release 1.2 mends five faults of its function, listed
 below, and no release has been signed off on it yet (*Eleventh Pass*).
-Release 1.2's layout and figures belong to the faulty RTL.
+Release 1.2's layout and figures belong to the faulty RTL. The first
+mend at first let a second ``APPLY`` sent within about 9 cycles of the
+leading slice's start of the first target window give that window two
+configurations. Release 1.2 did not have that fault, and the entry below
+states the mended rule (*Fourteenth Pass*, section 1).
 
 ==  ======================================  ==========================================
 #   Fault of release 1.2                    Behaviour after the mend

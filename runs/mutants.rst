@@ -370,3 +370,37 @@ ports match. Two tasks must fail and do: ``control_status`` compares the
 flag in every cycle (fails at step 1), and ``sequencer_closed`` lets it
 differ while ``status_closed`` is set (fails at step 28 on
 ``image_bad_config``). The four tasks took 37 s on 29 December.
+
+8. The Draw after the APPLY Race Mend
+=====================================
+
+The sequencer change of *Fourteenth Pass*, section 1, leaves the draw as
+it was, since the draw follows each expression's own text. In the CI run
+of ``460c6a3`` the top's mutants check caught 27 of 30 of all and passed
+the bar, with the survivors listed below.
+
+=======  =======  ==========================================  ===========================
+Mutant   Draw     Change                                      Outcome
+=======  =======  ==========================================  ===========================
+21       all      as in section 7                             survivor, as before
+25       all      as in section 7                             survivor, proved as before
+26       all      ``slice_control`` of S0: ``prior_length``   survivor (below)
+                  loaded in every cycle but the commit
+99       control  as in section 7                             proved equivalent, as
+                                                              before
+108      control  as in section 7                             survivor, as before
+=======  =======  ==========================================  ===========================
+
+Mutant 26 changes only the length that a withdrawn commit restores. With
+the mended sequencer a replacing apply still reaches a slice that has
+committed the first configuration when it is sent within a few cycles of
+that slice's start of window ``t - 1``, and the slice withdraws. Its
+pending configuration then has the same target, which it has reached, so
+it commits the replacement in the next cycle, before any frame can start
+with the restored length. ``apply_replace`` reaches six such withdraws
+and passes with the mutant on. No test from the specification can see
+the restored values, and no proof of the mutant's equivalence was run.
+
+``make formal_mutants`` was run on ``623336a`` (the same RTL) and passed,
+with both bit-0 tasks and both failing tasks of mutant 99 failing as
+required.

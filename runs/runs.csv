@@ -112,3 +112,7 @@ thirteenth_trial_top_route,rockjumper,detailed route,-24.3,-30.1,-52.2,,0,
 thirteenth_trial_top_eco,rockjumper,ECO,12.3,0.0,7.5,,0,
 thirteenth_trial_top_setup_round,rockjumper,setup round,28.7,0.0,7.5,,,
 thirteenth_trial_top_close,rockjumper,closing round,27.4,0.0,10.4,,0,
+fourteenth_trial_slice_eco_swaps,rockjumper_slice,ECO,13.2,0.0,5.5,,0,
+fourteenth_trial_slice_signoff,rockjumper_slice,sign-off trial,13.2,0.0,5.5,,0,
+fourteenth_trial_top_grt,rockjumper,global route,-16.6,-81.2,-68.9,0,,
+fourteenth_trial_top_route,rockjumper,detailed route,-23.2,-37.8,-68.7,,0,
