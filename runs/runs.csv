@@ -116,3 +116,10 @@ fourteenth_trial_slice_eco_swaps,rockjumper_slice,ECO,13.2,0.0,5.5,,0,
 fourteenth_trial_slice_signoff,rockjumper_slice,sign-off trial,13.2,0.0,5.5,,0,
 fourteenth_trial_top_grt,rockjumper,global route,-16.6,-81.2,-68.9,0,,
 fourteenth_trial_top_route,rockjumper,detailed route,-23.2,-37.8,-68.7,,0,
+fifteenth_build_slice_signoff,rockjumper_slice,sign-off,13.2,0.0,5.5,,0,
+fifteenth_build_top_grt,rockjumper,global route,-16.6,,,0,,
+sixteenth_build_slice_signoff,rockjumper_slice,sign-off,13.2,0.0,5.5,,0,
+sixteenth_build_top_grt,rockjumper,global route,-16.6,-81.2,-68.9,0,,
+sixteenth_build_top_route,rockjumper,detailed route,-23.2,-37.8,-68.7,,0,
+sixteenth_build_top_eco,rockjumper,ECO,-8.1,-8.1,2.0,,0,
+sixteenth_build_top_setup_round,rockjumper,setup round,21.1,0.0,2.0,,,

@@ -24,13 +24,16 @@ The RTL at this commit mends five faults of release 1.2's function
 which a second `APPLY` near the leading slice's start of the first target
 window gave that window two configurations (`runs/fourteenth_pass.rst`,
 section 1). It is not signed off: no from-empty `make signoff` of it has
-ended. On this machine the flow takes about three times as long as in
-release 1.2's build, and a from-empty build with the top's rounds and
-sign-off does not end within the six hours in which a session's work must
-land here. A trial of this commit's layout reached the top's detailed
-route in 3 h 32 min with no routing violation
-(`runs/fourteenth_pass.rst`, section 3); earlier trials of the same flow
-are in `runs/thirteenth_pass.rst`.
+ended. Two from-empty `make signoff SIGNOFF_ARGS=--record` builds of this
+commit ran (`runs/sixteenth_pass.rst`). In both, the slice passed its
+sign-off (SIGNOFF PASS, 28 checks). The first stopped in the top's
+detailed route when its session ended. The second routed the top with no
+violation in 3 h 19 min from the start, ended the ECO round after 4 h
+55 min, and was in the slew round (stage `5_4_eco`) when its session's
+record was written; the top's closing round, final stage and sign-off
+did not run. On this machine a from-empty build reaches the top's
+sign-off only after about 7 h 20 min, so it does not end within the six
+hours in which a session's work must land here (section 3 there).
 The last layout that finished and was signed off is release 1.2's, of
 commit `f6debbb`. The delivered databases and every figure below are that
 layout's, and its RTL carries the five faults listed in the release notes.
