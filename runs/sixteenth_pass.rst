@@ -132,7 +132,9 @@ trial to the figure. The detailed route ended with 0 violations after
   ``u_readout_collector/wire15024/A`` at 331.9 ps and ``hold31445/A`` at
   322.9 ps). It moved the three buffers and upsized their drivers, and
   started the incremental detailed route of the changed nets at 06:34
-  UTC. It had not ended when this record was written.
+  UTC. Its first iteration visited the whole die in 31.7 min and left
+  408 violations; the second was running at 07:16 UTC, when this record
+  was written.
 - Hold at FF stands at +2.0 ps after the setup round, under the closing
   round's 10 ps, so the closing round is to put in delay cells and route
   again. In the thirteenth pass's trial that round's incremental route
@@ -145,7 +147,8 @@ The sixteenth pass's build reached the end of the top's detailed route
 in 3 h 19 min and the end of the ECO round in 4 h 55 min. The stages
 still to run are the slew round and the closing round, each with an
 incremental detailed route whose first two iterations visit the whole
-die (about 29 min each in the thirteenth pass's trial), the final stage
+die (about 29 min each in the thirteenth pass's trial, 31.7 min for the
+slew round's first here), the final stage
 and GDS (about 10 min) and the top's sign-off, whose time on this
 machine has not been measured. From these figures a from-empty ``make
 signoff`` of this flow takes about 7 h 20 min before the top's sign-off
