@@ -505,10 +505,21 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(VIEW_ARRIVALS)
 CI_STEPS := \
     "signoff run signoff/rockjumper.toml --only lock,design,bench,coverage,mutants" \
     "signoff run signoff/rockjumper_slice.toml --only lock,design,bench,coverage,mutants" \
+    "$(MAKE) bench_adders16" \
     "$(MAKE) slice_place slice_check slice_constraints" \
     "signoff run signoff/rockjumper_slice.toml --early $(SLICE)/3_place.odb" \
     "$(MAKE) top_synth VIEW_STAGE=3_place" \
     "signoff run signoff/rockjumper.toml --early $(TOP)/1_synth.v"
+
+# The bench at 16 accumulate adders per slice, the planned count. The slice
+# is built with 8, and the bench may not override a parameter, so the runs
+# of design.json are made on a copy of the slice's source whose default is
+# 16 (scripts/bench_variant.py). Only this run reaches the accumulator's
+# code for 16 adders.
+.PHONY: bench_adders16
+bench_adders16:
+	python3 scripts/bench_variant.py --source rtl/rockjumper_slice.sv \
+	    --parameter ACC_ADDERS --value 16 --out build/variants/adders16
 
 # Every step runs, in order; a step that needs an earlier one's result fails
 # with it. The last line counts the steps.

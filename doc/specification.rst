@@ -742,6 +742,13 @@ together under 40 seconds. The sustained workload prints
 ``FIGURE rx_words_lost`` and ``FIGURE readout_beats_per_kcycle`` and gives
 the activity for power.
 
+The slice is built with 8 accumulate adders, and the twelve runs also run
+on the RTL with 16 adders per slice, the planned count, since only that
+count reaches the accumulator's code for no late lanes. The bench may not
+override a parameter, so that run takes a copy of the slice's source with
+the default changed (``make bench_adders16``, part of ``make ci``). Counts
+from 9 to 15 are accepted by the RTL and run in no test.
+
 10.3 Accumulator proof
 ----------------------
 

@@ -210,7 +210,7 @@ PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the bench's runs at 16 accumulate adders per slice (`make bench_adders16`), the slice flow through placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and `make checks`; the slice's sign-off runs beside the top's flow and the checks beside the top's sign-off, each logged under `build/logs` |
 | `make signoff SIGNOFF_ARGS=--record` | the same, with both sign-off runs writing their figures to `runs/signoff.csv`, for a rebuild whose figures become the record |
 | `make checks` | the project's own checks on the final databases: scan shift, four-state reset, flat timing in both modes at SS and FF, the clock report, SLVT share, utilization and channels, idle power |
