@@ -350,7 +350,8 @@ $(TOP)/3_place_timing.rpt: $(TOP)/3_place_timing.sha
 
 # Planned trunk, register trees, port budgets and timing repair
 $(TOP)/4_cts.sha: $(TOP)/3_place.odb $(TOP_SDC) $(TOP_FLOW) flow/rockjumper/clock_tree.tcl \
-    flow/rockjumper/trunk.tcl flow/rockjumper/clock_points.tcl $(SLICE_VIEWS) FORCE
+    flow/rockjumper/trunk.tcl flow/rockjumper/clock_points.tcl flow/rockjumper/port_registers.tcl \
+    $(SLICE_VIEWS) FORCE
 	$(call hash,$@,$^)
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha
 	$(call stage,rockjumper,rockjumper/clock_tree.tcl,4_cts)

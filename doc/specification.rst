@@ -701,6 +701,21 @@ its own tree, and each branch buffer of a tree stands at the centre of
 the buffers that it drives.
 Each region's direct and gated registers get a chain of clock buffers
 after the tap, so that they arrive with the slice flip-flops at SS.
+Port budgets count from each clock's mean register arrival, so every
+register on a port path must arrive within 5% of its clock's period of
+that mean at every corner. Once the trees are built, the tree stage
+brings every such register that arrives early by more than half of that
+(25 ps for ``core_clk``) at SS or FF, with placement parasitics, near the
+mean. A scan chain's first and last flip-flops are port registers, and
+stitching picks them by place before there is a tree, so an end outside
+the window trades places on its chain with the nearest flip-flop inside
+it; the last end takes no first stage of a synchronizer. Any other early
+port register gets clock buffers of its own ahead of its clock pin, as
+many as bring it nearest the mean at SS by the delay that its first
+buffer measured. The core reset synchronizer's two flip-flops, whose
+reset pins take ``core_rst_n``, are the only ones on this tree; the
+stream FIFOs' output registers arrive up to about 31 ps after the mean
+there and are left as they are.
 
 The insertion budget is shared as follows. The trunk takes about 205 ps
 at SS (137 ps at FF) up to the slot gate, the slot gate and its wire to

@@ -680,6 +680,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+# Chain ends trade places with flops clocked near the mean arrival, and other
+# early port registers get clock buffers of their own.
+source $::env(PROJECT_DIR)/flow/rockjumper/port_registers.tcl
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # With the tree built, the SDC moves every port budget to the mean clock
