@@ -562,25 +562,46 @@ proc add_pad {region kind} {
     dict set pads "$region $kind" [expr {$count + 1}]
 }
 
-proc add_gate_pad {gate_name} {
-    global pads clock_buffer
+# A clock buffer named name between an instance's clock pin and the net that
+# fed it, placed count rows' worth above the instance
+proc insert_clock_pad {inst pin_name name count} {
+    global clock_buffer
     set block [ord::get_db_block]
-    set gate [$block findInst $gate_name]
-    set clock_pin [$gate findITerm CLK]
+    set clock_pin [$inst findITerm $pin_name]
     set net [$clock_pin getNet]
-    set count [dict get $pads "gate $gate_name"]
-    set name [string map {/ _ \\ {} [ _ ] _ . _} $gate_name]
-    lassign [$gate getLocation] x y
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] \
-        trunk_gate_pad_${name}_$count]
+    lassign [$inst getLocation] x y
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
     $pad setLocation $x [expr {$y + 270 * ($count % 8 + 1)}]
     $pad setPlacementStatus PLACED
-    set pad_net [odb::dbNet_create $block trunk_gate_pad_${name}_${count}_out]
+    set pad_net [odb::dbNet_create $block ${name}_out]
     $pad_net setSigType CLOCK
     $clock_pin disconnect
     [$pad findITerm A] connect $net
     [$pad findITerm Y] connect $pad_net
     $clock_pin connect $pad_net
+}
+
+# The buffer that drives a clock pin comes out, and the net that fed it
+# drives the pin again; the buffer's name must match pattern
+proc remove_clock_pad {clock_pin pattern} {
+    set pad_net [$clock_pin getNet]
+    set pad [[$pad_net getFirstOutput] getInst]
+    if {![string match $pattern [$pad getName]]} {
+        error "[[$clock_pin getInst] getName]: its clock pin is driven by [$pad getName], not by a pad"
+    }
+    set net [[$pad findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    $clock_pin connect $net
+}
+
+proc add_gate_pad {gate_name} {
+    global pads
+    set gate [[ord::get_db_block] findInst $gate_name]
+    set count [dict get $pads "gate $gate_name"]
+    set name [string map {/ _ \\ {} [ _ ] _ . _} $gate_name]
+    insert_clock_pad $gate CLK trunk_gate_pad_${name}_$count $count
     dict set pads "gate $gate_name" [expr {$count + 1}]
 }
 
@@ -588,18 +609,7 @@ proc add_gate_pad {gate_name} {
 # registers late: its input net drives the gate's clock pin once more.
 proc remove_gate_pad {gate_name} {
     global pads
-    set block [ord::get_db_block]
-    set clock_pin [[$block findInst $gate_name] findITerm CLK]
-    set pad_net [$clock_pin getNet]
-    set pad [[$pad_net getFirstOutput] getInst]
-    if {![string match trunk_gate_pad_* [$pad getName]]} {
-        error "$gate_name: its clock pin is driven by [$pad getName], not by a pad"
-    }
-    set net [[$pad findITerm A] getNet]
-    $clock_pin disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $pad_net
-    $clock_pin connect $net
+    remove_clock_pad [[[ord::get_db_block] findInst $gate_name] findITerm CLK] trunk_gate_pad_*
     dict set pads "gate $gate_name" [expr {[dict get $pads "gate $gate_name"] - 1}]
 }
 

@@ -262,42 +262,18 @@ proc port_registers {} {
 # One more clock buffer between a register's clock net and its clock pin,
 # beside the register
 proc add_register_pad {name} {
-    global clock_buffer
     set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
     set label [string map {/ _ \\ {} [ _ ] _ . _ $ _} $name]
     set count 0
     while {[$block findInst clkpad_${label}_$count] ne "NULL"} {
         incr count
     }
-    lassign [$inst getLocation] x y
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkpad_${label}_$count]
-    $pad setLocation $x [expr {$y + 270 * ($count % 8 + 1)}]
-    $pad setPlacementStatus PLACED
-    set pad_net [odb::dbNet_create $block clkpad_${label}_${count}_out]
-    $pad_net setSigType CLOCK
-    $clock_pin disconnect
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $pad_net
-    $clock_pin connect $pad_net
+    insert_clock_pad [$block findInst $name] CLK clkpad_${label}_$count $count
 }
 
 # The last buffer that add_register_pad put ahead of a register comes out
 proc remove_register_pad {name} {
-    set block [ord::get_db_block]
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    set pad_net [$clock_pin getNet]
-    set pad [[$pad_net getFirstOutput] getInst]
-    if {![string match clkpad_* [$pad getName]]} {
-        error "$name: its clock pin is driven by [$pad getName], not by a buffer of its own"
-    }
-    set net [[$pad findITerm A] getNet]
-    $clock_pin disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $pad_net
-    $clock_pin connect $net
+    remove_clock_pad [[[ord::get_db_block] findInst $name] findITerm CLK] clkpad_*
 }
 
 # A register early by more than the window gets one buffer, which measures
