@@ -123,3 +123,6 @@ sixteenth_build_top_grt,rockjumper,global route,-16.6,-81.2,-68.9,0,,
 sixteenth_build_top_route,rockjumper,detailed route,-23.2,-37.8,-68.7,,0,
 sixteenth_build_top_eco,rockjumper,ECO,-8.1,-8.1,2.0,,0,
 sixteenth_build_top_setup_round,rockjumper,setup round,21.1,0.0,2.0,,,
+seventeenth_trial_top_tree,rockjumper,tree,-0.2,-0.2,13.1,,,
+seventeenth_trial_top_grt,rockjumper,global route,-8.8,-33.5,-68.8,0,,
+seventeenth_trial_top_route,rockjumper,detailed route,1.1,0.0,-81.3,,0,

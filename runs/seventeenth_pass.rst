@@ -25,10 +25,9 @@ Item                                          Figure
                                               (2% allowed)
 ============================================  ================================
 
-The same builds left the bench at 16 accumulate adders per slice untested:
-removing line 272 of ``rtl/accumulator.sv`` (``assign rmw_word =
-early_sum;``, the only driver of that word at 16 adders) passed every CI
-test. This pass answers the three. Everything below ran on this machine
+A one-line fault also passed every CI test: removing line 272 of
+``rtl/accumulator.sv`` (``assign rmw_word = early_sum;``, the only driver
+of that word at 16 accumulate adders per slice), which no test built. This pass answers the three. Everything below ran on this machine
 (15 cores, Intel Xeon at 2.0 GHz, 47 GB) on 2 January, at the flow's 12
 threads unless stated. No RTL or constraint changed.
 
@@ -48,10 +47,10 @@ The stitch keeps a first stage of a synchronizer off a chain's end, but a
 second stage may end it, and that flop is the APB reset synchronizer's
 second stage in the core domain. Through ``scan_out[20]`` it is a register
 on a port path, which it is not otherwise. At the tree stage it arrived
-95.0 ps ahead of the ``core_clk`` mean at SS (placement parasitics), as
-the other builds' 101.7 ps at SS after extraction.
+95.0 ps ahead of the ``core_clk`` mean at SS (placement parasitics),
+against the other builds' 101.7 ps at SS after extraction.
 
-A diagnostic session on the tree stage's database (scan_en held at 0,
+A one-off diagnostic session (not kept) on the tree stage's database (scan_en held at 0,
 every input's first registers and every output's start registers) found
 1,617 ``core_clk`` port registers, against sign-off's 1,616. Besides the
 chain end, two lay far from the mean: the core reset synchronizer's
@@ -85,9 +84,12 @@ legalization, which moved them apart; the pair ended 48.6 ps late at SS.
 1.3 Trial
 ---------
 
-The top was taken from this session's placement through the tree stage
-and global route with the committed code (comments aside) in a second
-build folder, from 05:45 UTC. The tree stage's log::
+The top was taken from this session's placement through the tree
+stage, global route and detailed route in a second build folder, from
+05:45 UTC. Its tree stage ran the code of ``5d5e761``; the committed
+code, whose pad procedures were then shared with the gate pads, gave a
+byte-identical tree-stage database from the same placement (rerun from
+06:20 to 06:28 UTC). The tree stage's log::
 
     Chain 20 last flop u_apb_bridge/u_apb_reset_seen/q$_DFF_P_: 95.0 ps from the core_clk mean;
         u_readout_collector/pair_data_q[404]$_DFF_P_ (1.4 ps, 109.5 um away) takes its place
@@ -111,7 +113,36 @@ Global route           -8.8 ps     -68.8 ps    -3.7 ps     0
 The sixteenth pass's build of ``22ffe8f`` read -16.6, -68.9 and -9.6 ps at
 global route; hold is left to the ECO round after detailed route in both.
 
-TRIAL_ROUTE
+Detailed route ran from 06:19 to 07:25 UTC (66 min), with 11,190, 876,
+377, 2 and 0 violations after its five iterations. The flow's extracted
+timing read setup +1.1 ps at SS, hold -81.3 ps at SS and -18.2 ps at FF
+(the sixteenth pass: -23.2, -68.7 and -9.9 ps); hold is the ECO round's.
+
+On that database, ``signoff run signoff/rockjumper.toml --only clocks -D
+stage=5_2_route`` (own ``--out``, 07:34 to 07:42 UTC) passed every port
+skew item, in both modes at SS, TT and FF:
+
+==========  ==================  ==============================================
+Corner      ``core_clk``        Farthest register
+==========  ==================  ==============================================
+SS          40.5 ps, 0 of 1616  ``u_high_fifo/out_word[0][400]``, 499.0 ps
+                                against a mean of 458.5 ps
+TT          31.2 ps, 0 of 1616  the same
+FF          25.5 ps, 0 of 1616  the same
+==========  ==================  ==============================================
+
+``apb_clk`` lay within 2.7 ps of its mean (0 of 80). The check failed on
+one other item: clock-pin slew at TT, 66.7 ps against 60 ps on 11 pins,
+all ``u_frame_sequencer`` registers on ``clknet_2_3__leaf_trunk_bnw_4_out_regs``
+(15 loads, 54.8 um). The tree stage of ``67f9090``'s flow, rerun on the
+same placement in a third build folder (07:45 to 07:52 UTC), gives that net
+the same loads, the same places and the same estimated slews, and gives
+the same slack after timing repair (setup -0.2 ps, hold +17.1 ps at SS and
++13.1 ps at FF), so the change did not bring it. In the other builds
+``67f9090``'s final layout did not fail that item. This database is from
+before the ECO round, and whether this layout's final layout passes it
+was not seen: the trial stopped here, since the ECO round and what
+follows take about 3 h 30 min on this machine.
 
 2. Record: Excepted Endpoints
 =============================
@@ -134,8 +165,9 @@ build of one commit renews ``runs/signoff.csv``.
 ======================
 
 824,070 um against release 1.2's 806,174 um is 2.2% more, over the 2%
-that the record allows. Its cause was not looked into: this machine has
-no routed final top of either commit. It stands as a pending row for the
+that the record allows. The trial of section 1.3 had 822,519 um after
+detailed route, before the ECO round. The cause was not looked into:
+this machine has no routed final top of either commit. It stands as a pending row for the
 same record build.
 
 4. The Bench at 16 Adders
@@ -159,12 +191,25 @@ step of ``make ci``.
 
 Counts from 9 to 15 adders are accepted by the RTL and run in no test.
 
-5. Not Done
+5. CI
+=====
+
+``.ci/run`` ran in a fresh clone of ``811d1fe`` with an empty ``HOME`` and
+an empty build folder, at ``nice 19`` beside the trial's detailed route,
+from 06:19 to 07:26 UTC: ``ci: 7 passed, 0 failed``, ``make
+bench_adders16`` among them (12 of 12 runs). The commits after it change
+the top's tree stage, which CI does not run, and documents.
+
+6. Not Done
 ===========
 
 - No from-empty ``make signoff`` of this commit ran: on this machine one
   reaches the top's sign-off only after about 7 h 20 min
   (``runs/sixteenth_pass.rst``, section 3), past the six hours in which a
-  session's work lands. The port-register change has therefore not been
-  through sign-off's ``clocks`` check on a final layout.
+  session's work lands. The port-register change has therefore been
+  through sign-off's ``clocks`` check only on the trial's routed
+  database before the ECO round, not on a final layout, and the clock
+  slew item there is open.
+- The other builds' second port register over the limit is not known
+  here.
 - ``runs/signoff.csv`` still holds release 1.2's figures.

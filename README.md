@@ -24,16 +24,37 @@ The RTL at this commit mends five faults of release 1.2's function
 which a second `APPLY` near the leading slice's start of the first target
 window gave that window two configurations (`runs/fourteenth_pass.rst`,
 section 1). It is not signed off: no from-empty `make signoff` of it has
-ended. Two from-empty `make signoff SIGNOFF_ARGS=--record` builds of this
-commit ran (`runs/sixteenth_pass.rst`). In both, the slice passed its
-sign-off (SIGNOFF PASS, 28 checks). The first stopped in the top's
-detailed route when its session ended. The second routed the top with no
-violation in 3 h 19 min from the start, ended the ECO round after 4 h
-55 min, and was in the slew round (stage `5_4_eco`) when its session's
-record was written; the top's closing round, final stage and sign-off
-did not run. On this machine a from-empty build reaches the top's
-sign-off only after about 7 h 20 min, so it does not end within the six
-hours in which a session's work must land here (section 3 there).
+ended.
+
+A from-empty `make signoff` of commit `67f9090`, whose RTL and
+constraints are this commit's, ran on two other machines and reached the
+top's sign-off, which failed three items (`runs/seventeenth_pass.rst`):
+port skew at SS, TT and FF (2 of 1,616 `core_clk` port registers over
+50 ps, the worst the APB reset synchronizer's second stage in the core
+domain, 101.7 ps ahead of the mean at SS; a build of the same inputs
+here ends scan chain 20 at that flop) and two record figures. This commit's tree stage brings early port registers to
+their clock's mean (`flow/rockjumper/port_registers.tcl`): a chain end
+trades places with a flop near the mean, and the core reset
+synchronizer's two flops, 86.5 ps early on this flow's tree, get clock
+buffers of their own. In a trial here to the top's detailed route,
+sign-off's `clocks` check, run alone on that database, passed every port
+skew item at SS, TT and FF (the farthest register 40.5 ps from the mean
+at SS, limit 50 ps) and failed clock-pin slew at TT (66.7 ps against
+60 ps on 11 sequencer registers of one net, which `67f9090`'s tree
+stage gives the same); the ECO round, the final layout and sign-off
+were not run on it. The two record figures, 3,036 excepted endpoints
+against release 1.2's 3,020 (the restart mend's eight new registers under
+`core_rst_n`'s two exceptions in shift mode) and 824,070 um of wire
+against 806,174 um, are rows of `signoff/pending`: `runs/signoff.csv`
+holds release 1.2's figures until a from-empty `make signoff
+SIGNOFF_ARGS=--record` of one commit, run with those rows removed,
+renews them. `make ci` now also runs the bench at 16 accumulate adders
+per slice, the only runs that reach the accumulator's code for that
+count.
+
+On this machine a from-empty build reaches the top's sign-off only after
+about 7 h 20 min (`runs/sixteenth_pass.rst`, section 3), so it does not
+end within the six hours in which a session's work must land here.
 The last layout that finished and was signed off is release 1.2's, of
 commit `f6debbb`. The delivered databases and every figure below are that
 layout's, and its RTL carries the five faults listed in the release notes.
@@ -56,7 +77,7 @@ which writes a table of the integration notes; among the records are the
 files that the run wrote or that were generated from it
 (`runs/signoff.csv`, the clock report, section 9 of the integration
 notes and the layout picture). The flow reads none of them.
-`signoff/pending` is empty. The target of about 115,000 placed cells
+Its `signoff/pending` was empty. The target of about 115,000 placed cells
 is not met (table below).
 
 The rebuild repeated, database for database, the from-empty rebuild of
