@@ -73,6 +73,20 @@ Mutant 99 of the top's draw, which leaves the closed-window entries'
 ``bad_config`` flag unreset, is proved equal at the top's ports by
 ``make formal_mutants`` (*Twelfth Pass*, section 1).
 
+The top's tree stage brings registers on port paths that arrive early by
+more than 25 ps to the core clock's mean (*Seventeenth Pass*, section 1).
+A scan chain end outside that window trades places with a flop of its
+chain inside it, and any other early port register gets clock buffers
+of its own. A from-empty build of ``67f9090`` failed sign-off's port
+skew at every corner on the APB reset synchronizer's second stage, which
+ended chain 20 (101.7 ps ahead of the mean at SS, limit 50 ps). On a
+trial here to detailed route the farthest port register lay 40.5 ps from
+the mean at SS; no final layout with the change has been signed off.
+
+``make ci`` runs the bench's twelve runs at 16 accumulate adders per
+slice as well, the only runs that reach the accumulator's code for that
+count (*Seventeenth Pass*, section 4).
+
 2. Release 1.2
 ==============
 
