@@ -131,7 +131,10 @@ TT          31.2 ps, 0 of 1616  the same
 FF          25.5 ps, 0 of 1616  the same
 ==========  ==================  ==============================================
 
-``apb_clk`` lay within 2.7 ps of its mean (0 of 80). The check failed on
+``apb_clk`` lay within 2.7 ps of its mean (0 of 80). ``scripts/scan_shift.py``
+on a netlist written from that database (with the slice's final netlist)
+ended ``PASS scan_shift rockjumper 22 chains, 29089 flops, longest 7900``:
+chain 20 shifts through its swapped end. The check failed on
 one other item: clock-pin slew at TT, 66.7 ps against 60 ps on 11 pins,
 all ``u_frame_sequencer`` registers on ``clknet_2_3__leaf_trunk_bnw_4_out_regs``
 (15 loads, 54.8 um). The tree stage of ``67f9090``'s flow, rerun on the
