@@ -107,20 +107,33 @@ proc reroute_changed_nets {drc_report} {
     # rerouting the nets within 1 um of the new cells stopped on the same
     # pin twice (Ninth Pass, section 6), and no full reroute has met it.
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]} {
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        foreach net [[ord::get_db_block] getNets] {
-            if {![$net isSpecial]} {
-                dict set nets [$net getName] $net
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
+        if {[string match *DRT-1231* $message]} {
+            foreach net [[ord::get_db_block] getNets] {
+                if {![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
                 }
             }
+            puts "DRT-1231: every signal net rerouted on its kept guides: [dict size $nets]"
+            file delete -force $drc_report
+            if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+                if {![string match *DRT-0218* $message]} {
+                    error $message
+                }
+                route_on_fresh_guides $drc_report
+            }
+        } elseif {[string match *DRT-0218* $message]} {
+            foreach net [[ord::get_db_block] getNets] {
+                if {![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+            route_on_fresh_guides $drc_report
+        } else {
+            error $message
         }
-        puts "DRT-1231: every signal net rerouted on its kept guides: [dict size $nets]"
-        file delete -force $drc_report
-        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     }
 
     set markers 0
@@ -161,8 +174,37 @@ proc reroute_on_kept_guides {drc_report touched} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+            if {![string match *DRT-0218* $message]} {
+                error $message
+            }
+            route_on_fresh_guides $drc_report
+        }
     }
+}
+
+# route_on_fresh_guides DRC_REPORT: removes every signal wire, routes the
+# whole top globally again with the global route stage's settings, and
+# routes every signal net on those guides. The incremental global route
+# can leave a net's guide apart from one of its pins, and the detailed
+# route then stops before its first iteration (DRT-0218): on the trial of
+# runs/eighteenth_pass.rst the ECO round's route stopped so on
+# u_readout_collector/_02626_, a net to which the hold repair had added a
+# buffer, whose guide began one global-route cell beside the cell that
+# holds its pins.
+proc route_on_fresh_guides {drc_report} {
+    global signal_layers layer_adjust
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "DRT-0218: every net routed globally again, and every signal net in detail"
+    set_global_routing_layer_adjustment $signal_layers $layer_adjust
+    global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+        -congestion_report_file [string map {_drc.rpt _congestion.rpt} $drc_report] -verbose
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
 # finish_eco_round LABEL DRC_REPORT TITLE: counts the detailed router's
