@@ -698,7 +698,12 @@ the median of its other registers get a copy of the gate beside them, on
 the same tap and enable (the low FIFO's fill level and busy flag, placed
 near the readout logic). Each top gate stands beside the root buffer of
 its own tree, and each branch buffer of a tree stands at the centre of
-the buffers that it drives.
+the buffers that it drives. The registers of one clock net that spans
+more than 60 um, or whose clock pins see more than 50 ps of slew at SS
+with placement parasitics, are grouped by 25 um squares; each group moves
+to a leaf buffer of the same gate within 20 um of it or gets a buffer of
+its own at its centre, which keeps clock-pin slew under sign-off's 60 ps
+at TT.
 Each region's direct and gated registers get a chain of clock buffers
 after the tap, so that they arrive with the slice flip-flops at SS.
 Port budgets count from each clock's mean register arrival, so every

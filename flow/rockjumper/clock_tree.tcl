@@ -299,6 +299,15 @@ puts "Registers moved from branch nets to leaf buffers: $moved"
 # clknet_leaf_58_readout_clk_se (179 um) arrived at up to 661 ps at SS,
 # the latest of the block, while leaves of the same gate stood 2.5 to
 # 12.5 um from each far group (runs/top_third_pass.rst).
+#
+# A net under that span can still lie far from its driver. On the trial of
+# runs/eighteenth_pass.rst, clknet_2_3__leaf_trunk_bnw_4_out_regs (14
+# sequencer registers, span 54.8 um) had its buffer about 40 um from its
+# registers, whose clock pins read 61.7 to 65.6 ps of slew at SS here with
+# placement parasitics; sign-off's clock check read 66.7 ps at TT on the
+# detailed route and 62.1 ps after the ECO round (limit 60 ps). No other
+# register net of the top read more than 40.3 ps. So a net is also split
+# when a register's clock pin reads more than slow_pin_slew at SS here.
 
 # The clock gate that a clock net hangs behind, through buffers and
 # inverters, or none
@@ -330,8 +339,20 @@ proc gate_of {net_name} {
 }
 
 set wide_span 60.0
+set slow_pin_slew 50.0
 set square 25.0
 set leaf_reach 20.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# The worst clock pin slew at SS of a net's registers, in ps
+proc register_pin_slew {iterms} {
+    set worst 0.0
+    foreach iterm $iterms {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
 set gate_leaves [dict create]
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -375,7 +396,8 @@ foreach net [$block getNets] {
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$span <= $wide_span} {
+    set pin_slew [register_pin_slew $registers]
+    if {$span <= $wide_span && $pin_slew <= $slow_pin_slew} {
         continue
     }
     set groups [dict create]
@@ -438,11 +460,11 @@ foreach net [$block getNets] {
         }
         incr index
     }
-    puts [format "%s: %d registers over %.1f um, %d groups moved to leaves, %d buffered" \
-        [$net getName] [llength $registers] $span $moved_here $index]
+    puts [format "%s: %d registers over %.1f um, %.1f ps at SS, %d groups moved to leaves, %d buffered" \
+        [$net getName] [llength $registers] $span $pin_slew $moved_here $index]
     incr split_nets
 }
-puts "Wide register nets split: $split_nets, groups moved to leaves of their gate: $moved_groups"
+puts "Wide or slow register nets split: $split_nets, groups moved to leaves of their gate: $moved_groups"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
