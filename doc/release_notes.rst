@@ -80,8 +80,25 @@ chain inside it, and any other early port register gets clock buffers
 of its own. A from-empty build of ``67f9090`` failed sign-off's port
 skew at every corner on the APB reset synchronizer's second stage, which
 ended chain 20 (101.7 ps ahead of the mean at SS, limit 50 ps). On a
-trial here to detailed route the farthest port register lay 40.5 ps from
-the mean at SS; no final layout with the change has been signed off.
+trial here the farthest port register lay 40.5 ps from the mean at SS
+after detailed route, and every port skew item passed after the ECO
+round (*Eighteenth Pass*, section 2.1).
+
+The tree stage also splits a register clock net by place when a clock
+pin's slew at SS, with placement parasitics, passes 50 ps. On the trial
+one leaf net, whose buffer stood 40 um from its 14 sequencer registers,
+failed sign-off's clock-pin slew at TT (62.1 ps after the ECO round,
+limit 60 ps); with the rule its pins read 40.3 ps in the tree stage. The
+rule has been run through global route only (*Eighteenth Pass*, section
+2.3).
+
+A detailed route of the top's ECO rounds that stops on DRT-0218, a
+global-route guide apart from its net's pins, runs again on a fresh
+global route of the whole top. The trial's ECO round needed it. The
+trial then stopped at the closing round's check on three pins over the
+320 ps slew limit at SS, which the slew and closing rounds do not mend
+(*Eighteenth Pass*, section 1.3). No final layout of the flow after
+release 1.2 has been made or signed off.
 
 ``make ci`` runs the bench's twelve runs at 16 accumulate adders per
 slice as well, the only runs that reach the accumulator's code for that

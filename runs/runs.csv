@@ -126,3 +126,9 @@ sixteenth_build_top_setup_round,rockjumper,setup round,21.1,0.0,2.0,,,
 seventeenth_trial_top_tree,rockjumper,tree,-0.2,-0.2,13.1,,,
 seventeenth_trial_top_grt,rockjumper,global route,-8.8,-33.5,-68.8,0,,
 seventeenth_trial_top_route,rockjumper,detailed route,1.1,0.0,-81.3,,0,
+eighteenth_trial_top_eco,rockjumper,ECO,14.8,0.0,-14.9,0,0,
+eighteenth_trial_top_setup_round,rockjumper,setup round,21.1,0.0,-14.9,,,
+eighteenth_trial_top_slew_round,rockjumper,slew round,21.1,0.0,-14.9,,0,
+eighteenth_trial_top_close,rockjumper,closing round,20.1,0.0,10.3,,0,
+eighteenth_trial_split_top_tree,rockjumper,tree,-0.2,-0.2,13.1,,,
+eighteenth_trial_split_top_grt,rockjumper,global route,-30.3,-219.4,-68.5,0,,

@@ -28,33 +28,50 @@ ended.
 
 A from-empty `make signoff` of commit `67f9090`, whose RTL and
 constraints are this commit's, ran on two other machines and reached the
-top's sign-off, which failed three items (`runs/seventeenth_pass.rst`):
-port skew at SS, TT and FF (2 of 1,616 `core_clk` port registers over
-50 ps, the worst the APB reset synchronizer's second stage in the core
-domain, 101.7 ps ahead of the mean at SS; a build of the same inputs
-here ends scan chain 20 at that flop) and two record figures. This commit's tree stage brings early port registers to
-their clock's mean (`flow/rockjumper/port_registers.tcl`): a chain end
-trades places with a flop near the mean, and the core reset
-synchronizer's two flops, 86.5 ps early on this flow's tree, get clock
-buffers of their own. In a trial here to the top's detailed route,
-sign-off's `clocks` check, run alone on that database, passed every port
-skew item at SS, TT and FF (the farthest register 40.5 ps from the mean
-at SS, limit 50 ps) and failed clock-pin slew at TT (66.7 ps against
-60 ps on 11 sequencer registers of one net, which `67f9090`'s tree
-stage gives the same); the ECO round, the final layout and sign-off
-were not run on it. The two record figures, 3,036 excepted endpoints
-against release 1.2's 3,020 (the restart mend's eight new registers under
-`core_rst_n`'s two exceptions in shift mode) and 824,070 um of wire
-against 806,174 um, are rows of `signoff/pending`: `runs/signoff.csv`
-holds release 1.2's figures until a from-empty `make signoff
-SIGNOFF_ARGS=--record` of one commit, run with those rows removed,
-renews them. `make ci` now also runs the bench at 16 accumulate adders
-per slice, the only runs that reach the accumulator's code for that
-count.
+top's sign-off, which failed port skew at SS, TT and FF and two record
+figures (`runs/seventeenth_pass.rst`). This commit's flow differs from
+that one in three steps, none of them yet through a from-empty build:
 
-On this machine a from-empty build reaches the top's sign-off only after
-about 7 h 20 min (`runs/sixteenth_pass.rst`, section 3), so it does not
-end within the six hours in which a session's work must land here.
+- The tree stage brings early port registers to their clock's mean
+  (`flow/rockjumper/port_registers.tcl`): a scan chain's end trades
+  places with a flop near the mean, and other early port registers get
+  clock buffers of their own.
+- The tree stage also splits a register clock net whose clock pins see
+  more than 50 ps of slew at SS with placement parasitics
+  (`flow/rockjumper/clock_tree.tcl`).
+- A detailed route of the top's ECO rounds that stops on DRT-0218 (a
+  guide apart from its net's pins) runs again on a fresh global route of
+  the whole top (`flow/rockjumper/eco_common.tcl`).
+
+A trial here took the head's flow, without the split rule, from detailed
+route towards the final layout (`runs/eighteenth_pass.rst`):
+
+- Its ECO round stopped on DRT-0218 and ended through the fallback.
+- Sign-off's `clocks` check on the ECO round's database passed every
+  port skew item at SS, TT and FF. It failed clock-pin slew at TT: 62.1
+  ps against 60 ps on 7 sequencer registers of one leaf net, whose
+  buffer stands 40 um from them. The split rule answers this: on the
+  trial's placement it brought the worst register clock pin to 40.3 ps
+  at SS in the tree stage. It has been run only through global route,
+  where setup read -30.3 ps against -8.8 ps without it.
+- The trial stopped at the closing round's check, with setup +20.0 ps at
+  SS and hold +10.3 ps at FF, on three pins over the 320 ps slew limit
+  at SS (382.4, 344.7 and 326.2 ps) that the slew and closing rounds do
+  not mend. The flow has no change for them yet.
+
+The record figures, 3,036 excepted endpoints against release 1.2's 3,020
+(the restart mend's eight new registers under `core_rst_n`'s two
+exceptions in shift mode) and 824,070 um of wire against 806,174 um, are
+rows of `signoff/pending`. `runs/signoff.csv` holds release 1.2's figures
+until a from-empty `make signoff SIGNOFF_ARGS=--record` of one commit,
+run with those rows removed, renews them. `make ci` also runs the bench
+at 16 accumulate adders per slice, the only runs that reach the
+accumulator's code for that count.
+
+On this machine a from-empty build reaches the end of the top's closing
+round only after about 7 h, before the final stage, the GDS and
+the top's sign-off (`runs/eighteenth_pass.rst`, section 4), so it does not
+end within a session here.
 The last layout that finished and was signed off is release 1.2's, of
 commit `f6debbb`. The delivered databases and every figure below are that
 layout's, and its RTL carries the five faults listed in the release notes.
