@@ -66,6 +66,17 @@ set hold_target  10.0
 set hold_guard   20.0
 set setup_guard  40.0
 set delay_cell   BUFx2_ASAP7_75t_R
+# A slower cell drives its net more slowly too, and the hold swap looked
+# at setup slack alone. On the trial of runs/eighteenth_pass.rst the
+# closing round's check stopped the build on input583/Y (rx_word[14]'s
+# input buffer) at 382.4 ps against the 320 ps limit at SS: the first
+# round's hold swap had taken that BUFx3 from low to regular threshold,
+# from 305.4 ps. A hold swap now leaves a cell whose net already sees more
+# than hold_swap_slew at SS on a pin of a standard cell (the flow's slew
+# report lists none at a slice's pins, where the trial's rx nets read
+# over 500 ps); with it, that round's swaps on the trial's database left
+# input583 as it was.
+set hold_swap_slew 240.0
 
 # ----------------------------------------------------------------------------
 # Threshold swaps
@@ -141,7 +152,7 @@ proc swap_for_setup {} {
 # Slower cells on hold paths, where the output keeps setup_guard of setup
 # slack
 proc swap_for_hold {} {
-    global hold_target setup_guard clock_cells
+    global hold_target setup_guard hold_swap_slew clock_cells
     set changed 0
     set names {}
     foreach corner {fast slow} {
@@ -158,6 +169,15 @@ proc swap_for_hold {} {
         }
         set output [lindex [get_pins -of_objects $inst -filter "direction==output"] 0]
         if {[get_property $output slack_max] < $setup_guard} {
+            continue
+        }
+        set net_slew 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output]] {
+            if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+                set net_slew [expr {max($net_slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {$net_slew > $hold_swap_slew} {
             continue
         }
         set cell [flavour_cell $inst 1]

@@ -70,6 +70,7 @@ proc pin_centre {pin} {
 }
 
 set moved {}
+set upsized {}
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -138,11 +139,46 @@ foreach line [split $report \n] {
     if {$cell ne ""} {
         puts "[get_full_name $driver_inst]: [get_property $driver_inst ref_name] -> $cell"
         replace_cell $driver_inst $cell
+        lappend upsized [get_full_name $driver_inst]
+    }
+}
+
+# Any other pin over the limit, such as a register's data pin or the input
+# of a buffer with more than one load, gets the next drive on the buffer or
+# inverter that drives its net, once. On the trial of
+# runs/eighteenth_pass.rst, u_high_fifo/buffer_word[98]'s D (344.7 ps,
+# behind an INVx1) and place14543/A (326.2 ps, behind a BUFx3), both
+# already of the lowest threshold, stayed over the limit through the
+# closing round, whose check then stopped the build. Clock nets keep
+# their cells.
+foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || [get_full_name [$pin instance]] in $moved} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set driver_inst [[lindex $drivers 0] instance]
+    set name [get_full_name $driver_inst]
+    if {$name in $upsized || $name in $moved} {
+        continue
+    }
+    set cell [stronger_cell $driver_inst]
+    if {$cell ne ""} {
+        puts "$name: [get_property $driver_inst ref_name] -> $cell, for $pin_name"
+        replace_cell $driver_inst $cell
+        lappend upsized $name
     }
 }
 
 set touched [legalize_changed_cells]
-puts "Cells moved for slew: [llength $moved], cells added, resized or moved: $touched"
+puts "Cells moved for slew: [llength $moved], drivers upsized: [llength $upsized], cells added, resized or moved: $touched"
 
 # ----------------------------------------------------------------------------
 # Route of the changed nets
