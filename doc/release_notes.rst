@@ -96,9 +96,12 @@ A detailed route of the top's ECO rounds that stops on DRT-0218, a
 global-route guide apart from its net's pins, runs again on a fresh
 global route of the whole top. The trial's ECO round needed it. The
 trial then stopped at the closing round's check on three pins over the
-320 ps slew limit at SS, which the slew and closing rounds do not mend
-(*Eighteenth Pass*, section 1.3). No final layout of the flow after
-release 1.2 has been made or signed off.
+320 ps slew limit at SS (*Eighteenth Pass*, section 1.3). The slew round
+now gives the next drive to the buffer or inverter that drives any pin
+over the limit, and the closing round's hold swap leaves a cell whose
+net already reads more than 240 ps; neither has been through a route
+(section 1.4 there). No final layout of the flow after release 1.2 has
+been made or signed off.
 
 ``make ci`` runs the bench's twelve runs at 16 accumulate adders per
 slice as well, the only runs that reach the accumulator's code for that

@@ -105,19 +105,35 @@ repair, made on the detailed route's parasitics, does not see that.
       u_high_fifo/buffer_word[98]$_DFF_P_/D  320.00  344.73  -24.73 (VIOLATED)
       place14543/A                          320.00  326.19   -6.19 (VIOLATED)
 
-``input583`` is the input buffer of ``rx_word[14]`` (a BUFx3 of low
-threshold in the slew round's database). It was not over the limit
-before the closing round. The round's only changes are threshold swaps,
-whose hold swaps look at setup slack but not at slew, and its six delay
-cells; which of them raised this pin was not found, since the failed
-check removes the round's database. The closing round's swap for slew
-takes a driver to a lower threshold only, and the other two drivers were
-left as they were.
+``input583`` is the input buffer of ``rx_word[14]``, a BUFx3 of low
+threshold at 305.4 ps in the slew round's database. The failed check
+removes the closing round's database, so the round's first swaps were
+repeated in a copy of the stage on the slew round's database (3 cores,
+15:55 to 15:58 UTC): its hold swap, which looks at setup slack but not
+at slew, took ``input583`` to regular threshold, and the pin to 382.4 ps.
+The closing round's swap for slew only takes a driver to a lower
+threshold, and the other two drivers were already at the lowest.
 
-So the trial ended without a final layout, at the closing round's
-check. The flow was not changed for these three pins: a change to the
-slew or closing round needs an hour or more of route to be seen, which
-did not fit in this session.
+So the trial ended without a final layout, at the closing round's check.
+
+1.4 Changes for the Three Pins
+------------------------------
+
+- ``flow/rockjumper/eco_final.tcl``: the slew round also gives the next
+  drive, once, to the buffer or inverter that drives any other pin over
+  the limit (clock nets excepted). A copy of the round on the ECO
+  round's database, stopped before its route (15:46 to 15:49 UTC), took
+  ``u_threshold_splitter/_485_`` from INVx1 to INVx3 and ``place14544``
+  from BUFx3 to BUFx4; with the old wires, the two pins then read under
+  the limit, and only a buffer that the round moves stayed over it
+  before its route.
+- ``flow/rockjumper/eco_close.tcl``: a hold swap leaves a cell whose net
+  already reads more than 240 ps at SS on a standard cell's pin. The
+  same copy of the closing round's first swaps with this rule (15:52 to
+  15:55 UTC) made 5 swaps instead of 6 and left ``input583`` at low
+  threshold and 305.4 ps.
+
+Neither change has been through a route or the closing round's check.
 
 2. Clock-Pin Slew
 =================
@@ -227,9 +243,8 @@ from one session to the next into a sign-off.
 - No from-empty ``make signoff`` of the head ran; section 4 gives the
   reason. No final layout of the head's flow exists.
 - The trial stopped at the closing round's check on three pins over the
-  slew limit (section 1.3). The flow has no change for them yet: the
-  slew round takes only a buffer with one load, the closing round's slew
-  swap only lowers a threshold, and its hold swap does not look at slew.
+  slew limit (section 1.3). The changes of section 1.4 answer them, but
+  have been run only up to the point where they change cells.
 - The ECO round's fallback routes the top globally again. On this trial
   the round ended with hold at -14.9 ps at SS, which the closing round
   mended, and with the two slew misses above; the sixteenth pass's ECO

@@ -30,7 +30,7 @@ A from-empty `make signoff` of commit `67f9090`, whose RTL and
 constraints are this commit's, ran on two other machines and reached the
 top's sign-off, which failed port skew at SS, TT and FF and two record
 figures (`runs/seventeenth_pass.rst`). This commit's flow differs from
-that one in three steps, none of them yet through a from-empty build:
+that one in five steps, none of them yet through a from-empty build:
 
 - The tree stage brings early port registers to their clock's mean
   (`flow/rockjumper/port_registers.tcl`): a scan chain's end trades
@@ -42,6 +42,8 @@ that one in three steps, none of them yet through a from-empty build:
 - A detailed route of the top's ECO rounds that stops on DRT-0218 (a
   guide apart from its net's pins) runs again on a fresh global route of
   the whole top (`flow/rockjumper/eco_common.tcl`).
+- The slew round and the closing round take the two changes for slew
+  named below.
 
 A trial here took the head's flow, without the split rule, from detailed
 route towards the final layout (`runs/eighteenth_pass.rst`):
@@ -56,8 +58,13 @@ route towards the final layout (`runs/eighteenth_pass.rst`):
   where setup read -30.3 ps against -8.8 ps without it.
 - The trial stopped at the closing round's check, with setup +20.0 ps at
   SS and hold +10.3 ps at FF, on three pins over the 320 ps slew limit
-  at SS (382.4, 344.7 and 326.2 ps) that the slew and closing rounds do
-  not mend. The flow has no change for them yet.
+  at SS (382.4, 344.7 and 326.2 ps). The slew round now gives the next
+  drive to the drivers of the two pins that it left
+  (`flow/rockjumper/eco_final.tcl`), and the closing round's hold swap no
+  longer slows a driver whose net is already near the limit, which made
+  the third (`flow/rockjumper/eco_close.tcl`). Copies of the two rounds
+  on the trial's databases made those changes; neither has been through
+  a route.
 
 The record figures, 3,036 excepted endpoints against release 1.2's 3,020
 (the restart mend's eight new registers under `core_rst_n`'s two
