@@ -36,13 +36,14 @@ That net joins ``u_readout_collector/slot_data_q[1132]``'s ``QN`` to
 the hold repair added. The guides that the incremental global route
 wrote (``write_guides`` in a copy of the stage, not kept) hold M1 boxes
 at the two global-route cells of the pins. The net's M2 and M3 boxes,
-however, begin one cell east of the pins' cell, so the guide does not
-join its pins. Taking every pin of the 10,459 changed cells off its net
+however, begin one cell east of the cell that holds the driver and the
+new buffer, so the guide does not join those pins. Taking every pin of the 10,459 changed cells off its net
 and back on before the incremental global route ended gave the same
 stop on the same net (a second copy of the stage, 11:43 to 11:51 UTC).
 The root cause inside the global router was not found. The flow repeats
-at its 12 threads, so a from-empty build of the head reaches the same
-database and would stop there too.
+at its 12 threads, so a from-empty build of the flow without the tree
+stage's split rule (section 2.3) reaches the same database and would
+stop there too.
 
 1.2 Change
 ----------
@@ -83,12 +84,12 @@ repair, made on the detailed route's parasitics, does not see that.
   ``high_data[98]``, driven by an INVx1 of the lowest threshold in the
   splitter, with two loads) and ``place14543/A`` at 326.2 ps (a BUFx3
   that drives ``cfg_apply_window[1]`` of S2 and S3, the only load of
-  another BUFx3 of the lowest threshold). Neither was listed after the
-  sixteenth pass's ECO round.
+  another BUFx3 of the lowest threshold). Neither was among the three
+  pins that the sixteenth pass's slew round listed.
 - The slew round (13:23 to 14:31 UTC) mends only the input of a buffer
-  with one load, so it took neither pin. It moved three of the collector's wire buffers, rerouted 11
-  nets (586, 210, 210 and 0 violations) and left the two pins as they
-  were.
+  with one load, so it took neither pin. It moved three of the
+  collector's wire buffers, rerouted 11 nets (586, 210, 210 and 0
+  violations) and left the two pins as they were.
 - The closing round (14:32 to 15:36 UTC) made 6 threshold swaps and put
   in 6 delay cells in its first round, and rerouted 16 nets (312, 152,
   148 and 0 violations, no marker on a rerouted net). Extracted, setup
