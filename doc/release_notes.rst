@@ -89,8 +89,8 @@ pin's slew at SS, with placement parasitics, passes 50 ps. On the trial
 one leaf net, whose buffer stood 40 um from its 14 sequencer registers,
 failed sign-off's clock-pin slew at TT (62.1 ps after the ECO round,
 limit 60 ps); with the rule its pins read 40.3 ps in the tree stage. The
-rule has been run through global route only (*Eighteenth Pass*, section
-2.3).
+rule has been run through detailed route only, where setup read -41.2
+ps against +1.1 ps without it (*Eighteenth Pass*, section 2.3).
 
 A detailed route of the top's ECO rounds that stops on DRT-0218, a
 global-route guide apart from its net's pins, runs again on a fresh

@@ -187,7 +187,16 @@ the worst in both (-8.1 ps without the rule, -30.3 ps with it). With the
 rule its launch clock arrives 69 ps after its capture clock, and its
 data passes a hold buffer of 161 ps that the stage's hold repair put in.
 The cause of the difference was not isolated, since both the rule and
-the thread count differ. The change has not been routed in detail.
+the thread count differ.
+
+The detailed route stage then ran on that global route at 12 threads
+(15:45 to 17:12 UTC): 11,450, 978, 445, 13 and 0 violations. Extracted,
+setup read -41.2 ps at SS (11 endpoints, all inside the sequencer, the
+worst again ``image_length[6]``), and hold -54.7 ps at SS and -4.7 ps at
+FF; the trial without the rule read +1.1, -81.3 and -18.2 ps there.
+Sign-off's ``clocks`` check on this database was started at 17:12 UTC
+and had not ended when this record was written. The ECO round and what
+follows were not run on it.
 
 3. Top Sign-off Checks on the Trial
 ===================================
@@ -251,8 +260,10 @@ from one session to the next into a sign-off.
   mended, and with the two slew misses above; the sixteenth pass's ECO
   round, on the kept guides and another tree, ended at +14.5 ps. Why the incremental global route left ``_02626_``'s guide apart
   from its pins was not found.
-- The split rule of section 2.3 ran through global route only, at 2 and
-  3 threads rather than 12, with setup -30.3 ps there against -8.8 ps.
+- The split rule of section 2.3 ran through detailed route only, its
+  tree and global route at 2 and 3 threads rather than 12, with setup
+  -41.2 ps after detailed route against +1.1 ps without it; the cause is
+  not isolated, and its clock slew on a route was not seen.
 - Mutant survivors 26 and 108 of the top (section 3) are not examined
   and have no new test.
 - The record's two pending rows (excepted endpoints, wire length) stand;

@@ -132,3 +132,4 @@ eighteenth_trial_top_slew_round,rockjumper,slew round,21.1,0.0,-14.9,,0,
 eighteenth_trial_top_close,rockjumper,closing round,20.1,0.0,10.3,,0,
 eighteenth_trial_split_top_tree,rockjumper,tree,-0.2,-0.2,13.1,,,
 eighteenth_trial_split_top_grt,rockjumper,global route,-30.3,-219.4,-68.5,0,,
+eighteenth_trial_split_top_route,rockjumper,detailed route,-41.2,-174.0,-54.7,,0,

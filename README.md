@@ -54,8 +54,9 @@ route towards the final layout (`runs/eighteenth_pass.rst`):
   ps against 60 ps on 7 sequencer registers of one leaf net, whose
   buffer stands 40 um from them. The split rule answers this: on the
   trial's placement it brought the worst register clock pin to 40.3 ps
-  at SS in the tree stage. It has been run only through global route,
-  where setup read -30.3 ps against -8.8 ps without it.
+  at SS in the tree stage. It has been run only through detailed
+  route, where setup read -41.2 ps against +1.1 ps without it (cause
+  not isolated).
 - The trial stopped at the closing round's check, with setup +20.0 ps at
   SS and hold +10.3 ps at FF, on three pins over the 320 ps slew limit
   at SS (382.4, 344.7 and 326.2 ps). The slew round now gives the next
