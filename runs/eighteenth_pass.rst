@@ -194,9 +194,9 @@ The detailed route stage then ran on that global route at 12 threads
 setup read -41.2 ps at SS (11 endpoints, all inside the sequencer, the
 worst again ``image_length[6]``), and hold -54.7 ps at SS and -4.7 ps at
 FF; the trial without the rule read +1.1, -81.3 and -18.2 ps there.
-Sign-off's ``clocks`` check on this database was started at 17:12 UTC
-and had not ended when this record was written. The ECO round and what
-follows were not run on it.
+Sign-off's ``clocks`` check was not run on this database (the script
+meant to start it when the route ended waited on its own command line),
+nor were the ECO round and what follows.
 
 3. Top Sign-off Checks on the Trial
 ===================================
